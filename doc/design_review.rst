@@ -1,0 +1,52 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row gives the failing case that was shown,
+its severity, the fix that went into the specification, and the test or run
+that covers it. A row marked open has no passing test or run yet.
+
+======= ================================================ ======== ================================================ ===========================================
+finding failing case                                     severity fix                                              covered by
+======= ================================================ ======== ================================================ ===========================================
+R1      MAC_COUNT chosen by cell count can leave 1 MAC   high     The goals follow the chosen value by the         Sizing record in runs; bench run workload
+        nearest 18,000, where a burst takes 2,600                 requirements' figures.                           (FIGURE burst_cycles, latency_cycles)
+        cycles against 1,600.
+R2      BIST started while bursts are in flight breaks   high     BIST starts only with the core drained;          bench runs bist and bist_traffic; the
+        the SRAM's one-cycle rule around A_BIST_EN and            A_BIST_EN comes from a collar register that      assertions on every memory's pins in
+        corrupts bursts.                                          changes with the memory enables low.             the lane
+R3      With dec_ready low, completion order across      medium   Order is kept within a lane; across lanes it is  bench run backpressure (scoreboard by tag)
+        lanes differs from round-robin order.                     free and the tag identifies the burst.
+R4      Under long back-pressure stage A overwrites the  medium   Stage A waits before writing the prefiltered     bench run backpressure (every burst bit for
+        one-burst prefiltered memory before stage B               memory until stage B's forward pass of the       bit)
+        reads it.                                                 previous burst has finished.
+R5      The decision format left the last word and the   medium   116 decisions in 15 words after a header, last   every bench run checks count, padding,
+        word count undefined.                                     four slots zero.                                 dec_first and dec_last
+R6      A core reset clears the training-code table      high     A table-valid bit, cleared by reset and set by   bench run rst_core
+        while bursts are still accepted.                          the ring master; smp_ready low until it is set.
+R7      A core reset in mid-burst turns a sample beat    high     A burst without smp_last on its 157th beat is    bench runs rst_core and malformed
+        into a header and misframes every later burst.            dropped and counted; framing restarts after its
+                                                                  smp_last.
+R8      A synchronizer on TRST swallows the first TCK    high     The TAP controller and instruction register are  bench run rst_tap
+        edges after release.                                      reset and released directly by jtag_trst_n.
+R9      Scan shift checks time ring-to-core scan hops    medium   Ring flops sit at one end of a chain; each hop   open: sign-off timing in func, jtag and bist
+        between asynchronous clocks in func, jtag and             is bounded at its lockup latch by set_max_delay  at the top after scan stitching
+        bist.                                                     with a hold false path.
+R10     Top registers balanced to the lane pins carry    high     The top's tree takes each lane clock pin as a    open: flat-timing insertion and skew
+        2.8 ns of skew against the lane flops.                    sink with the lane's internal latency.
+R11     The skew split left too little for the derate    medium   Skew is taken without the derate; 0.4 ns lane,   open: flat-timing skew at both corners
+        on the unshared tree.                                     0.3 ns top, 0.1 ns spare.
+R12     The die estimate was 1.58:1.                     medium   The die is derived again from the synthesized    open: floorplan check (aspect, channels, pin
+                                                                  area.                                            sides)
+R13     The SRAM input hold figures were low.            low      Figures corrected; an early memory clock eases   open: sign-off hold at both corners and the
+                                                                  hold.                                            hold-buffer area script
+C1      A core reset during the table load leaves        high     One loaded bit per entry, cleared by core reset; bench run table_reset
+        cleared entries marked valid once the master              a table-valid write is refused with status 0x82
+        finishes the load and sets table-valid.                   until every entry has been written since reset.
+C2      Stream port delays counted from the clock pin    medium   Port delays count from the mean clock arrival    sign-off timing (sdc and slack checks) at
+        with a fixed latency give false hold margin at            at the registers, taken at each corner from the  both corners
+        the fast corner.                                          built tree.
+C3      A core reset during a decision burst cuts it,    medium   dec_first marks every header word; the decoder   bench run rst_core (reset while decisions
+        and the decoder cannot tell the next header               discards an unfinished burst when it sees it.    leave)
+        from a decision word.
+======= ================================================ ======== ================================================ ===========================================

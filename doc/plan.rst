@@ -1,0 +1,335 @@
+Specification
+=============
+
+grunion-stirc is the space-time interference-rejection equalizer of a GSM and
+GSM-R base-station receiver. It pools 128 carriers over four identical lanes
+of 32 carriers each. A lane takes one derotated normal burst at a time from two
+antennas at two samples a symbol, rejects a co-channel interferer by
+whitening the received signal in space and time, and returns the 116 coded
+bits of the burst with a 3-bit reliability each. The top level spreads bursts
+over the lanes and merges their decisions, and holds the configuration
+registers, the configuration ring node, an IEEE 1149.1 TAP and the memory
+BIST controller. The design is built in IHP SG13G2 for 133 MHz at the slow
+corner (1.08 V, 125 C).
+
+What is seen at the ports and registers is specified in Interface. This page
+gives the algorithm, the architecture, the floorplan, the clocking and the
+budgets.
+
+Levels
+------
+
+=========== ============== ========= ===============================================
+level       module         instances contents
+=========== ============== ========= ===============================================
+top         ``stirc``      one       dispatcher, merger, registers, ring node, TAP,
+                                     BIST controller, reset synchronizers
+partition   ``stirc_lane`` four      ``u_lane0`` to ``u_lane3``, hardened once
+=========== ============== ========= ===============================================
+
+The top instantiates the lane with no parameter override. The lane's
+parameter ``MAC_COUNT`` (complex multiply-accumulate units, 1 to 3) is set by
+its default. Its value is chosen by the first synthesis as the one whose lane
+cell count is nearest 18,000 (Sizing below).
+
+Lane algorithm
+--------------
+
+The algorithm is defined bit for bit by the reference model (model
+``stirc_model.py``), from which every test vector is generated. Numbers are
+two's complement integers. A right shift is arithmetic and rounds toward minus
+infinity, and ``sat(x, n)`` clamps to the range of an ``n``-bit signed number.
+
+Samples and branches
+~~~~~~~~~~~~~~~~~~~~
+
+A burst is 156 symbol periods ``n = 0 .. 155``. Each holds four complex 12-bit
+samples, one for each branch ``b`` (antenna 0 and 1, sample 0 and 1 of the
+symbol period). Symbols are ``a = 1 - 2d`` for a coded bit ``d``, so a decision
+of 1 is a symbol of -1. The training sequence occupies symbols 61 to 86, and
+its 16-symbol core (symbols 66 to 81) has ideal periodic autocorrelation over
+lags of up to 5. The eight training sequences are held in a ROM in the lane.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+For each branch and each lag ``j = 0 .. 9`` the estimator correlates the
+received samples with the core, ``c_b[j] = sum_i m_i r_b[63 + i + j]``, with
+``m_i = +-1``, so it needs adders only. The 16-bit sums are exact. For each of
+the seven timing offsets ``d = 0 .. 6`` it sums ``|Re| + |Im|`` of
+``c_b[d .. d+3]`` over the four branches and keeps the first largest. The
+channel is ``h_b[k] = c_b[d + k] >> 4`` for ``k = 0 .. 3``, 12 bits, and the
+burst's delay is ``D = d - 3`` symbols.
+
+Residual covariance
+~~~~~~~~~~~~~~~~~~~
+
+Over the training sequence the residual ``e_b[n] = sat(r_b[n] - sum_k
+h_b[k] a[n - D - k], 12)`` is formed for the 23 positions whose four symbols
+are all known. The stacked vector ``x[n] = [e[n]; e[n-1]]`` of four branches
+and two lags gives the 8 x 8 space-time covariance, which is taken as
+block-Toeplitz: ``R0 = sum e[n] e[n]^H`` (4 x 4 Hermitian) and
+``R1 = sum e[n] e[n-1]^H`` over 22 positions. The 26 distinct complex
+entries are exact 30-bit sums. A product of two 12-bit samples needs 23 bits
+and two of them 24, and 22 of these need 29, so 30 bits never overflow.
+
+Solver
+~~~~~~
+
+The covariance is normalized by a power of two so that its largest diagonal
+entry is below ``2^14``, the diagonal is loaded with ``DIAG_LOAD`` (0x10 by
+default), and every entry is saturated to 16 bits. An LDL decomposition
+``R = L D L^H`` follows, with ``L`` unit lower triangular and ``D`` real.
+The solver stores ``M = L D`` (18 bits) and forms each ``L`` entry when it is
+needed as ``M`` times a 16-bit reciprocal of ``D``, which a 16-step restoring
+divider gives for a mantissa normalized to ``[2^14, 2^15)``. ``L`` is held in
+Q14 (16 bits, saturated), so a value up to 2 is exact. The weights
+``w = R^-1 g`` follow by forward substitution, division by ``D`` and back
+substitution, with 18-bit saturation, where ``g`` is the stacked channel's
+second column ``[h[1]; h[0]]``. The whitened channel is ``c[k] = w^H G[:,k]``
+for ``k = 0 .. 4``, ``G[:,k] = [h[k]; h[k-1]]``, which has five taps because of
+the second lag. It is scaled by ``2^-s``, with ``s`` chosen so that its largest
+component lies in ``[2^10, 2^11)`` (``s`` from -8 to 23), and saturated to 12
+bits. The same shift scales the prefilter output, so the Viterbi metrics do
+not depend on the signal level.
+
+Prefilter
+~~~~~~~~~
+
+The prefiltered stream is ``y[n] = sat(w^H [r[n]; r[n-1]] >> s, 16)`` for
+``n = 0 .. 155``, with ``r[-1] = 0``: one whitened complex sample a symbol,
+held in the prefiltered memory.
+
+Viterbi estimator
+~~~~~~~~~~~~~~~~~
+
+A 16-state trellis over symbols 0 to 147 compares ``y[m + D]`` (zero outside
+the burst) with the 32 hypotheses ``sum_k c[k] a[m-k]``. Branch metrics are
+``min(511, (|dRe| + |dIm|) >> 3)``. Path metrics are 13 bits with modulo
+normalization, which is exact because their spread never exceeds four branch
+metrics (2,044 < 4,096). The start state is the all-zero tail with metric 0,
+the others start at 512. Each state's add-compare-select completes in one
+cycle, and a tie keeps the predecessor whose oldest bit is 0. Each step stores
+16 survivor bits and, for each state, the reliability ``min(7, |difference|
+>> 4)`` of its decision. Traceback starts from the better of the two states
+whose three newest symbols are the known tail. The reliability of a decision
+is that of the state on the surviving path at which the decision was taken;
+symbol 144, decided by the final state, takes the difference between the two
+final states.
+
+Lane architecture
+-----------------
+
+A lane works on two bursts at once. Stage A receives a burst, estimates the
+channel, forms the covariance, solves it and writes the prefiltered stream.
+Stage B runs the Viterbi forward pass and the traceback and sends the
+decisions.
+
+=================== ================== =============================================
+unit                module             function
+=================== ================== =============================================
+sequencer           ``lane_control``   framing, burst memory writes, stage A order
+channel estimator   ``lane_estimate``  40 complex correlations, offset choice
+MAC array           ``lane_mac``       residuals, covariance store, prefilter
+solver              ``lane_cholesky``  normalization, LDL, weights, whitened channel
+Viterbi             ``lane_viterbi``   forward pass, traceback, decision words
+BIST collar         ``lane_bist``      memory BIST ports, compare, fail flags
+memory wrapper      ``lane_sram``      kit macro and its read-data register
+=================== ================== =============================================
+
+=================== ===================================== =========================
+memory              contents                              kit macro
+=================== ===================================== =========================
+antenna 0 burst     156 words of two 24-bit samples       256 x 48
+antenna 1 burst     as antenna 0                          256 x 48
+prefiltered stream  156 words of one 32-bit sample        256 x 32
+survivors           148 words of 16 bits and 16 x 3 bits  256 x 64
+=================== ===================================== =========================
+
+The prefiltered memory and the whitened channel hold one burst. Stage A
+therefore waits before writing the prefiltered memory until stage B has
+finished its forward pass of the previous burst, and hands over the whitened
+channel, the offset and the header at the start of stage B. Stage B holds one
+burst, so under decision back-pressure the lane holds its next burst instead of
+losing one.
+
+Every SRAM read is captured in a register beside the data pins with no logic
+in between, so a read takes two cycles at the unit. The memory clock pins are
+not gated, and ``A_DLY`` is tied to 1.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The budget of stage A at ``MAC_COUNT`` = 2 is 1,600 cycles a burst, and a
+burst's last decision leaves within 2,000 cycles of its last sample. At 1 MAC
+they are 2,600 and 3,200 cycles and the product drops to 96 carriers; at 3 they
+are 1,200 and 2,000. One burst every 2,398 cycles a lane serves 32 carriers
+(eight timeslots of 576.9 us at 133 MHz).
+
+=========================== ======================== ====================
+step                        operations               cycles at 2 MACs
+=========================== ======================== ====================
+receive                     157 beats                157
+estimate                    25 reads, 7 offsets      about 40
+covariance                  26 complex MACs x 22     about 290
+solve                       LDL, two substitutions   about 450
+prefilter                   8 complex MACs x 156     about 630
+=========================== ======================== ====================
+
+The measured figures are in the README.
+
+Top level
+---------
+
+The dispatcher registers the sample stream once and broadcasts it to the
+lanes with a valid for each lane, so the 96-bit bus leaves a register at the
+west column and reaches every lane in one period. It inserts the carrier's
+training code and picks the lowest-numbered lane that can take a burst. The
+merger serves the lanes round robin, one burst at a time, from a register at
+the east column. The registers, the ring node, the TAP and the BIST controller
+sit in the south strip.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ============================== =============================
+clock       port         period                         domain
+=========== ============ ============================== =============================
+core        ``clk``      7.518 ns; 40 ns in scan        lanes, dispatcher, merger,
+                                                        registers, BIST controller
+ring        ``ring_clk`` 50 ns, asynchronous            ring node
+TAP         ``jtag_tck`` 100 ns, asynchronous           TAP controller and registers
+=========== ============ ============================== =============================
+
+The core and ring resets are asserted asynchronously and released through a
+two-flop synchronizer in their own domain, and each lane has its own
+synchronizer. In scan the synchronizers are bypassed so that the tester holds
+the reset. The TAP controller and instruction register are reset and released
+directly by ``jtag_trst_n``, because a synchronizer would swallow the first TCK
+edges after release. IEEE 1149.1 holds TMS high while TRST rises, so the
+controller stays in Test-Logic-Reset. The effect of each reset alone is given
+in Interface.
+
+Three crossings exist, each through two-flop synchronizers: the ring node's
+toggle request into the core and its acknowledge back, the core reset's state
+into the ring domain, and the TAP's BIST start (a toggle) into the core with
+the done flag back. Data that cross with them (address, write data, read data,
+fail flags) are held stable from before the toggle until after it is seen.
+
+=========== ======================= ============================== ===========================
+mode        clocks                  case analysis                  times
+=========== ======================= ============================== ===========================
+func        clk 7.518, ring_clk 50, scan_mode 0, scan_en 0,        functional operation, TAP in
+            jtag_tck 100            jtag_trst_n 0, BIST select 0   reset
+jtag        as func                 scan_mode 0, scan_en 0,        TAP ports and registers
+                                    BIST select 0
+bist        as func                 scan_mode 0, scan_en 0,        March C- at speed
+                                    BIST select 1
+shift       clk 40, jtag_tck 100    scan_mode 1, scan_en 1,        chain shift; ring domain on
+                                    jtag_trst_n 0                  clk through its clock mux
+capture     clk 40, jtag_tck 100    scan_mode 1, scan_en 0,        capture at test speed
+                                    jtag_trst_n 0
+=========== ======================= ============================== ===========================
+
+The lane has the modes func, bist, shift and capture.
+
+Floorplan
+---------
+
+The top is a 1.6:1 rectangle. The four lanes are stacked north to south in
+one column, ``u_lane0`` at the south, with 20 um channels. A west column
+holds the dispatcher and the BIST and configuration distribution, an east
+column the merger, and a south strip the clock root, the reset synchronizers,
+the TAP, the BIST controller, the ring node and the registers. Data flow west
+to east at both levels.
+
+Inside a lane the four memories stand in one row along the north edge, pins
+facing south into the logic, west to east: antenna 0, antenna 1, prefiltered,
+survivors. The estimator and the MAC array sit under the burst memories, the
+solver under the prefiltered memory, the Viterbi under the survivor memory,
+and the output formatter at the east edge. Lane pins are on the west edge
+(samples, BIST, configuration, scan, reset), the east edge (decisions) and the
+middle of the south edge (clock). The lane outline is derived from the
+synthesized area at 53% utilization, and its aspect is chosen so that the die
+stays 1.6:1. The figures are in Sizing.
+
+Clock tree
+----------
+
+The core clock enters at the middle of the south edge, and a trunk runs north
+along the die's centre line over the lanes, with its buffers in the south
+strip and the channels. Each lane's clock pin is fed from the channel below
+it, and the lane's own tree starts at the middle of its south edge.
+
+============================= ============ =============================================
+figure                        limit        split
+============================= ============ =============================================
+insertion, ``clk`` to every   5.1 ns       1.8 ns top to the lane pins, 2.8 ns in a lane:
+flop and SRAM clock pin                    4.6 ns, 4.83 ns with the 5% late derate
+skew across the block         0.8 ns       0.4 ns in a lane, 0.3 ns at the top, 0.1 ns
+                                           spare
+============================= ============ =============================================
+
+The top's tree takes each lane clock pin as a sink with the lane's internal
+latency from its timing view, so that the top's registers are balanced to the
+lane flops (near 4.6 ns) and not to the lane pins. Skew is the spread of clock
+arrival over every flop and SRAM clock pin at one corner, without the derate,
+which the timing checks carry. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are
+joined and count as sinks.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+A read takes 5.26 to 5.40 ns of the 7.518 ns period at the slow corner, and
+5.6 ns with the 5% late derate. That leaves about 1.3 ns for setup,
+uncertainty (0.226 ns), skew and wire to the capture register beside the
+pins. The memories' address and control setup is at most 0.98 ns, so their
+clocks may arrive early. Hold at the memories' inputs is large at the slow
+corner (1.08 to 1.25 ns on data and mask, up to 1.38 ns on address) and is
+repaired at both corners. The estimate is 6% of cell area in hold buffers,
+against 10% allowed.
+
+Power grid
+----------
+
+A lane's grid is on Metal5 and TopMetal1. Metal5 straps cross the SRAMs'
+Metal4 supply pins (VDDARRAY joins VDD), and TopMetal1 straps run the full lane
+height as the lane's supply pins. The top routes signals up to TopMetal1 and
+uses TopMetal2 for power only: its straps cross all lanes and join the lanes'
+TopMetal1 straps, and short TopMetal1 straps in the channels continue them. The
+grid is fed from five TopMetal2 taps per rail on the north and south edges,
+taken as five in all for each rail (VDD three north and two south, VSS two
+north and three south).
+
+Static IR drop is within 2% per rail at 1.25 times full-load power. Drop is
+linear in current, so this is 1.6% at full load, which the sign-off workload
+gives with all four lanes on back-to-back bursts. The levels' drops add: 0.6%
+for a lane from its TopMetal1 pins and 1.0% for the top from the taps to the
+lane pins.
+
+Test
+----
+
+Scan uses the kit's scan flops, swapped in after the floorplan and stitched
+by location after a first global placement. A lane has twelve chains between
+its ``scan_in`` and ``scan_out`` pins. Each of the top's 48 chains starts with
+a short segment of the top's own flops and continues through a lockup latch
+into one lane chain, so that every chain is within 5% of the longest and
+none is over 600 flops. This bounds the lane at about 6,900 flops. Ring
+flops sit together at one end of their chains, and each hop between a ring
+flop and a core flop is bounded at its lockup latch by ``set_max_delay`` with
+a hold false path. The TAP is not scanned and is held in reset in the scan
+modes. No chain ends on a synchronizer's first stage.
+
+BIST runs March C- over all sixteen memories in parallel through their BIST
+ports, after the core is drained, as Interface says. Each memory's
+``A_BIST_EN`` comes from a collar register beside it and changes only with
+``A_MEN`` and ``A_BIST_MEN`` low for a cycle on each side, because the
+datasheet forbids an access one cycle before and after and the pin has no
+timing arc. Six March elements over 256 addresses take 2,560 cycles.
+
+Sizing
+------
+
+The lane and die outlines, and ``MAC_COUNT``, follow from the first synthesis
+and are recorded in the runs.

@@ -1,0 +1,94 @@
+module lane_mac_unit #(
+  parameter int SLOTS = 13,
+  parameter int IMAG_SLOTS = 9
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [23:0]                a_in,
+  input  logic [35:0]                b_in,
+  input  logic                       cov_add,
+  input  logic                       cov_first,
+  input  logic                       cov_real,
+  output logic signed [30:0]         product_re,
+  output logic signed [30:0]         product_im,
+  output logic [SLOTS*30-1:0]        store_re,
+  output logic [IMAG_SLOTS*30-1:0]   store_im
+);
+
+  logic signed [11:0] a_re;
+  logic signed [11:0] a_im;
+  logic signed [17:0] b_re;
+  logic signed [17:0] b_im;
+  logic signed [29:0] chain_re [SLOTS];
+  logic signed [29:0] chain_im [IMAG_SLOTS];
+  logic signed [29:0] head_re;
+  logic signed [29:0] head_im;
+
+  // operands, loaded every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_re <= '0;
+      a_im <= '0;
+      b_re <= '0;
+      b_im <= '0;
+    end else begin
+      a_re <= a_in[11:0];
+      a_im <= a_in[23:12];
+      b_re <= b_in[17:0];
+      b_im <= b_in[35:18];
+    end
+  end
+
+  // a times the conjugate of b
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_re <= '0;
+      product_im <= '0;
+    end else begin
+      product_re <= 31'(a_re * b_re) + 31'(a_im * b_im);
+      product_im <= 31'(a_im * b_re) - 31'(a_re * b_im);
+    end
+  end
+
+  // covariance entries of this unit; each addition rotates the chain by one
+  // slot, so every entry is back in its own place after each position
+  assign head_re = cov_first ? 30'sd0 : chain_re[0];
+  assign head_im = cov_first ? 30'sd0 : chain_im[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        chain_re[s] <= '0;
+      end
+    end else if (cov_add) begin
+      for (int s = 0; s < SLOTS - 1; s++) begin
+        chain_re[s] <= chain_re[s + 1];
+      end
+      chain_re[SLOTS - 1] <= head_re + product_re[29:0];
+    end
+  end
+
+  // diagonal entries have no imaginary part and skip this chain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < IMAG_SLOTS; s++) begin
+        chain_im[s] <= '0;
+      end
+    end else if (cov_add && !cov_real) begin
+      for (int s = 0; s < IMAG_SLOTS - 1; s++) begin
+        chain_im[s] <= chain_im[s + 1];
+      end
+      chain_im[IMAG_SLOTS - 1] <= head_im + product_im[29:0];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      store_re[s * 30 +: 30] = chain_re[s];
+    end
+    for (int s = 0; s < IMAG_SLOTS; s++) begin
+      store_im[s * 30 +: 30] = chain_im[s];
+    end
+  end
+
+endmodule
