@@ -39,8 +39,9 @@ reset           effect
                 ``0x81`` while the core is in reset. The TAP keeps running;
                 BIST status reads as not done.
 ``ring_rst_n``  Clears the ring node. ``ring_out_valid`` is low from the first
-                cycle of reset and input bytes are ignored until release, so a
-                frame in the node is lost. A core access already handed to the
+                cycle of reset, and input bytes are ignored until the release
+                has passed the synchronizer, two ``ring_clk`` cycles after
+                ``ring_rst_n`` rises. A frame in the node is lost. A core access already handed to the
                 core domain completes there, but its answer is lost.
                 The core registers keep their values.
 ``jtag_trst_n`` Puts the TAP controller in Test-Logic-Reset and loads IDCODE
@@ -131,6 +132,7 @@ burst of lane ``i`` it takes the next burst from the first of lanes ``i+1``,
 that lane received them. The order across lanes is free, and the tag
 identifies each burst. A core reset can cut a burst on the decision stream.
 The decoder discards an unfinished burst when it sees ``dec_first``.
+A word offered with ``dec_ready`` low is held unchanged until it is taken.
 
 Configuration ring
 ------------------
@@ -168,6 +170,10 @@ status meaning
 0x83   no such register, or a write to a read-only register
 ====== ==============================================================
 
+A read whose status is not 0x01 returns data 0x00. Status 0x81 is also given
+when the previous access has not been answered by the core, which only a core
+reset can cause.
+
 An access reaches the core registers through a request and acknowledge
 handshake. It starts when byte 2 enters the node, and the answer is taken when
 byte 2 leaves it. A core reset that begins during an access gives status
@@ -176,7 +182,8 @@ byte 2 leaves it. A core reset that begins during an access gives status
 Registers
 ---------
 
-Registers are eight bits wide and are cleared by ``rst_n``.
+Registers are eight bits wide and are cleared by ``rst_n``. Bits that the
+table does not name read as zero.
 
 =========== ============ ====== ===================================================
 address     name         access content
@@ -217,7 +224,8 @@ IDCODE      ``0001``    32         0x15C1C001 (version 1, part 0x5C1C, manufactu
                                    field zero, to be assigned at chip integration)
 BIST_START  ``1000``    1          Update-DR with 1 starts a BIST run
 BIST_STATUS ``1001``    18         ``[17]`` done, ``[16]`` passed, ``[15:0]`` fail
-                                   flags, lane ``i`` in ``[4i+3:4i]``
+                                   flags, lane ``i`` in ``[4i+3:4i]``; all zero
+                                   until done
 BYPASS      ``1111``    1          bypass; every other code acts as BYPASS
 =========== =========== ========== ==================================================
 

@@ -24,6 +24,11 @@ sdc = ["constraints/stirc/shift.sdc"]
 name = "capture"
 sdc = ["constraints/stirc/capture.sdc"]
 
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "stirc_lane"
 lef = "build/stirc_lane/views/stirc_lane.lef"

@@ -20,6 +20,39 @@ sdc = ["constraints/stirc_lane/shift.sdc"]
 name = "capture"
 sdc = ["constraints/stirc_lane/capture.sdc"]
 
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["cfg_*", "sts_*", "bist_*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 19.0]
+output_ns = [0.0, 19.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

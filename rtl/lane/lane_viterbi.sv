@@ -29,24 +29,27 @@ module lane_viterbi (
   localparam logic [1:0] TRACE = 2'd2;
   localparam logic [1:0] OUTPUT = 2'd3;
 
+  // the header waits in the spare survivor word 0xFF and decision words 1 to 15 in 0xF0 to 0xFE
   localparam logic [7:0] LAST_STEP = 8'd147;
   localparam logic [7:0] FIRST_DATA_STEP = 8'd7;
   localparam logic [6:0] FIRST_TRACED = 7'd114;
   localparam logic [3:0] DECISION_PAGE = 4'hF;
+  localparam logic [7:0] HEADER_ADDRESS = 8'hFF;
   localparam logic [3:0] LAST_WORD = 4'd15;
 
   logic [1:0]   phase;
-  logic [31:0]  header_word;
   logic [2:0]   delay_offset;
 
   logic [7:0]   issue_step;
+  logic         issue_odd;
   logic         issuing;
   logic [7:0]   reply_step;
   logic         request_valid;
   logic [2:1]   pipe_valid;
   logic [2:1]   pipe_range;
-  logic         partial_valid;
-  logic         branch_valid;
+  logic         sample_odd;
+  logic         partial_step;
+  logic         step;
   logic         final_ready;
 
   logic [8:0]   index;
@@ -74,13 +77,12 @@ module lane_viterbi (
   logic         trace_issue;
   logic         trace_done;
 
-  logic [31:0]  queue [3];
+  logic [31:0]  queue [2];
   logic [1:0]   queue_count;
   logic [1:0]   in_flight;
   logic         pop;
   logic         push;
-  logic [31:0]  push_data;
-  logic [1:0]   push_slot;
+  logic         push_slot;
   logic         output_issue;
   logic [3:0]   words_sent;
 
@@ -89,13 +91,11 @@ module lane_viterbi (
   assign idle = (phase == IDLE);
   assign fwd_busy = (phase == FORWARD);
 
-  // burst parameters, copied at start
+  // burst offset, copied at start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_word <= '0;
       delay_offset <= '0;
     end else if (start && ready) begin
-      header_word <= header;
       delay_offset <= offset;
     end
   end
@@ -109,6 +109,7 @@ module lane_viterbi (
     if (!rst_n) begin
       phase <= IDLE;
       issue_step <= '0;
+      issue_odd <= 1'b0;
       issuing <= 1'b0;
       reply_step <= '0;
       final_ready <= 1'b0;
@@ -125,10 +126,13 @@ module lane_viterbi (
         end
         FORWARD: begin
           if (issuing) begin
+            issue_odd <= !issue_odd;
+          end
+          if (issuing && issue_odd) begin
             issue_step <= issue_step + 8'd1;
             issuing <= (issue_step != LAST_STEP);
           end
-          if (branch_valid) begin
+          if (step) begin
             reply_step <= reply_step + 8'd1;
             final_ready <= (reply_step == LAST_STEP);
           end
@@ -149,7 +153,7 @@ module lane_viterbi (
           end
           if (trace_done) begin
             phase <= OUTPUT;
-            issue_step <= '0;
+            issue_step <= HEADER_ADDRESS;
             issuing <= 1'b1;
           end
         end
@@ -172,16 +176,28 @@ module lane_viterbi (
       request_valid <= 1'b0;
       pipe_valid <= '0;
       pipe_range <= '0;
-      partial_valid <= 1'b0;
-      branch_valid <= 1'b0;
     end else begin
       request_valid <= (phase == FORWARD && issuing) || trace_issue || output_issue;
       pipe_valid[1] <= request_valid;
       pipe_valid[2] <= pipe_valid[1];
       pipe_range[1] <= pf_ren;
       pipe_range[2] <= pipe_range[1];
-      partial_valid <= pipe_valid[2] && (phase == FORWARD);
-      branch_valid <= partial_valid;
+    end
+  end
+
+  // two reads a trellis step, the step taken two stages behind the second
+  // every pass makes an even number of reads, so both odd flags start each burst at 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_odd <= 1'b0;
+      partial_step <= 1'b0;
+      step <= 1'b0;
+    end else begin
+      if (pipe_valid[2] && (phase == FORWARD)) begin
+        sample_odd <= !sample_odd;
+      end
+      partial_step <= pipe_valid[2] && (phase == FORWARD) && sample_odd;
+      step <= partial_step;
     end
   end
 
@@ -199,7 +215,7 @@ module lane_viterbi (
     end
   end
 
-  // branch metrics, two stages behind the prefiltered data
+  // branch metrics, both halves of a step ready two stages behind its second read
   assign sample = pipe_range[2] ? pf_data : 32'd0;
 
   lane_viterbi_branch u_branch (
@@ -208,6 +224,7 @@ module lane_viterbi (
     .load     (start && ready),
     .whitened (whitened),
     .sample   (sample),
+    .odd      (sample_odd),
     .metrics  (branch)
   );
 
@@ -220,7 +237,8 @@ module lane_viterbi (
     ) u_acs (
       .clk         (clk),
       .rst_n       (rst_n),
-      .step        (branch_valid),
+      .load        (start && ready),
+      .step        (step),
       .metric0     (metric[s / 2]),
       .metric1     (metric[s / 2 + 8]),
       .branch0     (branch[9*s +: 9]),
@@ -247,6 +265,7 @@ module lane_viterbi (
   assign survivor_bit = survivor_bits[trace_state];
   assign survivor_reliability = sv_dout[16 + 3*trace_state +: 3];
   assign decision = {survivor_bit, survivor_reliability};
+  // a finished decision word takes the memory for one cycle, and the next read waits
   assign write_word = reply && data_step && (decision_index[2:0] == 3'd0);
   assign trace_issue = (phase == TRACE) && issuing && !write_word;
   assign trace_done = reply && (reply_step == FIRST_DATA_STEP);
@@ -273,7 +292,7 @@ module lane_viterbi (
     end
   end
 
-  // survivor memory requests: trellis steps, traceback reads, decision words
+  // survivor memory requests: header, trellis steps, traceback reads, decision words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sv_men <= 1'b0;
@@ -281,7 +300,7 @@ module lane_viterbi (
       sv_ren <= 1'b0;
       sv_addr <= '0;
       sv_din <= '0;
-    end else if (branch_valid) begin
+    end else if (step) begin
       sv_men <= 1'b1;
       sv_wen <= 1'b1;
       sv_ren <= 1'b0;
@@ -299,6 +318,12 @@ module lane_viterbi (
       sv_ren <= 1'b1;
       sv_addr <= issue_step;
       sv_din <= '0;
+    end else if (start && ready) begin
+      sv_men <= 1'b1;
+      sv_wen <= 1'b1;
+      sv_ren <= 1'b0;
+      sv_addr <= HEADER_ADDRESS;
+      sv_din <= {32'd0, header};
     end else if (output_issue) begin
       sv_men <= 1'b1;
       sv_wen <= 1'b0;
@@ -314,27 +339,24 @@ module lane_viterbi (
     end
   end
 
-  // output queue of three words; a read is issued only when its word has a free slot
+  // output queue of two words; a read is issued only when its word will find a free slot
   assign in_flight = 2'(request_valid) + 2'(pipe_valid[1]) + 2'(pipe_valid[2]);
-  assign output_issue = (phase == OUTPUT) && issuing && (3'(queue_count) + 3'(in_flight) < 3'd3);
   assign pop = dec_valid && dec_ready;
-  assign push = trace_done || ((phase == OUTPUT) && pipe_valid[2]);
-  assign push_data = trace_done ? header_word : sv_dout[31:0];
-  assign push_slot = queue_count - 2'(pop);
+  assign output_issue = (phase == OUTPUT) && issuing && (3'(queue_count) + 3'(in_flight) < 3'd2 + 3'(pop));
+  assign push = (phase == OUTPUT) && pipe_valid[2];
+  assign push_slot = ((queue_count - 2'(pop)) != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue[0] <= '0;
       queue[1] <= '0;
-      queue[2] <= '0;
       queue_count <= '0;
     end else begin
       if (pop) begin
         queue[0] <= queue[1];
-        queue[1] <= queue[2];
       end
       if (push) begin
-        queue[push_slot] <= push_data;
+        queue[push_slot] <= sv_dout[31:0];
       end
       queue_count <= queue_count + 2'(push) - 2'(pop);
     end
@@ -343,21 +365,16 @@ module lane_viterbi (
   assign dec_valid = (queue_count != 2'd0);
   assign dec_data = queue[0];
 
-  // header flag on word 0, last flag on word 15
+  // header flag on word 0, last flag on word 15; the count wraps to 0 with the last word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_sent <= '0;
-      dec_first <= 1'b0;
-      dec_last <= 1'b0;
-    end else if (trace_done) begin
-      words_sent <= '0;
-      dec_first <= 1'b1;
-      dec_last <= 1'b0;
     end else if (pop) begin
       words_sent <= words_sent + 4'd1;
-      dec_first <= 1'b0;
-      dec_last <= (words_sent == LAST_WORD - 4'd1);
     end
   end
+
+  assign dec_first = (words_sent == 4'd0);
+  assign dec_last = (words_sent == LAST_WORD);
 
 endmodule

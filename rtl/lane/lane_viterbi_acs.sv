@@ -3,6 +3,7 @@ module lane_viterbi_acs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        load,
   input  logic        step,
   input  logic [12:0] metric0,
   input  logic [12:0] metric1,
@@ -34,14 +35,14 @@ module lane_viterbi_acs #(
   // select
   assign best = survivor ? candidate1 : candidate0;
 
-  // the start metric is reloaded in every cycle without a trellis step
+  // start metric at the burst start, held between trellis steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= START;
+    end else if (load) begin
+      metric <= START;
     end else if (step) begin
       metric <= best;
-    end else begin
-      metric <= START;
     end
   end
 

@@ -4,6 +4,7 @@ module lane_viterbi_branch (
   input  logic         load,
   input  logic [119:0] whitened,
   input  logic [31:0]  sample,
+  input  logic         odd,
   output logic [287:0] metrics
 );
 
@@ -12,34 +13,40 @@ module lane_viterbi_branch (
 
   logic signed [11:0] tap_re [5];
   logic signed [11:0] tap_im [5];
-  logic signed [11:0] c0_re;
-  logic signed [11:0] c0_im;
-  logic signed [11:0] c1_re;
-  logic signed [11:0] c1_im;
+  logic signed [12:0] pair_sum_re;
+  logic signed [12:0] pair_sum_im;
+  logic signed [12:0] pair_difference_re;
+  logic signed [12:0] pair_difference_im;
+  logic signed [12:0] minus_re;
+  logic signed [12:0] minus_im;
+  logic signed [12:0] plus_re;
+  logic signed [12:0] plus_im;
   logic signed [13:0] older_re [4];
   logic signed [13:0] older_im [4];
   logic signed [15:0] sample_re;
   logic signed [15:0] sample_im;
-  logic signed [14:0] partial_re [4];
-  logic signed [14:0] partial_im [4];
+  logic signed [14:0] partial_re [2];
+  logic signed [14:0] partial_im [2];
+  logic [8:0]         current [16];
+  logic [8:0]         held [16];
 
   for (genvar k = 0; k < 5; k++) begin : g_tap
     assign tap_re[k] = whitened[24*k +: 12];
     assign tap_im[k] = whitened[24*k+12 +: 12];
   end
 
-  // per burst: the two newest taps, and c2 +- c3 +- c4 (the other four sums are their negatives)
+  // per burst: c0 + c1, c0 - c1 and c2 +- c3 +- c4 (the other sums are their negatives)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c0_re <= '0;
-      c0_im <= '0;
-      c1_re <= '0;
-      c1_im <= '0;
+      pair_sum_re <= '0;
+      pair_sum_im <= '0;
+      pair_difference_re <= '0;
+      pair_difference_im <= '0;
     end else if (load) begin
-      c0_re <= tap_re[0];
-      c0_im <= tap_im[0];
-      c1_re <= tap_re[1];
-      c1_im <= tap_im[1];
+      pair_sum_re <= 13'(tap_re[0]) + 13'(tap_re[1]);
+      pair_sum_im <= 13'(tap_im[0]) + 13'(tap_im[1]);
+      pair_difference_re <= 13'(tap_re[0]) - 13'(tap_re[1]);
+      pair_difference_im <= 13'(tap_im[0]) - 13'(tap_im[1]);
     end
   end
 
@@ -70,23 +77,24 @@ module lane_viterbi_branch (
   assign sample_re = sample[15:0];
   assign sample_im = sample[31:16];
 
-  // first stage: sample minus the two newest taps, for each sign pair
-  for (genvar a = 0; a < 4; a++) begin : g_partial
-    localparam logic [1:0] SIGNS = a;
+  // each sample is read twice: first for a[m-1] = +1, then for a[m-1] = -1
+  assign minus_re = odd ? pair_difference_re : pair_sum_re;
+  assign minus_im = odd ? pair_difference_im : pair_sum_im;
+  assign plus_re = odd ? pair_sum_re : pair_difference_re;
+  assign plus_im = odd ? pair_sum_im : pair_difference_im;
 
-    logic signed [16:0] term0_re;
-    logic signed [16:0] term0_im;
-    logic signed [16:0] term1_re;
-    logic signed [16:0] term1_im;
+  // first stage: sample minus the two newest taps, for a[m] = +1 and -1
+  for (genvar a = 0; a < 2; a++) begin : g_partial
     logic signed [16:0] sum_re;
     logic signed [16:0] sum_im;
 
-    assign term0_re = SIGNS[0] ? 17'(c0_re) : -17'(c0_re);
-    assign term0_im = SIGNS[0] ? 17'(c0_im) : -17'(c0_im);
-    assign term1_re = SIGNS[1] ? 17'(c1_re) : -17'(c1_re);
-    assign term1_im = SIGNS[1] ? 17'(c1_im) : -17'(c1_im);
-    assign sum_re = 17'(sample_re) + term0_re + term1_re;
-    assign sum_im = 17'(sample_im) + term0_im + term1_im;
+    if (a == 0) begin : g_newest_plus
+      assign sum_re = 17'(sample_re) - 17'(minus_re);
+      assign sum_im = 17'(sample_im) - 17'(minus_im);
+    end else begin : g_newest_minus
+      assign sum_re = 17'(sample_re) + 17'(plus_re);
+      assign sum_im = 17'(sample_im) + 17'(plus_im);
+    end
 
     // a clamped partial is still at least 4096 away from every c2 +- c3 +- c4, so its metric stays 511
     always_ff @(posedge clk or negedge rst_n) begin
@@ -112,22 +120,47 @@ module lane_viterbi_branch (
     end
   end
 
-  // second stage, hypothesis j = {oldest four symbols, newest}, a set bit for -1
-  for (genvar j = 0; j < 32; j++) begin : g_metric
-    localparam logic [4:0] HYPOTHESIS = j;
-    localparam logic [1:0] OLDER = HYPOTHESIS[2] ? ~HYPOTHESIS[4:3] : HYPOTHESIS[4:3];
+  // second stage, half a hypothesis set a cycle: unit u = {a[m-4], a[m-3], a[m-2], a[m]}, a set bit for -1
+  for (genvar u = 0; u < 16; u++) begin : g_distance
+    localparam logic [3:0] UNIT = u;
+    localparam logic [1:0] OLDER = UNIT[1] ? ~UNIT[3:2] : UNIT[3:2];
 
     lane_viterbi_distance #(
-      .NEGATE (HYPOTHESIS[2])
+      .NEGATE (UNIT[1])
     ) u_distance (
       .clk        (clk),
       .rst_n      (rst_n),
-      .partial_re (partial_re[j % 4]),
-      .partial_im (partial_im[j % 4]),
+      .partial_re (partial_re[UNIT[0]]),
+      .partial_im (partial_im[UNIT[0]]),
       .older_re   (older_re[OLDER]),
       .older_im   (older_im[OLDER]),
-      .metric     (metrics[9*j +: 9])
+      .metric     (current[u])
     );
+  end
+
+  // the half for a[m-1] = +1 waits one cycle for the other
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int u = 0; u < 16; u++) begin
+        held[u] <= '0;
+      end
+    end else begin
+      for (int u = 0; u < 16; u++) begin
+        held[u] <= current[u];
+      end
+    end
+  end
+
+  // hypothesis j = {a[m-4], a[m-3], a[m-2], a[m-1], a[m]}
+  for (genvar j = 0; j < 32; j++) begin : g_metric
+    localparam logic [4:0] HYPOTHESIS = j;
+    localparam logic [3:0] UNIT = {HYPOTHESIS[4:2], HYPOTHESIS[0]};
+
+    if (HYPOTHESIS[1]) begin : g_odd
+      assign metrics[9*j +: 9] = current[UNIT];
+    end else begin : g_even
+      assign metrics[9*j +: 9] = held[UNIT];
+    end
   end
 
 endmodule

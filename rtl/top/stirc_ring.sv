@@ -180,6 +180,9 @@ module stirc_ring (
   end
 
   // answer slots, one for each value of the request toggle
+  // A core reset poisons every slot, so that an access answered before the
+  // reset but still in the node leaves with status 0x81: the reset may have
+  // undone its write.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -197,7 +200,7 @@ module stirc_ring (
             slot_data[s] <= ans_data;
             slot_status[s] <= ans_status;
           end
-          if (pending && !core_up && req == 1'(s)) begin
+          if (!core_up) begin
             slot_poison[s] <= 1'b1;
           end
         end
@@ -242,7 +245,9 @@ module stirc_ring (
 
   // answer taken as byte 2 leaves
   assign leaving_slot = stage_slot[LINE-1];
-  assign leaving_ok = stage_issued[LINE-1] & slot_valid[leaving_slot] & ~slot_poison[leaving_slot];
+  // core_up itself is checked too, for a reset that begins in the last cycle
+  // before byte 2 leaves
+  assign leaving_ok = stage_issued[LINE-1] & slot_valid[leaving_slot] & ~slot_poison[leaving_slot] & core_up;
   assign leaving_code = slot_status[leaving_slot];
   assign leaving_status = leaving_ok ? {leaving_code[1], 5'b00000, leaving_code} : STATUS_CORE_RESET;
 

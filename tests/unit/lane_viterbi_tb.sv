@@ -161,7 +161,11 @@ module lane_viterbi_tb;
         fail("survivor write data during a read");
       end
       if (sv_men && sv_wen && fwd_busy) begin
-        if (sv_addr >= STEPS) begin
+        if (sv_addr == 8'hFF) begin
+          if (sv_din != {32'd0, case_header[in_burst]}) begin
+            fail($sformatf("header word %016x, model %08x", sv_din, case_header[in_burst]));
+          end
+        end else if (sv_addr >= STEPS) begin
           fail($sformatf("forward write to %0d", sv_addr));
         end else begin
           logic [63:0] expected;
@@ -284,6 +288,8 @@ module lane_viterbi_tb;
   task automatic reset_during(input int burst, input int delay);
     send(burst);
     repeat (delay) @(negedge clk);
+    $display("reset %0d cycles after the start of burst %0d: forward %0d, words out %0d", delay, burst, fwd_busy,
+             out_word);
     rst_n = 1'b0;
     @(negedge clk);
     if (dec_valid || pf_ren || sv_men || fwd_busy || !ready) begin
@@ -344,9 +350,9 @@ module lane_viterbi_tb;
       if (burst == 30) begin
         reset_during(burst, 60);
       end else if (burst == 31) begin
-        reset_during(burst, 240);
+        reset_during(burst, 400);
       end else if (burst == 32) begin
-        reset_during(burst, 330);
+        reset_during(burst, 490);
       end else begin
         send(burst);
       end
