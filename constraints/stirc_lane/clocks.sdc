@@ -1,0 +1,19 @@
+# core clock, 133 MHz in operation and 25 MHz in scan
+if {$mode in {shift capture}} {
+    set core_period 40.0
+    set core_setup_uncertainty 1.2
+} else {
+    set core_period 7.518
+    set core_setup_uncertainty 0.226
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]

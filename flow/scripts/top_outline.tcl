@@ -1,0 +1,48 @@
+# die from the lane's outline: four lanes in one column with 20 um channels,
+# a west and an east column of top logic and a south strip, 1.6:1 overall
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set lane_master ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "stirc_lane"} {
+    set lane_master [$inst getMaster]
+    break
+  }
+}
+if {$lane_master eq ""} {
+  error "no stirc_lane instance in the netlist"
+}
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+
+set channel 20.0
+set columns 390.0
+set strip 160.0
+set aspect 1.6
+
+set width [expr {$lane_width + $columns}]
+set height [expr {4 * $lane_height + 3 * $channel + $strip}]
+
+# a wide lane deepens the south strip, a tall one widens both columns
+if {$width > $aspect * $height} {
+  set height [expr {$width / $aspect}]
+} else {
+  set width [expr {$aspect * $height}]
+}
+
+# pins and the supply taps sit in a margin of whole rows and sites
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {40 * $site_width}]
+set margin_y [expr {6 * $row_height}]
+set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {ceil(($height - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts "top outline: lane $lane_width x $lane_height, die $::env(DIE_AREA), aspect [format %.3f [expr {$die_width / $die_height}]]"

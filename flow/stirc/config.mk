@@ -1,0 +1,53 @@
+TOP_CONFIG_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(TOP_CONFIG_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/stirc
+TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = stirc
+export DESIGN_NICKNAME = stirc
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/stirc.v
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/stirc
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# the hardened lane
+LANE_VIEWS ?= $(PROJECT_DIR)/build/stirc_lane/views
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/stirc_lane.lef
+export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/stirc_lane.gds)
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/stirc_lane_typ.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(LANE_VIEWS)/stirc_lane_slow.lib
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(LANE_VIEWS)/stirc_lane_fast.lib
+
+export NUM_CORES ?= 8
+
+# floorplan
+# The outline script sizes the die from the lane's outline, and the macro
+# script places the lanes and the regions of the top's own logic.
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_lanes.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_taps.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# place
+export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export PLACE_DENSITY = 0.55
+
+# clock tree: the fanout limit of 8 binds the tree, and port budgets follow it
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+
+# later stages
+export HOLD_SLACK_MARGIN = 0.1
