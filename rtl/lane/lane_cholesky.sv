@@ -12,14 +12,17 @@ module lane_cholesky (
   output logic [119:0] whitened
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PHASE_IDLE,
-    PHASE_DECOMPOSE,
+    PHASE_COLUMN0,
+    PHASE_LOWER,
+    PHASE_DIAG,
+    PHASE_ROW,
     PHASE_FORWARD,
     PHASE_BACKWARD,
-    PHASE_PEAK,
-    PHASE_SCALE,
-    PHASE_FINISH
+    PHASE_SUM,
+    PHASE_DRAIN,
+    PHASE_SCALE
   } phase_t;
 
   typedef enum logic [3:0] {
@@ -27,52 +30,33 @@ module lane_cholesky (
     OP_LOWER,
     OP_DIAG,
     OP_ROW,
-    OP_INIT,
     OP_FORWARD,
     OP_QUOTIENT,
     OP_BACK,
-    OP_PEAK,
-    OP_SCALE
+    OP_SUM
   } op_t;
 
   typedef struct packed {
     op_t        op;
+    logic       half;
     logic       first;
     logic       last;
     logic [2:0] dest;
-    logic [2:0] sel;
+    logic [2:0] index;
   } tag_t;
+
+  typedef enum logic [1:0] {
+    A_STORE,
+    A_RECIPROCAL,
+    A_CHANNEL
+  } a_source_t;
 
   typedef enum logic [1:0] {
     LOAD_IDLE,
     LOAD_NORM,
-    LOAD_ELEMENTS
+    LOAD_ELEMENTS,
+    LOAD_CHANNEL
   } load_t;
-
-  typedef struct packed {
-    logic       valid;
-    logic       norm;
-    logic       diag;
-    logic       imag;
-    logic       conj;
-    logic       column_last;
-    logic [2:0] column;
-  } load_tag_t;
-
-  typedef enum logic [2:0] {
-    A_NONE,
-    A_COLUMN,
-    A_WEIGHT
-  } a_source_t;
-
-  typedef enum logic [2:0] {
-    B_NONE,
-    B_LOWER_CONJ,
-    B_COLUMN,
-    B_COLUMN_CONJ,
-    B_RECIPROCAL,
-    B_CHANNEL_CONJ
-  } b_source_t;
 
   function automatic logic [17:0] saturate18(input logic signed [39:0] value);
     if (value > 40'sd131071) begin
@@ -124,229 +108,203 @@ module lane_cholesky (
     end
   endfunction
 
-  // covariance entry of the element (row, column) and whether it is the conjugate of R1
-  function automatic logic [5:0] element_entry(input logic [2:0] row, input logic [2:0] column);
-    logic [4:0] index;
-    logic       conj;
-    conj = 1'b0;
+  // covariance entry of the element (row, column)
+  function automatic logic [4:0] element_entry(input logic [2:0] row, input logic [2:0] column);
     if (row < 3'd4) begin
-      index = 5'(row * (row + 1) / 2 + column);
+      return 5'(row * (row + 1) / 2 + column);
     end else if (column >= 3'd4) begin
-      index = 5'((row - 4) * (row - 3) / 2 + (column - 4));
+      return 5'((row - 4) * (row - 3) / 2 + (column - 4));
     end else begin
-      index = 5'(10 + 4 * column + (row - 4));
-      conj = 1'b1;
+      return 5'(10 + 4 * column + (row - 4));
     end
-    return {conj, index};
+  endfunction
+
+  // slot of a whitened sum (tap, part), away from the narrow slots of column 0
+  function automatic logic [4:0] sum_slot(input logic [3:0] index);
+    return index < 4'd6 ? 5'(5'd22 + 5'(index)) : 5'(5'd10 + 5'(index));
+  endfunction
+
+  // triangle slot of M or L at (row, column), row > column
+  function automatic logic [4:0] slot(input logic [2:0] row, input logic [2:0] column);
+    return 5'(row * (row - 1) / 2 + column);
   endfunction
 
   phase_t      phase;
   logic [2:0]  column;
-  logic [2:0]  step;
-  logic [2:0]  slot;
-  logic        lower_issued;
   logic [2:0]  row;
   logic [2:0]  term;
+  logic        half;
   logic        quotient_pending;
-  logic [2:0]  tap;
-  logic [2:0]  branch;
-
-  load_t       load_state;
-  logic [1:0]  load_count;
-  logic [2:0]  load_column;
-  logic [2:0]  load_row;
-  logic        load_imag;
-  load_tag_t   load_tag1;
-  load_tag_t   load_tag2;
-  load_tag_t   load_tag3;
-  logic signed [30:0] capture;
-  logic [4:0]  norm;
-  logic [3:0]  loaded_columns;
-  logic        diag_free;
-
-  logic [35:0] weight [8];
-  logic [7:0][35:0] column_head;
-  logic [7:0][2:0]  head_row;
-  logic [15:0] reciprocal [8];
-  logic [3:0]  recip_length [8];
-  logic [3:0]  divided;
 
   tag_t        tag1;
   tag_t        tag2;
+  tag_t        tag3;
+
+  logic [35:0] store [28];
+  logic [35:0] weight [8];
+  logic [19:0] recip_high [4];
+  logic [19:0] recip_entry [8];
+  logic [15:0] reciprocal [8];
+  logic [3:0]  recip_length [8];
+  logic [3:0]  divided;
+  logic [119:0] coefficients;
+
   logic signed [17:0] a_re;
   logic signed [17:0] a_im;
-  logic signed [16:0] b_re;
-  logic signed [16:0] b_im;
-  logic signed [35:0] product_re;
-  logic signed [35:0] product_im;
-
-  logic signed [33:0] sum_re;
-  logic signed [33:0] sum_im;
-  logic        sum_ready;
-  logic        sum_scale;
-  logic [2:0]  sum_tap;
-  logic        peak_done;
+  logic signed [17:0] b_re;
+  logic signed [17:0] b_im;
+  logic signed [33:0] product0;
+  logic signed [33:0] product1;
+  logic signed [17:0] acc_low_re;
+  logic signed [17:0] acc_low_im;
+  logic signed [33:0] acc_re;
+  logic signed [33:0] acc_im;
   logic [5:0]  peak_bits;
-  logic [11:0] coeff_re [5];
-  logic [11:0] coeff_im [5];
-
-  logic        diag_final;
-  logic        divide_start;
-  logic        divide_done;
-  logic [15:0] divide_reciprocal;
-  logic [3:0]  divide_length;
 
   // ports
   for (genvar i = 0; i < 8; i++) begin : g_weights
     assign weights[i * 36 +: 36] = weight[i];
   end
 
-  for (genvar k = 0; k < 5; k++) begin : g_whitened
-    assign whitened[k * 24 +: 24] = {coeff_im[k], coeff_re[k]};
-  end
+  assign whitened = coefficients;
 
   // element loader
-  logic        load_issue;
-  load_tag_t   load_issue_tag;
-  logic [5:0]  load_entry;
-  logic        load_diag;
+  load_t       load_state;
+  logic [2:0]  load_count;
+  logic [2:0]  load_row;
+  logic [2:0]  load_column;
+  logic        fetch_wait;
+  logic [4:0]  norm;
+  logic        element_valid;
+  logic [15:0] element_re;
+  logic [15:0] element_im;
+  logic        element_take;
+  logic        element_fill;
+  logic        initial_write;
+  logic [3:0]  channel_select;
+  logic [23:0] channel_read;
 
-  assign load_diag = load_row == load_column;
-  assign load_entry = element_entry(load_row, load_column);
+  logic signed [29:0] cov_re;
+  logic signed [29:0] cov_im;
+  logic [4:0]         cov_bits;
+  logic [4:0]         norm_candidate;
+  logic               load_diag;
+  logic               load_conj;
+  logic signed [30:0] shifted_re;
+  logic signed [30:0] shifted_im;
+  logic signed [31:0] loaded_re;
+  logic [15:0]        value_re;
+  logic [15:0]        value_im;
+
+  assign cov_re = signed'(cov_data[29:0]);
+  assign cov_im = signed'(cov_data[59:30]);
 
   always_comb begin
-    load_issue = 1'b0;
-    load_issue_tag = '0;
-    if (load_state == LOAD_NORM) begin
-      load_issue = 1'b1;
-      load_issue_tag.valid = 1'b1;
-      load_issue_tag.norm = 1'b1;
-    end else if (load_state == LOAD_ELEMENTS) begin
-      load_issue = !load_diag || diag_free;
-      load_issue_tag.valid = load_issue;
-      load_issue_tag.diag = load_diag;
-      load_issue_tag.imag = load_imag;
-      load_issue_tag.conj = load_entry[5];
-      load_issue_tag.column = load_column;
-      load_issue_tag.column_last = load_diag ? load_column != 3'd0 : load_imag && load_row == 3'd7 && load_column == 3'd0;
+    cov_bits = 5'd0;
+    for (int b = 0; b < 30; b++) begin
+      if (cov_re[b]) begin
+        cov_bits = 5'(b + 1);
+      end
     end
   end
+
+  assign norm_candidate = cov_bits > 5'd14 ? cov_bits - 5'd14 : 5'd0;
+  assign load_diag = load_row == load_column;
+  assign load_conj = load_row >= 3'd4 && load_column < 3'd4;
+  assign shifted_re = 31'(cov_re) >>> norm;
+  assign shifted_im = (load_conj ? -31'(cov_im) : 31'(cov_im)) >>> norm;
+  assign loaded_re = 32'(shifted_re) + (load_diag ? {24'd0, diag_load} : 32'd0);
+  assign value_re = saturate16(40'(loaded_re));
+  assign value_im = load_diag ? 16'd0 : saturate16(40'(shifted_im));
+  // after the elements the buffer carries g[1..7], the first values of the forward pass
+  assign element_fill = (load_state == LOAD_ELEMENTS && !fetch_wait && (!element_valid || element_take))
+                      || (load_state == LOAD_CHANNEL && load_row != 3'd0 && (!element_valid || element_take));
+  assign initial_write = load_state == LOAD_CHANNEL && load_row == 3'd0 && phase == PHASE_DIAG && column == 3'd7 && term != 3'd0;
+
+  // weight 7 is free until the forward pass, so it holds the next element
+  assign element_re = weight[7][15:0];
+  assign element_im = weight[7][33:18];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_state <= LOAD_IDLE;
       load_count <= '0;
-      load_column <= '0;
       load_row <= '0;
-      load_imag <= 1'b0;
+      load_column <= '0;
+      fetch_wait <= 1'b0;
+      norm <= '0;
       cov_index <= '0;
-      load_tag1 <= '0;
-      load_tag2 <= '0;
-      load_tag3 <= '0;
-      capture <= '0;
+      element_valid <= 1'b0;
+    end else if (start) begin
+      load_state <= LOAD_NORM;
+      load_count <= '0;
+      load_row <= '0;
+      load_column <= '0;
+      fetch_wait <= 1'b1;
+      norm <= '0;
+      cov_index <= '0;
+      element_valid <= 1'b0;
     end else begin
-      load_tag1 <= start ? '0 : load_issue_tag;
-      load_tag2 <= start ? '0 : load_tag1;
-      load_tag3 <= start ? '0 : load_tag2;
-
-      // cov_data ends the store's read mux, so it is captured with no arithmetic
-      if (load_tag2.imag) begin
-        capture <= 31'(signed'(cov_data[59:30]));
-      end else begin
-        capture <= 31'(signed'(cov_data[29:0]));
+      if (element_take) begin
+        element_valid <= 1'b0;
       end
-
-      if (start) begin
-        load_state <= LOAD_NORM;
-        load_count <= '0;
-        load_column <= '0;
-        load_row <= '0;
-        load_imag <= 1'b0;
-      end else if (load_state == LOAD_NORM) begin
-        cov_index <= 5'(load_count * (load_count + 3) / 2);
-        load_count <= load_count + 2'd1;
-        if (load_count == 2'd3) begin
+      if (load_state == LOAD_NORM) begin
+        // diagonals 0, 2, 5 and 9 are read on successive cycles, then element (0, 0)
+        load_count <= load_count + 3'd1;
+        fetch_wait <= 1'b0;
+        // a negative diagonal never comes from the store, so it is left out of the maximum
+        if (load_count != 3'd0 && !cov_re[29] && norm_candidate > norm) begin
+          norm <= norm_candidate;
+        end
+        case (load_count)
+          3'd0: cov_index <= 5'd2;
+          3'd1: cov_index <= 5'd5;
+          3'd2: cov_index <= 5'd9;
+          3'd3: cov_index <= 5'd0;
+          default: cov_index <= element_entry(3'd1, 3'd0);
+        endcase
+        if (load_count == 3'd4) begin
           load_state <= LOAD_ELEMENTS;
         end
-      end else if (load_issue) begin
-        cov_index <= load_entry[4:0];
-        if (!load_diag && !load_imag) begin
-          load_imag <= 1'b1;
-        end else begin
-          load_imag <= 1'b0;
-          // column 0 takes its diagonal first, the others last
-          if (load_diag && load_column == 3'd7) begin
-            load_state <= LOAD_IDLE;
-          end else if (load_diag && load_column == 3'd0) begin
-            load_row <= 3'd1;
-          end else if (load_diag) begin
-            load_column <= load_column + 3'd1;
-            load_row <= load_column == 3'd6 ? 3'd7 : load_column + 3'd2;
-          end else if (load_row != 3'd7) begin
-            load_row <= load_row + 3'd1;
-          end else if (load_column == 3'd0) begin
+      end else if (load_state == LOAD_ELEMENTS) begin
+        fetch_wait <= 1'b0;
+        if (element_fill && load_column == 3'd0) begin
+          // column 0 is taken a word a cycle, so its reads run one element ahead
+          element_valid <= 1'b1;
+          load_row <= load_row + 3'd1;
+          if (load_row == 3'd7) begin
             load_column <= 3'd1;
-            load_row <= 3'd2;
+            load_row <= 3'd1;
+          end else if (load_row == 3'd6) begin
+            cov_index <= element_entry(3'd1, 3'd1);
           end else begin
-            load_row <= load_column;
+            cov_index <= element_entry(load_row + 3'd2, 3'd0);
+          end
+        end else if (element_fill) begin
+          element_valid <= 1'b1;
+          fetch_wait <= 1'b1;
+          if (load_row == 3'd7) begin
+            if (load_column == 3'd7) begin
+              load_state <= LOAD_CHANNEL;
+            end
+            load_column <= load_column + 3'd1;
+            load_row <= load_column + 3'd1;
+            cov_index <= element_entry(load_column + 3'd1, load_column + 3'd1);
+          end else begin
+            load_row <= load_row + 3'd1;
+            cov_index <= element_entry(load_row + 3'd1, load_column);
           end
         end
-      end
-    end
-  end
-
-  // element scaling
-  logic [4:0]         capture_bits;
-  logic [4:0]         norm_candidate;
-  logic signed [30:0] element_shifted;
-  logic [30:0]        element_lost;
-  logic               element_sticky;
-  logic signed [31:0] element_addend;
-  logic signed [31:0] element_sum;
-  logic [17:0]        element_value;
-
-  always_comb begin
-    capture_bits = 5'd0;
-    for (int b = 0; b < 30; b++) begin
-      if (capture[b]) begin
-        capture_bits = 5'(b + 1);
-      end
-    end
-  end
-
-  assign norm_candidate = capture_bits > 5'd14 ? capture_bits - 5'd14 : 5'd0;
-  assign element_shifted = capture >>> norm;
-  assign element_lost = 31'(capture) & ~(31'h7fffffff << norm);
-  assign element_sticky = element_lost != 31'd0;
-
-  // the conjugate is negated after the shift: floor(-x / 2^n) = ~floor(x / 2^n) + (no bits lost)
-  always_comb begin
-    if (load_tag3.diag) begin
-      element_addend = {24'd0, diag_load};
-    end else if (load_tag3.conj && load_tag3.imag) begin
-      element_addend = {31'd0, !element_sticky};
-    end else begin
-      element_addend = 32'd0;
-    end
-  end
-
-  assign element_sum = (load_tag3.conj && load_tag3.imag ? ~32'(element_shifted) : 32'(element_shifted)) + element_addend;
-  assign element_value = 18'(signed'(saturate16(40'(element_sum))));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      norm <= '0;
-      loaded_columns <= '0;
-    end else if (start) begin
-      norm <= '0;
-      loaded_columns <= '0;
-    end else begin
-      // a negative diagonal never comes from the store, so it is left out of the maximum
-      if (load_tag3.valid && load_tag3.norm && !capture[30] && norm_candidate > norm) begin
-        norm <= norm_candidate;
-      end
-      if (load_tag3.valid && load_tag3.column_last) begin
-        loaded_columns <= loaded_columns + 4'd1;
+      end else if (load_state == LOAD_CHANNEL) begin
+        if (element_fill) begin
+          element_valid <= 1'b1;
+        end
+        if (element_fill || initial_write) begin
+          load_row <= load_row + 3'd1;
+          if (load_row == 3'd7) begin
+            load_state <= LOAD_IDLE;
+          end
+        end
       end
     end
   end
@@ -354,158 +312,189 @@ module lane_cholesky (
   // issue
   tag_t        issue;
   logic        stall;
+  logic        operand_load;
   a_source_t   a_source;
-  logic [2:0]  a_index;
-  b_source_t   b_source;
+  logic [4:0]  read_slot;
+  logic        b_reciprocal;
   logic [2:0]  b_index;
-  logic [3:0]  b_entry;
-  logic [6:0]  use_rotate;
-  logic [6:0]  use_lower;
-  logic [2:0]  slot_count;
-  logic [2:0]  lower_column;
-  logic [2:0]  op_column;
+  logic [2:0]  recip_index;
+  logic        column_write;
   logic [7:0]  weight_pending;
+  logic        first_pending;
+  logic        divide_start;
+  logic        divide_step;
+  logic        divider_active;
+  logic        divide_done;
+  logic [3:0]  divide_count;
+  logic [14:0] divide_mantissa;
+  logic [14:0] divide_remainder;
+  logic [3:0]  divide_count_next;
+  logic [14:0] divide_mantissa_next;
+  logic [14:0] divide_remainder_next;
+  logic        divide_first;
+  logic [2:0]  divide_bits;
+  logic [3:0]  divide_length;
 
   phase_t      phase_next;
   logic [2:0]  column_next;
-  logic [2:0]  step_next;
-  logic [2:0]  slot_next;
-  logic        lower_issued_next;
   logic [2:0]  row_next;
   logic [2:0]  term_next;
+  logic        half_next;
   logic        quotient_pending_next;
-  logic [2:0]  tap_next;
-  logic [2:0]  branch_next;
 
-  function automatic logic writes_weight(input op_t op);
-    return op == OP_LOWER || op == OP_DIAG || op == OP_INIT || op == OP_FORWARD || op == OP_QUOTIENT || op == OP_BACK;
+  function automatic logic writes_weight(input tag_t tag);
+    return tag.last && (tag.op == OP_QUOTIENT || ((tag.op == OP_FORWARD || tag.op == OP_BACK) && tag.half));
   endfunction
 
   for (genvar i = 0; i < 8; i++) begin : g_pending
-    assign weight_pending[i] = (writes_weight(tag1.op) && tag1.dest == 3'(i)) || (writes_weight(tag2.op) && tag2.dest == 3'(i));
+    assign weight_pending[i] = ((tag1.op == OP_LOWER || writes_weight(tag1)) && tag1.dest == 3'(i))
+                             || (writes_weight(tag2) && tag2.dest == 3'(i));
   end
 
-  // a step holds its diagonal update and one update a row, padded to two slots
-  assign slot_count = (step == 3'd0 || column == 3'd7) ? 3'd2 : 3'(4'd8 - {1'b0, column});
-  assign lower_column = step;
-  assign op_column = step - 3'd1;
+  // a first operation takes its element at its last accumulate, and the next one may issue
+  // while the buffer still holds that element, because the loader refills it as it is taken
+  assign first_pending = ((tag1.first && (tag1.op == OP_DIAG || tag1.op == OP_ROW || tag1.op == OP_FORWARD))
+                        || (tag2.first && (tag2.op == OP_ROW || tag2.op == OP_FORWARD) && !tag2.half))
+                       && load_state != LOAD_ELEMENTS && load_state != LOAD_CHANNEL;
 
   always_comb begin
     issue = '0;
     stall = 1'b0;
-    a_source = A_NONE;
-    a_index = '0;
-    b_source = B_NONE;
+    operand_load = 1'b0;
+    a_source = A_STORE;
+    read_slot = '0;
+    b_reciprocal = 1'b0;
     b_index = '0;
-    b_entry = '0;
-    use_rotate = '0;
-    use_lower = '0;
+    recip_index = '0;
+    column_write = 1'b0;
     phase_next = phase;
     column_next = column;
-    step_next = step;
-    slot_next = slot;
-    lower_issued_next = lower_issued;
     row_next = row;
     term_next = term;
+    half_next = half;
     quotient_pending_next = quotient_pending;
-    tap_next = tap;
-    branch_next = branch;
 
     case (phase)
-      PHASE_DECOMPOSE: begin
-        if (column == 3'd0) begin
-          if (loaded_columns != 4'd0) begin
-            column_next = 3'd1;
-            step_next = 3'd0;
-            slot_next = 3'd0;
-            lower_issued_next = 1'b0;
-          end
-        end else if (slot == slot_count - 3'd2 && step < column && !lower_issued) begin
-          // L of the next step, three slots ahead of its diagonal update
-          if (head_row[lower_column] == column && divided > {1'b0, lower_column} && (step != 3'd0 || loaded_columns > {1'b0, column})) begin
-            issue.op = OP_LOWER;
-            issue.sel = lower_column;
-            a_source = A_COLUMN;
-            a_index = lower_column;
-            b_source = B_RECIPROCAL;
-            b_index = lower_column;
-            lower_issued_next = 1'b1;
-          end else begin
-            stall = 1'b1;
-          end
+      PHASE_COLUMN0: begin
+        // D[0] goes to the divider, the rest of column 0 straight into the triangle
+        if (!element_valid) begin
+          stall = 1'b1;
         end else begin
-          if (step != 3'd0 && slot == 3'd0) begin
-            issue.op = OP_DIAG;
-            issue.dest = 3'd1;
-            issue.last = step == column;
-            a_source = A_COLUMN;
-            a_index = op_column;
-            b_source = B_LOWER_CONJ;
-            use_rotate[op_column] = 1'b1;
-            use_lower[op_column] = 1'b1;
-          end else if (step != 3'd0 && {1'b0, column} + {1'b0, slot} <= 4'd7) begin
-            issue.op = OP_ROW;
-            issue.dest = column;
-            a_source = A_COLUMN;
-            a_index = op_column;
-            b_source = B_LOWER_CONJ;
-            use_rotate[op_column] = 1'b1;
+          column_write = row != 3'd0;
+          b_index = 3'd7;
+          row_next = row + 3'd1;
+          if (row == 3'd7) begin
+            phase_next = PHASE_LOWER;
+            column_next = 3'd1;
+            term_next = 3'd0;
           end
-          if (slot == slot_count - 3'd1) begin
-            slot_next = 3'd0;
-            lower_issued_next = 1'b0;
-            if (step == column) begin
-              step_next = 3'd0;
-              if (column == 3'd7) begin
-                phase_next = PHASE_FORWARD;
-                row_next = 3'd0;
-                term_next = 3'd0;
-              end else begin
-                column_next = column + 3'd1;
-              end
+        end
+      end
+
+      PHASE_LOWER: begin
+        if (divided <= {1'b0, term}) begin
+          stall = 1'b1;
+        end else begin
+          issue.op = OP_LOWER;
+          issue.dest = term;
+          issue.index = term;
+          operand_load = 1'b1;
+          read_slot = slot(column, term);
+          b_reciprocal = 1'b1;
+          recip_index = term;
+          if (term == column - 3'd1) begin
+            phase_next = PHASE_DIAG;
+            term_next = 3'd0;
+          end else begin
+            term_next = term + 3'd1;
+          end
+        end
+      end
+
+      PHASE_DIAG: begin
+        if (weight_pending[term] || (term == 3'd0 && (!element_valid || first_pending))) begin
+          stall = 1'b1;
+        end else begin
+          issue.op = OP_DIAG;
+          issue.first = term == 3'd0;
+          issue.last = term == column - 3'd1;
+          issue.dest = column;
+          issue.index = term;
+          operand_load = 1'b1;
+          read_slot = slot(column, term);
+          b_index = term;
+          if (term == column - 3'd1) begin
+            term_next = 3'd0;
+            if (column == 3'd7) begin
+              phase_next = PHASE_FORWARD;
+              row_next = 3'd1;
+              half_next = 1'b0;
             end else begin
-              step_next = step + 3'd1;
+              phase_next = PHASE_ROW;
+              row_next = column + 3'd1;
+              half_next = 1'b0;
             end
           end else begin
-            slot_next = slot + 3'd1;
+            term_next = term + 3'd1;
+          end
+        end
+      end
+
+      PHASE_ROW: begin
+        if (!half && term == 3'd0 && (!element_valid || first_pending)) begin
+          stall = 1'b1;
+        end else begin
+          issue.op = OP_ROW;
+          issue.half = half;
+          issue.first = term == 3'd0;
+          issue.last = term == column - 3'd1;
+          issue.dest = row;
+          issue.index = column;
+          operand_load = !half;
+          read_slot = slot(row, term);
+          b_index = term;
+          half_next = !half;
+          if (half) begin
+            if (term == column - 3'd1) begin
+              term_next = 3'd0;
+              if (row == 3'd7) begin
+                phase_next = PHASE_LOWER;
+                column_next = column + 3'd1;
+              end else begin
+                row_next = row + 3'd1;
+              end
+            end else begin
+              term_next = term + 3'd1;
+            end
           end
         end
       end
 
       PHASE_FORWARD: begin
-        if (row == 3'd0) begin
-          // z[0] = g[0] once the divider holds the last diagonal
-          if (diag_free) begin
-            issue.op = OP_INIT;
-            issue.first = 1'b1;
-            issue.last = 1'b1;
-            row_next = 3'd1;
-            term_next = 3'd0;
-          end else begin
-            stall = 1'b1;
-          end
-        end else if (weight_pending[term] || head_row[term] != row) begin
+        if (!half && (weight_pending[term] || (term == 3'd0 && (!element_valid || first_pending)))) begin
           stall = 1'b1;
         end else begin
           issue.op = OP_FORWARD;
-          issue.dest = row;
+          issue.half = half;
           issue.first = term == 3'd0;
           issue.last = term == row - 3'd1;
-          a_source = A_WEIGHT;
-          a_index = term;
-          b_source = B_COLUMN;
+          issue.dest = row;
+          operand_load = !half;
+          read_slot = slot(row, term);
           b_index = term;
-          use_rotate[term] = 1'b1;
-          if (term == row - 3'd1) begin
-            term_next = 3'd0;
-            if (row == 3'd7) begin
-              phase_next = PHASE_BACKWARD;
-              quotient_pending_next = 1'b1;
+          half_next = !half;
+          if (half) begin
+            if (term == row - 3'd1) begin
+              term_next = 3'd0;
+              if (row == 3'd7) begin
+                phase_next = PHASE_BACKWARD;
+                quotient_pending_next = 1'b1;
+              end else begin
+                row_next = row + 3'd1;
+              end
             end else begin
-              row_next = row + 3'd1;
+              term_next = term + 3'd1;
             end
-          end else begin
-            term_next = term + 3'd1;
           end
         end
       end
@@ -516,77 +505,96 @@ module lane_cholesky (
             stall = 1'b1;
           end else begin
             issue.op = OP_QUOTIENT;
-            issue.dest = row;
-            issue.sel = row;
             issue.first = 1'b1;
             issue.last = row == 3'd7;
-            a_source = A_WEIGHT;
-            a_index = row;
-            b_source = B_RECIPROCAL;
+            issue.dest = row;
+            issue.index = row;
+            operand_load = 1'b1;
+            a_source = A_RECIPROCAL;
+            recip_index = row;
             b_index = row;
             quotient_pending_next = 1'b0;
             term_next = row + 3'd1;
+            half_next = 1'b0;
             if (row == 3'd7) begin
               row_next = 3'd6;
               quotient_pending_next = 1'b1;
             end
           end
-        end else if (weight_pending[term] || head_row[row] != term) begin
+        end else if (!half && weight_pending[term]) begin
           stall = 1'b1;
         end else begin
           issue.op = OP_BACK;
-          issue.dest = row;
+          issue.half = half;
           issue.last = term == 3'd7;
-          a_source = A_WEIGHT;
-          a_index = term;
-          b_source = B_COLUMN_CONJ;
-          b_index = row;
-          use_rotate[row] = 1'b1;
-          if (term == 3'd7) begin
-            if (row == 3'd0) begin
-              phase_next = PHASE_PEAK;
-              tap_next = 3'd0;
-              branch_next = 3'd0;
+          issue.dest = row;
+          operand_load = !half;
+          read_slot = slot(term, row);
+          b_index = term;
+          half_next = !half;
+          if (half) begin
+            if (term == 3'd7) begin
+              if (row == 3'd0) begin
+                phase_next = PHASE_SUM;
+                column_next = 3'd0;
+                term_next = 3'd3;
+              end else begin
+                row_next = row - 3'd1;
+                quotient_pending_next = 1'b1;
+              end
             end else begin
-              row_next = row - 3'd1;
-              quotient_pending_next = 1'b1;
+              term_next = term + 3'd1;
             end
-          end else begin
-            term_next = term + 3'd1;
           end
         end
       end
 
-      PHASE_PEAK, PHASE_SCALE: begin
-        if (weight_pending[branch]) begin
+      // column counts taps and term counts branches, w[0] last
+      PHASE_SUM: begin
+        if (!half && weight_pending[term]) begin
           stall = 1'b1;
         end else begin
-          issue.op = phase == PHASE_PEAK ? OP_PEAK : OP_SCALE;
-          issue.sel = tap;
-          issue.first = branch == (tap == 3'd4 ? 3'd4 : 3'd0);
-          issue.last = branch == (tap == 3'd0 ? 3'd3 : 3'd7);
-          a_source = A_WEIGHT;
-          a_index = branch;
-          b_source = B_CHANNEL_CONJ;
-          b_entry = stacked_entry(branch, tap);
-          if (issue.last) begin
-            if (tap == 3'd4) begin
-              phase_next = phase == PHASE_PEAK ? PHASE_SCALE : PHASE_FINISH;
-              tap_next = 3'd0;
-              branch_next = 3'd0;
+          issue.op = OP_SUM;
+          issue.half = half;
+          issue.first = term == (column == 3'd0 ? 3'd3 : 3'd7);
+          issue.last = term == (column == 3'd4 ? 3'd4 : 3'd0);
+          issue.dest = column;
+          operand_load = !half;
+          a_source = A_CHANNEL;
+          b_index = term;
+          half_next = !half;
+          if (half) begin
+            if (issue.last) begin
+              if (column == 3'd4) begin
+                phase_next = PHASE_DRAIN;
+              end else begin
+                column_next = column + 3'd1;
+                term_next = 3'd7;
+              end
             end else begin
-              tap_next = tap + 3'd1;
-              branch_next = tap == 3'd3 ? 3'd4 : 3'd0;
+              term_next = term - 3'd1;
             end
-          end else begin
-            branch_next = branch + 3'd1;
           end
         end
       end
 
-      PHASE_FINISH: begin
-        if (sum_ready && sum_scale && sum_tap == 3'd4) begin
-          phase_next = PHASE_IDLE;
+      PHASE_DRAIN: begin
+        if (tag3.op == OP_SUM && tag3.last && tag3.half) begin
+          phase_next = PHASE_SCALE;
+          term_next = 3'd0;
+          half_next = 1'b0;
+        end
+      end
+
+      // term counts taps and half the part
+      PHASE_SCALE: begin
+        read_slot = sum_slot({term, half});
+        half_next = !half;
+        if (half) begin
+          term_next = term + 3'd1;
+          if (term == 3'd4) begin
+            phase_next = PHASE_IDLE;
+          end
         end
       end
 
@@ -599,49 +607,46 @@ module lane_cholesky (
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       column <= '0;
-      step <= '0;
-      slot <= '0;
-      lower_issued <= 1'b0;
       row <= '0;
       term <= '0;
+      half <= 1'b0;
       quotient_pending <= 1'b0;
-      tap <= '0;
-      branch <= '0;
     end else if (start) begin
-      phase <= PHASE_DECOMPOSE;
+      phase <= PHASE_COLUMN0;
       column <= '0;
-      step <= '0;
-      slot <= '0;
-      lower_issued <= 1'b0;
+      row <= '0;
+      term <= '0;
+      half <= 1'b0;
     end else if (!stall) begin
       phase <= phase_next;
       column <= column_next;
-      step <= step_next;
-      slot <= slot_next;
-      lower_issued <= lower_issued_next;
       row <= row_next;
       term <= term_next;
+      half <= half_next;
       quotient_pending <= quotient_pending_next;
-      tap <= tap_next;
-      branch <= branch_next;
     end
   end
 
   // operands
-  logic [35:0] a_selected;
-  logic [35:0] b_column;
-  logic [23:0] b_channel;
+  logic [35:0] store_read;
+  logic [35:0] weight_read;
+  logic [35:0] lower_value;
+  logic [15:0] recip_read;
 
-  assign b_column = column_head[b_index];
-  assign b_channel = channel[b_entry * 24 +: 24];
-
+  assign store_read = read_slot < 5'd28 ? store[read_slot] : 36'd0;
+  // a weight written in this cycle is taken from its source
   always_comb begin
-    case (a_source)
-      A_COLUMN: a_selected = column_head[a_index];
-      A_WEIGHT: a_selected = weight[a_index];
-      default:  a_selected = '0;
-    endcase
+    if (tag2.op == OP_LOWER && tag2.dest == b_index) begin
+      weight_read = lower_value;
+    end else if (writes_weight(tag3) && tag3.dest == b_index) begin
+      weight_read = {acc_im[17:0], acc_re[17:0]};
+    end else begin
+      weight_read = weight[b_index];
+    end
   end
+  assign recip_read = reciprocal[recip_index];
+  assign channel_select = phase == PHASE_SUM ? stacked_entry(term, column) : stacked_entry(load_row, 3'd1);
+  assign channel_read = channel[channel_select * 24 +: 24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -652,306 +657,332 @@ module lane_cholesky (
       b_im <= '0;
     end else begin
       tag1 <= start ? '0 : issue;
-      a_re <= a_selected[17:0];
-      a_im <= a_selected[35:18];
-      case (b_source)
-        B_LOWER_CONJ: begin
-          b_re <= 17'(signed'(weight[0][17:0]));
-          b_im <= -17'(signed'(weight[0][35:18]));
+      if (issue.half && !operand_load) begin
+        a_re <= a_im;
+        a_im <= a_re;
+      end
+      if (operand_load) begin
+        case (a_source)
+          A_RECIPROCAL: begin
+            a_re <= signed'({2'b00, recip_read});
+            a_im <= signed'({2'b00, recip_read});
+          end
+          A_CHANNEL: begin
+            a_re <= 18'(signed'(channel_read[11:0]));
+            a_im <= 18'(signed'(channel_read[23:12]));
+          end
+          default: begin
+            a_re <= signed'(store_read[17:0]);
+            a_im <= signed'(store_read[35:18]);
+          end
+        endcase
+        if (b_reciprocal) begin
+          b_re <= signed'({2'b00, recip_read});
+          b_im <= signed'({2'b00, recip_read});
+        end else begin
+          b_re <= signed'(weight_read[17:0]);
+          b_im <= signed'(weight_read[35:18]);
         end
-        B_COLUMN: begin
-          b_re <= 17'(signed'(b_column[17:0]));
-          b_im <= 17'(signed'(b_column[35:18]));
+      end
+    end
+  end
+
+  // two real multipliers, a complex product over two cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag2 <= '0;
+      product0 <= '0;
+      product1 <= '0;
+    end else begin
+      tag2 <= start ? '0 : tag1;
+      product0 <= a_re * b_re;
+      product1 <= a_im * b_im;
+    end
+  end
+
+  // accumulate, one part a cycle
+  logic               negate0;
+  logic               negate1;
+  logic               decompose;
+  logic [33:0]        acc_part;
+  logic [33:0]        base;
+  logic signed [39:0] base_wide;
+  logic signed [39:0] total;
+  logic [17:0]        reduced;
+  logic [3:0]         scale_length;
+  logic [17:0]        sum_low;
+  logic signed [33:0] quotient0;
+  logic signed [33:0] quotient1;
+
+  assign decompose = tag2.op == OP_DIAG || tag2.op == OP_ROW || tag2.op == OP_FORWARD || tag2.op == OP_BACK;
+  assign acc_part = tag2.half ? acc_im : acc_re;
+
+  always_comb begin
+    if (tag2.first && (tag2.op == OP_DIAG || tag2.op == OP_ROW || tag2.op == OP_FORWARD)) begin
+      base = 34'(signed'(tag2.half ? element_im : element_re));
+    end else if (tag2.first) begin
+      base = '0;
+    end else begin
+      base = acc_part;
+    end
+  end
+
+  // base - floor(S / 2^14) = floor((base * 2^14 + 2^14 - 1 - S) / 2^14)
+  always_comb begin
+    negate0 = tag2.op == OP_BACK && tag2.half;
+    negate1 = (tag2.op == OP_ROW && tag2.half) || (tag2.op == OP_FORWARD && !tag2.half) || (tag2.op == OP_SUM && tag2.half);
+    if (decompose) begin
+      base_wide = {26'(signed'(base[17:0])), 14'h3fff};
+      negate0 = !negate0;
+      negate1 = !negate1;
+    end else begin
+      base_wide = 40'(signed'(base));
+    end
+  end
+
+  assign total = base_wide + (negate0 ? -40'(product0) : 40'(product0)) + (negate1 ? -40'(product1) : 40'(product1));
+  assign reduced = saturate18(40'(total >>> 14));
+  assign scale_length = recip_length[tag2.index];
+  assign quotient0 = product0 >>> scale_length;
+  assign quotient1 = product1 >>> scale_length;
+  assign lower_value = {18'(signed'(saturate16(40'(quotient1)))), 18'(signed'(saturate16(40'(quotient0))))};
+
+  // the upper parts of the whitened sums are kept in reciprocals 4 and 5, which are dead by then
+  assign acc_re = {recip_high[0][15:0], acc_low_re};
+  assign acc_im = {recip_high[1][15:0], acc_low_im};
+  assign sum_low = total[17:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_low_re <= '0;
+      acc_low_im <= '0;
+    end else begin
+      case (tag2.op)
+        OP_DIAG, OP_ROW, OP_FORWARD, OP_BACK: begin
+          if (tag2.half) begin
+            acc_low_im <= reduced;
+          end else begin
+            acc_low_re <= reduced;
+          end
         end
-        B_COLUMN_CONJ: begin
-          b_re <= 17'(signed'(b_column[17:0]));
-          b_im <= -17'(signed'(b_column[35:18]));
+        OP_SUM: begin
+          if (tag2.half) begin
+            acc_low_im <= sum_low;
+          end else begin
+            acc_low_re <= sum_low;
+          end
         end
-        B_RECIPROCAL: begin
-          b_re <= signed'({1'b0, reciprocal[b_index]});
-          b_im <= '0;
-        end
-        B_CHANNEL_CONJ: begin
-          b_re <= 17'(signed'(b_channel[11:0]));
-          b_im <= -17'(signed'(b_channel[23:12]));
+        OP_QUOTIENT: begin
+          acc_low_re <= saturate18(40'(quotient0));
+          acc_low_im <= saturate18(40'(quotient1));
         end
         default: begin
-          b_re <= '0;
-          b_im <= '0;
         end
       endcase
     end
   end
 
-  // complex multiply
+  // write back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag2 <= '0;
-      product_re <= '0;
-      product_im <= '0;
+      tag3 <= '0;
     end else begin
-      tag2 <= start ? '0 : tag1;
-      product_re <= a_re * b_re - a_im * b_im;
-      product_im <= a_re * b_im + a_im * b_re;
+      tag3 <= start ? '0 : tag2;
     end
   end
 
-  // accumulate
-  logic [3:0]         scale_length;
-  logic signed [35:0] scaled_re;
-  logic signed [35:0] scaled_im;
-  logic [35:0]        base;
-  logic [2:0]         base_stacked;
-  logic [23:0]        base_channel;
-  logic signed [22:0] difference_re;
-  logic signed [22:0] difference_im;
-  logic [35:0]        update;
-  logic               weight_write;
-  logic [35:0]        weight_value;
-  logic [6:0]         row_rotate;
-
-  assign scale_length = recip_length[tag2.sel];
-  assign scaled_re = product_re >>> scale_length;
-  assign scaled_im = product_im >>> scale_length;
-  assign base_channel = channel[stacked_entry(tag2.dest, 3'd1) * 24 +: 24];
+  logic        store_write;
+  logic [4:0]  store_slot;
+  logic [35:0] store_data;
 
   always_comb begin
-    case (tag2.op)
-      OP_DIAG: base = weight[1];
-      OP_ROW: base = column_head[tag2.dest];
-      OP_INIT: base = {18'(signed'(base_channel[23:12])), 18'(signed'(base_channel[11:0]))};
-      OP_FORWARD: base = tag2.first ? {18'(signed'(base_channel[23:12])), 18'(signed'(base_channel[11:0]))} : weight[tag2.dest];
-      default: base = weight[tag2.dest];
-    endcase
-  end
-
-  // the initial row value takes no product
-  assign difference_re = 23'(signed'(base[17:0])) - (tag2.op == OP_INIT ? 23'sd0 : 23'(signed'(product_re[35:14])));
-  assign difference_im = 23'(signed'(base[35:18])) - (tag2.op == OP_INIT ? 23'sd0 : 23'(signed'(product_im[35:14])));
-  assign update = {saturate18(40'(difference_im)), saturate18(40'(difference_re))};
-
-  always_comb begin
-    weight_write = 1'b0;
-    weight_value = update;
-    row_rotate = '0;
-    diag_final = 1'b0;
-    case (tag2.op)
-      OP_LOWER: begin
-        weight_write = 1'b1;
-        weight_value = {18'(signed'(saturate16(40'(scaled_im)))), 18'(signed'(saturate16(40'(scaled_re))))};
-      end
-      OP_QUOTIENT: begin
-        weight_write = 1'b1;
-        weight_value = {saturate18(40'(scaled_im)), saturate18(40'(scaled_re))};
-      end
-      OP_DIAG: begin
-        weight_write = 1'b1;
-        weight_value = {weight[1][35:18], update[17:0]};
-        diag_final = tag2.last;
-      end
-      OP_INIT, OP_FORWARD, OP_BACK: begin
-        weight_write = 1'b1;
-      end
-      OP_ROW: begin
-        row_rotate[tag2.dest] = 1'b1;
-      end
-      default: begin
-      end
-    endcase
-    if (load_tag3.valid && load_tag3.diag && load_tag3.column == 3'd0) begin
-      diag_final = 1'b1;
+    store_write = 1'b0;
+    store_slot = '0;
+    store_data = '0;
+    if (column_write) begin
+      store_write = 1'b1;
+      store_slot = slot(row, 3'd0);
+      store_data = weight_read;
+    end else if (tag1.op == OP_DIAG) begin
+      // M[j][k] is dead once read, so L[j][k] takes its slot from the operand register
+      store_write = 1'b1;
+      store_slot = slot(tag1.dest, tag1.index);
+      store_data = {b_im, b_re};
+    end else if (tag3.last && tag3.op == OP_ROW && tag3.half) begin
+      store_write = 1'b1;
+      store_slot = slot(tag3.dest, tag3.index);
+      store_data = {acc_im[17:0], acc_re[17:0]};
+    end else if (tag3.last && tag3.op == OP_SUM) begin
+      store_write = 1'b1;
+      store_slot = sum_slot({tag3.dest, tag3.half});
+      store_data = tag3.half ? 36'(signed'(acc_im)) : 36'(signed'(acc_re));
     end
   end
 
+  // column 0 holds elements and then L, both within 16 bits
+  for (genvar s = 0; s < 28; s++) begin : g_store
+    localparam bit NARROW = s == 0 || s == 1 || s == 3 || s == 6 || s == 10 || s == 15 || s == 21;
+    if (NARROW) begin : g_narrow
+      logic [15:0] entry_re;
+      logic [15:0] entry_im;
+      assign store[s] = {{2{entry_im[15]}}, entry_im, {2{entry_re[15]}}, entry_re};
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_re <= '0;
+          entry_im <= '0;
+        end else if (store_write && store_slot == 5'(s)) begin
+          entry_re <= store_data[15:0];
+          entry_im <= store_data[33:18];
+        end
+      end
+    end else begin : g_wide
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          store[s] <= '0;
+        end else if (store_write && store_slot == 5'(s)) begin
+          store[s] <= store_data;
+        end
+      end
+    end
+  end
+
+  // during the decomposition the weights hold the current row of L
   for (genvar i = 0; i < 8; i++) begin : g_weight
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         weight[i] <= '0;
-      end else if (weight_write && tag2.dest == 3'(i)) begin
-        weight[i] <= weight_value;
-      end else if (i == 1 && load_tag3.valid && load_tag3.diag) begin
-        weight[i] <= {18'd0, element_value};
+      end else if (tag2.op == OP_LOWER && tag2.dest == 3'(i)) begin
+        weight[i] <= lower_value;
+      end else if (writes_weight(tag3) && tag3.dest == 3'(i)) begin
+        weight[i] <= {acc_im[17:0], acc_re[17:0]};
+      end else if (i == 0 && initial_write) begin
+        weight[i] <= {18'(signed'(channel_read[23:12])), 18'(signed'(channel_read[11:0]))};
+      end else if (i == 7 && element_fill && load_state == LOAD_CHANNEL) begin
+        weight[i] <= {2'b00, 16'(signed'(channel_read[23:12])), 2'b00, 16'(signed'(channel_read[11:0]))};
+      end else if (i == 7 && element_fill) begin
+        weight[i] <= {2'b00, value_im, 2'b00, value_re};
       end
     end
   end
 
-  // column store: column c holds rows c+1..7 of M, later of L, and turns through its head
-  assign column_head[7] = '0;
-  assign head_row[7] = '0;
-
-  logic [6:0] idle_rotate;
-  logic [6:0] row_busy;
-
-  for (genvar c = 0; c < 7; c++) begin : g_column
-    localparam int LENGTH = 7 - c;
-    logic [35:0] entry [LENGTH];
-    logic        load_write;
-    logic        rotate;
-    logic [35:0] tail;
-    logic [2:0]  target;
-    logic [2:0]  head;
-
-    assign column_head[c] = entry[0];
-    assign head_row[c] = head;
-    assign load_write = load_tag3.valid && !load_tag3.norm && !load_tag3.diag && load_tag3.column == 3'(c);
-    assign row_busy[c] = (tag1.op == OP_ROW && tag1.dest == 3'(c)) || (tag2.op == OP_ROW && tag2.dest == 3'(c));
-
-    // between its own steps a column turns to the row that the next column needs
-    always_comb begin
-      if (step != 3'd0 && 3'(c) < op_column) begin
-        target = column == 3'd7 ? 3'(c + 1) : column + 3'd1;
-      end else begin
-        target = column;
-      end
-    end
-
-    assign idle_rotate[c] = phase == PHASE_DECOMPOSE && column != 3'd0 && 3'(c) < column && !(step != 3'd0 && 3'(c) == op_column) && !row_busy[c] && head != target;
-    assign rotate = (load_write && !load_tag3.imag) || row_rotate[c] || (use_rotate[c] && !stall) || idle_rotate[c];
-
-    always_comb begin
-      if (load_write) begin
-        tail = {entry[0][35:18], element_value};
-      end else if (row_rotate[c]) begin
-        tail = update;
-      end else if (use_lower[c]) begin
-        tail = weight[0];
-      end else begin
-        tail = entry[0];
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int n = 0; n < LENGTH; n++) begin
-          entry[n] <= '0;
-        end
-        head <= 3'(c + 1);
-      end else if (start) begin
-        head <= 3'(c + 1);
-      end else if (rotate) begin
-        for (int n = 0; n < LENGTH - 1; n++) begin
-          entry[n] <= entry[n + 1];
-        end
-        entry[LENGTH - 1] <= tail;
-        head <= head == 3'd7 ? 3'(c + 1) : head + 3'd1;
-      end else if (load_write) begin
-        entry[LENGTH - 1][35:18] <= element_value;
-      end
-    end
-  end
+  // element buffer and divider control
+  assign element_take = (phase == PHASE_COLUMN0 && element_valid) || (tag2.first && tag2.op == OP_DIAG)
+                      || (tag2.first && (tag2.op == OP_ROW || tag2.op == OP_FORWARD) && tag2.half);
+  assign divide_start = (phase == PHASE_COLUMN0 && element_valid && row == 3'd0) || (tag3.op == OP_DIAG && tag3.last);
 
   // reciprocals
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_start <= 1'b0;
-      diag_free <= 1'b0;
       divided <= '0;
     end else if (start) begin
-      divide_start <= 1'b0;
-      diag_free <= 1'b1;
       divided <= '0;
-    end else begin
-      divide_start <= diag_final;
-      if (divide_start) begin
-        diag_free <= 1'b1;
-      end else if (load_issue && load_diag && load_state == LOAD_ELEMENTS) begin
-        diag_free <= 1'b0;
-      end
-      if (divide_done) begin
-        divided <= divided + 4'd1;
-      end
+    end else if (divide_done) begin
+      divided <= divided + 4'd1;
     end
   end
 
+  assign divider_active = phase != PHASE_IDLE && phase != PHASE_SUM && phase != PHASE_DRAIN && phase != PHASE_SCALE;
+  assign divide_step = divider_active && divide_count != 4'd0;
+  assign divide_done = divider_active && divide_count == 4'd1;
+
+  // the whitened channel is written only at the end, so its register holds the divider
+  // state and reciprocals 0 to 3 until then
   for (genvar i = 0; i < 8; i++) begin : g_reciprocal
+    if (i < 4) begin : g_low
+      assign recip_entry[i] = coefficients[34 + i * 20 +: 20];
+    end else begin : g_high
+      assign recip_entry[i] = recip_high[i - 4];
+    end
+    assign reciprocal[i] = recip_entry[i][15:0];
+    assign recip_length[i] = recip_entry[i][19:16];
+  end
+
+  for (genvar i = 4; i < 8; i++) begin : g_recip_high
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        reciprocal[i] <= '0;
-        recip_length[i] <= '0;
-      end else if (divide_done && divided == 4'(i)) begin
-        reciprocal[i] <= divide_reciprocal;
-        recip_length[i] <= divide_length;
+        recip_high[i - 4] <= '0;
+      end else if (divide_start && divided == 4'(i)) begin
+        recip_high[i - 4] <= {divide_length, 15'd0, divide_first};
+      end else if (divide_step && divided == 4'(i)) begin
+        recip_high[i - 4][15:0] <= {recip_high[i - 4][12:0], divide_bits};
+      end else if (i < 6 && tag2.op == OP_SUM && tag2.half == (i == 5)) begin
+        recip_high[i - 4][15:0] <= total[33:18];
       end
     end
   end
 
+  assign divide_count = coefficients[3:0];
+  assign divide_mantissa = coefficients[18:4];
+  assign divide_remainder = coefficients[33:19];
+
   lane_cholesky_divider u_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (start),
-    .start     (divide_start),
-    .value     (weight[1][17:0]),
-    .done      (divide_done),
-    .reciprocal(divide_reciprocal),
-    .length    (divide_length)
+    .start         (divide_start),
+    .value         (phase == PHASE_COLUMN0 ? 18'(signed'(element_re)) : acc_re[17:0]),
+    .count         (divide_count),
+    .mantissa      (divide_mantissa),
+    .remainder     (divide_remainder),
+    .count_next    (divide_count_next),
+    .mantissa_next (divide_mantissa_next),
+    .remainder_next(divide_remainder_next),
+    .first_bit     (divide_first),
+    .bits          (divide_bits),
+    .length        (divide_length)
   );
 
-  // whitened channel sums, a peak pass and a scaling pass
-  logic [33:0]        magnitude_re;
-  logic [33:0]        magnitude_im;
-  logic [5:0]         bits_re;
-  logic [5:0]         bits_im;
-  logic [5:0]         bits_larger;
-  logic signed [41:0] widened_re;
-  logic signed [41:0] widened_im;
+  // peak, shift and the whitened channel
+  logic [33:0]        peak_value;
+  logic [33:0]        magnitude;
+  logic [5:0]         magnitude_bits;
+  logic signed [33:0] scale_value;
+  logic signed [41:0] widened;
   logic [4:0]         scale_shift;
-  logic signed [5:0]  shift_value;
 
-  assign magnitude_re = sum_re[33] ? 34'(-sum_re) : sum_re;
-  assign magnitude_im = sum_im[33] ? 34'(-sum_im) : sum_im;
-  assign bits_re = bit_length(magnitude_re);
-  assign bits_im = bit_length(magnitude_im);
-  assign bits_larger = bits_re > bits_im ? bits_re : bits_im;
-  assign shift_value = signed'(shift);
-  assign scale_shift = 5'(shift_value + 6'sd8);
-  assign widened_re = signed'({sum_re, 8'd0}) >>> scale_shift;
-  assign widened_im = signed'({sum_im, 8'd0}) >>> scale_shift;
+  assign peak_value = tag3.half ? acc_im : acc_re;
+  assign magnitude = peak_value[33] ? 34'(-peak_value) : peak_value;
+  assign magnitude_bits = bit_length(magnitude);
+  assign scale_value = signed'(store_read[33:0]);
+  assign scale_shift = peak_bits < 6'd3 ? 5'd0 : 5'(peak_bits - 6'd3);
+  assign shift = 6'(signed'({1'b0, scale_shift}) - 6'sd8);
+  assign widened = signed'({scale_value, 8'd0}) >>> scale_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_re <= '0;
-      sum_im <= '0;
-      sum_ready <= 1'b0;
-      sum_scale <= 1'b0;
-      sum_tap <= '0;
-      peak_done <= 1'b0;
       peak_bits <= '0;
-      shift <= '0;
       done <= 1'b0;
-      for (int k = 0; k < 5; k++) begin
-        coeff_re[k] <= '0;
-        coeff_im[k] <= '0;
-      end
+      coefficients <= '0;
     end else begin
-      sum_ready <= 1'b0;
-      peak_done <= 1'b0;
       done <= 1'b0;
       if (start) begin
         peak_bits <= '0;
+        coefficients[3:0] <= '0;
       end else begin
-        if (tag2.op == OP_PEAK || tag2.op == OP_SCALE) begin
-          sum_re <= (tag2.first ? 34'sd0 : sum_re) + 34'(product_re);
-          sum_im <= (tag2.first ? 34'sd0 : sum_im) - 34'(product_im);
-          sum_ready <= tag2.last;
-          sum_scale <= tag2.op == OP_SCALE;
-          sum_tap <= tag2.sel;
+        if (divider_active) begin
+          coefficients[33:0] <= {divide_remainder_next, divide_mantissa_next, divide_count_next};
         end
-        if (sum_ready && !sum_scale) begin
-          if (bits_larger > peak_bits) begin
-            peak_bits <= bits_larger;
+        for (int i = 0; i < 4; i++) begin
+          if (divide_start && divided == 4'(i)) begin
+            coefficients[34 + i * 20 +: 20] <= {divide_length, 15'd0, divide_first};
+          end else if (divide_step && divided == 4'(i)) begin
+            coefficients[34 + i * 20 +: 16] <= {recip_entry[i][12:0], divide_bits};
           end
-          peak_done <= sum_tap == 3'd4;
         end
-        if (peak_done) begin
-          shift <= peak_bits < 6'd3 ? 6'h38 : 6'(peak_bits - 6'd11);
+        if (tag3.op == OP_SUM && tag3.last && magnitude_bits > peak_bits) begin
+          peak_bits <= magnitude_bits;
         end
-        if (sum_ready && sum_scale) begin
-          coeff_re[sum_tap] <= saturate12(48'(widened_re));
-          coeff_im[sum_tap] <= saturate12(48'(widened_im));
-          done <= sum_tap == 3'd4;
+        if (phase == PHASE_SCALE) begin
+          coefficients[{term, half} * 12 +: 12] <= saturate12(48'(widened));
+          done <= term == 3'd4 && half;
         end
       end
     end
   end
+
+  // a first operation may issue before the element it takes is loaded, so the buffer
+  // must be refilled in the cycle the element before it is taken
+  one_store_write: assert property (@(posedge clk) disable iff (!rst_n)
+    tag1.op == OP_DIAG |-> !column_write && !(tag3.last && tag3.half && tag3.op == OP_ROW) && !(tag3.last && tag3.op == OP_SUM));
+
+  first_element: assert property (@(posedge clk) disable iff (!rst_n)
+    tag2.first && (tag2.op == OP_DIAG || tag2.op == OP_ROW || tag2.op == OP_FORWARD) |-> element_valid);
 
 endmodule

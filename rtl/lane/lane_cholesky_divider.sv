@@ -1,21 +1,20 @@
 module lane_cholesky_divider (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               clear,
   input  logic               start,
   input  logic signed [17:0] value,
-  output logic               done,
-  output logic [15:0]        reciprocal,
+  input  logic [3:0]         count,
+  input  logic [14:0]        mantissa,
+  input  logic [14:0]        remainder,
+  output logic [3:0]         count_next,
+  output logic [14:0]        mantissa_next,
+  output logic [14:0]        remainder_next,
+  output logic               first_bit,
+  output logic [2:0]         bits,
   output logic [3:0]         length
 );
 
   logic [14:0] clamped;
-  logic [3:0]  clamped_length;
-  logic [14:0] mantissa;
-  logic [14:0] remainder;
-  logic [15:0] doubled;
-  logic        fits;
-  logic [4:0]  count;
+  logic [14:0] normalized;
+  logic [14:0] partial [4];
 
   // d clamped to 1..32767
   always_comb begin
@@ -29,41 +28,44 @@ module lane_cholesky_divider (
   end
 
   always_comb begin
-    clamped_length = 4'd1;
+    length = 4'd1;
     for (int b = 1; b < 15; b++) begin
       if (clamped[b]) begin
-        clamped_length = 4'(b + 1);
+        length = 4'(b + 1);
       end
     end
   end
 
-  // restoring division of 2^29 by the mantissa, one quotient bit a cycle
-  assign doubled = {remainder, 1'b0};
-  assign fits = doubled >= {1'b0, mantissa};
+  assign normalized = clamped << (4'd15 - length);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mantissa <= '0;
-      remainder <= '0;
-      reciprocal <= '0;
-      length <= '0;
-      count <= '0;
-      done <= 1'b0;
-    end else begin
-      done <= 1'b0;
-      if (clear) begin
-        count <= '0;
-      end else if (start) begin
-        mantissa <= clamped << (4'd15 - clamped_length);
-        length <= clamped_length;
-        remainder <= 15'h2000;
-        count <= 5'd16;
-      end else if (count != 5'd0) begin
-        remainder <= fits ? 15'(doubled - {1'b0, mantissa}) : doubled[14:0];
-        reciprocal <= {reciprocal[14:0], fits};
-        count <= count - 5'd1;
-        done <= count == 5'd1;
+  // restoring division of 2^29 by the mantissa: the first quotient bit is set only for a
+  // mantissa of 2^14 and is taken at the start, the other fifteen come three a cycle
+  assign first_bit = normalized == 15'h4000;
+
+  always_comb begin
+    partial[0] = remainder;
+    for (int step = 0; step < 3; step++) begin
+      if ({partial[step], 1'b0} >= {1'b0, mantissa}) begin
+        bits[2 - step] = 1'b1;
+        partial[step + 1] = 15'({partial[step], 1'b0} - {1'b0, mantissa});
+      end else begin
+        bits[2 - step] = 1'b0;
+        partial[step + 1] = 15'({partial[step], 1'b0});
       end
+    end
+  end
+
+  always_comb begin
+    count_next = count;
+    mantissa_next = mantissa;
+    remainder_next = remainder;
+    if (start) begin
+      count_next = 4'd5;
+      mantissa_next = normalized;
+      remainder_next = first_bit ? 15'd0 : 15'h4000;
+    end else if (count != 4'd0) begin
+      count_next = count - 4'd1;
+      remainder_next = partial[3];
     end
   end
 

@@ -12,18 +12,12 @@ module lane_estimate (
   output logic [383:0] channel
 );
 
-  localparam int LAGS = 10;
   localparam int COMPONENTS = 8;
-  localparam int WORDS = 25;
-  localparam int ENERGY_STEPS = 12;
+  localparam logic [4:0] LAST_WORD = 5'd16;
+  localparam logic [2:0] LAST_SEARCH = 3'd4;
+  localparam logic [2:0] FIRST_TAPS = 3'd5;
+  localparam logic [2:0] LAST_TAPS = 3'd6;
   localparam logic [7:0] FIRST_ADDRESS = 8'd63;
-
-  typedef enum logic [1:0] {
-    IDLE,
-    ACCUMULATE,
-    ENERGY,
-    ALIGN
-  } state_t;
 
   function automatic logic [25:0] tsc_bits(input logic [2:0] code);
     case (code)
@@ -38,180 +32,264 @@ module lane_estimate (
     endcase
   endfunction
 
-  state_t state;
-  logic [4:0] read_count;
+  // each pass reads 17 training words and correlates two neighbouring lags,
+  // lag 2p in bank a (words 0..15) and lag 2p+1 in bank b (words 1..16).
+  // passes 0..4 give the ten lag energies, passes 5 and 6 recompute the
+  // taps of the chosen window.
+  logic [4:0] read_word;
+  logic [2:0] read_pass;
+  logic       waiting;
+  logic [4:0] data_word;
+  logic [2:0] data_pass;
   logic [1:0] read_pipe;
-  logic [4:0] word;
-  logic [3:0] step;
-  logic [2:0] align_count;
+  logic [1:0] sign_pipe [3];
+  logic       data_valid;
 
-  logic signed [15:0] acc [LAGS][COMPONENTS];
-  logic signed [15:0] sample [COMPONENTS];
-  logic signed [15:0] negated [COMPONENTS];
-  logic [15:0] core;
+  logic       issue;
+  logic [4:0] next_word;
+  logic [2:0] next_pass;
+  logic [3:0] next_lag;
+  logic [25:0] training;
 
-  logic [15:0] magnitude [COMPONENTS];
-  logic [18:0] lag_energy;
-  logic [18:0] energy [4];
-  logic [20:0] window;
-  logic [2:0]  window_offset;
-  logic [20:0] best;
+  logic [2:0]  chosen;
+  logic        decide;
+  logic        compare;
+  logic [2:0]  candidate;
 
-  logic data_valid;
-  logic rotate;
-
-  // training core, bit set for a symbol of -1
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      core[i] = tsc_bits(tsc)[20 - i];
-    end
-  end
-
-  // sample components, branch b real at 2b and imaginary at 2b+1
-  always_comb begin
-    sample[0] = 16'(signed'(rd_data0[11:0]));
-    sample[1] = 16'(signed'(rd_data0[23:12]));
-    sample[2] = 16'(signed'(rd_data0[35:24]));
-    sample[3] = 16'(signed'(rd_data0[47:36]));
-    sample[4] = 16'(signed'(rd_data1[11:0]));
-    sample[5] = 16'(signed'(rd_data1[23:12]));
-    sample[6] = 16'(signed'(rd_data1[35:24]));
-    sample[7] = 16'(signed'(rd_data1[47:36]));
-    for (int c = 0; c < COMPONENTS; c++) begin
-      negated[c] = -sample[c];
-    end
-  end
-
+  assign training = tsc_bits(tsc);
   assign data_valid = read_pipe[1];
-  assign rotate = (state == ENERGY && step < 4'd10) || (state == ALIGN && align_count != offset);
 
-  // sequencer
+  // next read request
+  always_comb begin
+    issue = 1'b0;
+    next_word = '0;
+    next_pass = read_pass;
+    if (start) begin
+      issue = 1'b1;
+      next_pass = '0;
+    end else if (rd_en && read_word != LAST_WORD) begin
+      issue = 1'b1;
+      next_word = read_word + 5'd1;
+    end else if (rd_en && read_pass != LAST_SEARCH && read_pass != LAST_TAPS) begin
+      issue = 1'b1;
+      next_pass = read_pass + 3'd1;
+    end else if (waiting && decide) begin
+      issue = 1'b1;
+      next_pass = FIRST_TAPS;
+    end
+    if (next_pass >= FIRST_TAPS) begin
+      next_lag = 4'(chosen) + {2'b00, next_pass == LAST_TAPS, 1'b0};
+    end else begin
+      next_lag = {next_pass, 1'b0};
+    end
+  end
+
+  // read side, with the training signs of both banks sent along with the word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      read_count <= '0;
       rd_en <= 1'b0;
       rd_addr <= '0;
+      read_word <= '0;
+      read_pass <= '0;
+      waiting <= 1'b0;
       read_pipe <= '0;
-      word <= '0;
-      step <= '0;
-      align_count <= '0;
+      for (int i = 0; i < 3; i++) begin
+        sign_pipe[i] <= '0;
+      end
+    end else begin
+      rd_en <= issue;
+      read_pipe <= {read_pipe[0], rd_en};
+      sign_pipe[1] <= sign_pipe[0];
+      sign_pipe[2] <= sign_pipe[1];
+      if (issue) begin
+        rd_addr <= FIRST_ADDRESS + 8'(next_lag) + 8'(next_word);
+        read_word <= next_word;
+        read_pass <= next_pass;
+        sign_pipe[0] <= {training[5'd21 - next_word], training[5'd20 - next_word]};
+      end else begin
+        rd_addr <= '0;
+        sign_pipe[0] <= '0;
+      end
+      if (start) begin
+        waiting <= 1'b0;
+      end else if (rd_en && read_word == LAST_WORD && read_pass == LAST_SEARCH) begin
+        waiting <= 1'b1;
+      end else if (decide) begin
+        waiting <= 1'b0;
+      end
+    end
+  end
+
+  // data side position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_word <= '0;
+      data_pass <= '0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
-      read_pipe <= {read_pipe[0], rd_en};
-
-      if (state == ACCUMULATE && read_count != WORDS[4:0]) begin
-        rd_en <= 1'b1;
-        rd_addr <= FIRST_ADDRESS + 8'(read_count);
-        read_count <= read_count + 5'd1;
-      end else begin
-        rd_en <= 1'b0;
-        rd_addr <= '0;
+      done <= data_valid && data_word == LAST_WORD && data_pass == LAST_TAPS;
+      if (start) begin
+        data_word <= '0;
+        data_pass <= '0;
+      end else if (data_valid && data_word == LAST_WORD) begin
+        data_word <= '0;
+        data_pass <= data_pass + 3'd1;
+      end else if (data_valid) begin
+        data_word <= data_word + 5'd1;
       end
-
-      if (data_valid) begin
-        word <= word + 5'd1;
-      end
-
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= ACCUMULATE;
-            read_count <= '0;
-            word <= '0;
-          end
-        end
-        ACCUMULATE: begin
-          if (data_valid && word == 5'(WORDS - 1)) begin
-            state <= ENERGY;
-            step <= '0;
-          end
-        end
-        ENERGY: begin
-          step <= step + 4'd1;
-          if (step == 4'(ENERGY_STEPS - 1)) begin
-            state <= ALIGN;
-            align_count <= '0;
-          end
-        end
-        default: begin
-          if (align_count == offset) begin
-            state <= IDLE;
-            done <= 1'b1;
-          end else begin
-            align_count <= align_count + 3'd1;
-          end
-        end
-      endcase
     end
   end
 
-  // lag accumulators; the energy and align phases rotate them towards lag 0
+  // correlation banks; sums wrap at 16 bits, which keeps both +32768 and
+  // -32768 as 0x8000 with the right magnitude and tap
+  logic signed [15:0] bank_a [COMPONENTS];
+  logic signed [15:0] bank_b [COMPONENTS];
+  logic signed [15:0] sample [COMPONENTS];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      sample[c] = 16'(signed'(rd_data0[c * 12 +: 12]));
+      sample[c + 4] = 16'(signed'(rd_data1[c * 12 +: 12]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lag = 0; lag < LAGS; lag++) begin
-        for (int c = 0; c < COMPONENTS; c++) begin
-          acc[lag][c] <= '0;
-        end
-      end
-    end else if (rotate) begin
-      for (int lag = 0; lag < LAGS; lag++) begin
-        for (int c = 0; c < COMPONENTS; c++) begin
-          acc[lag][c] <= acc[(lag + 1) % LAGS][c];
-        end
+      for (int c = 0; c < COMPONENTS; c++) begin
+        bank_a[c] <= '0;
+        bank_b[c] <= '0;
       end
     end else if (data_valid) begin
-      for (int lag = 0; lag < LAGS; lag++) begin
-        if (word >= 5'(lag) && word <= 5'(lag + 15)) begin
-          for (int c = 0; c < COMPONENTS; c++) begin
-            acc[lag][c] <= (word == 5'(lag) ? 16'sd0 : acc[lag][c])
-                         + (core[4'(word - 5'(lag))] ? negated[c] : sample[c]);
-          end
+      for (int c = 0; c < COMPONENTS; c++) begin
+        if (data_word != LAST_WORD) begin
+          bank_a[c] <= (data_word == 5'd0 ? 16'sd0 : bank_a[c])
+                     + (sample[c] ^ {16{sign_pipe[2][0]}}) + 16'(sign_pipe[2][0]);
+        end
+        if (data_word != 5'd0) begin
+          bank_b[c] <= (data_word == 5'd1 ? 16'sd0 : bank_b[c])
+                     + (sample[c] ^ {16{sign_pipe[2][1]}}) + 16'(sign_pipe[2][1]);
         end
       end
     end
   end
 
-  // energy of the lag at position 0
+  // lag energies: bank a at its last word, bank b one cycle later; each is
+  // kept as two half sums until the next lag arrives, to keep the magnitude
+  // sums and the window sum in separate cycles
+  logic        energy_a;
+  logic        energy_b;
+  logic        pending;
+  logic [3:0]  lags;
+  logic [16:0] half_a [2];
+  logic [16:0] half_b [2];
+  logic [16:0] half [2];
+  logic [17:0] energy [1:3];
+  logic [19:0] window;
+  logic [19:0] best;
+
+  assign energy_a = data_valid && data_word == LAST_WORD && data_pass <= LAST_SEARCH;
+
+  // every code has both signs in its core, so a lag sum stays within
+  // +-32767 and its magnitude within 15 bits
+  function automatic logic [16:0] magnitudes(input logic signed [15:0] value [COMPONENTS], input int first);
+    magnitudes = '0;
+    for (int c = first; c < first + 4; c++) begin
+      magnitudes = magnitudes + 17'(value[c][14:0] ^ {15{value[c][15]}}) + 17'(value[c][15]);
+    end
+  endfunction
+
+  // one sum per bank, so that the bank choice comes after the adders
   always_comb begin
-    lag_energy = '0;
-    for (int c = 0; c < COMPONENTS; c++) begin
-      magnitude[c] = acc[0][c][15] ? 16'(-acc[0][c]) : 16'(acc[0][c]);
-      lag_energy = lag_energy + {3'b000, magnitude[c]};
+    for (int h = 0; h < 2; h++) begin
+      half_a[h] = magnitudes(bank_a, 4 * h);
+      half_b[h] = magnitudes(bank_b, 4 * h);
     end
   end
 
-  // four-lag windows, first maximum wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      energy_b <= 1'b0;
+      pending <= 1'b0;
+      compare <= 1'b0;
+      lags <= '0;
+      half[0] <= '0;
+      half[1] <= '0;
+      for (int i = 1; i < 4; i++) begin
         energy[i] <= '0;
       end
       window <= '0;
-      window_offset <= '0;
-      best <= '0;
-      offset <= '0;
-    end else if (state == ENERGY) begin
-      energy[0] <= lag_energy;
-      for (int i = 1; i < 4; i++) begin
-        energy[i] <= energy[i - 1];
+    end else begin
+      energy_b <= energy_a;
+      pending <= (energy_a || energy_b) && lags >= 4'd3;
+      compare <= pending;
+      if (start) begin
+        lags <= '0;
+      end else if (energy_a || energy_b) begin
+        lags <= lags + 4'd1;
       end
-      window <= 21'(energy[0]) + 21'(energy[1]) + 21'(energy[2]) + 21'(energy[3]);
-      window_offset <= 3'(step - 4'd4);
-      if (step >= 4'd5 && (window_offset == 3'd0 || window > best)) begin
-        best <= window;
-        offset <= window_offset;
+      if (energy_a || energy_b) begin
+        half[0] <= energy_b ? half_b[0] : half_a[0];
+        half[1] <= energy_b ? half_b[1] : half_a[1];
+        energy[1] <= 18'(half[0]) + 18'(half[1]);
+        energy[2] <= energy[1];
+        energy[3] <= energy[2];
+      end
+      if (pending) begin
+        window <= 20'(half[0]) + 20'(half[1]) + 20'(energy[1]) + 20'(energy[2]) + 20'(energy[3]);
       end
     end
   end
 
-  // channel taps, lag offset+k sits at position k after alignment
+  // first maximum wins; the last comparison also starts the tap passes
+  assign chosen = (compare && (candidate == 3'd0 || window > best)) ? candidate : offset;
+  assign decide = compare && candidate == 3'd6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate <= '0;
+      best <= '0;
+      offset <= '0;
+    end else begin
+      if (start) begin
+        candidate <= '0;
+      end else if (compare) begin
+        candidate <= candidate + 3'd1;
+      end
+      if (compare && (candidate == 3'd0 || window > best)) begin
+        best <= window;
+        offset <= candidate;
+      end
+    end
+  end
+
+  // taps 0 and 1 from pass 5, taps 2 and 3 stay in the banks after pass 6
+  logic [11:0] tap_re [4][2];
+  logic [11:0] tap_im [4][2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          tap_re[b][k] <= '0;
+          tap_im[b][k] <= '0;
+        end
+      end
+    end else if (data_valid && data_word == 5'd0 && data_pass == LAST_TAPS) begin
+      for (int b = 0; b < 4; b++) begin
+        tap_re[b][0] <= bank_a[2 * b][15:4];
+        tap_im[b][0] <= bank_a[2 * b + 1][15:4];
+        tap_re[b][1] <= bank_b[2 * b][15:4];
+        tap_im[b][1] <= bank_b[2 * b + 1][15:4];
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 4; k++) begin
-        channel[(b * 4 + k) * 24 +: 24] = {acc[k][2 * b + 1][15:4], acc[k][2 * b][15:4]};
-      end
+      channel[(b * 4) * 24 +: 24] = {tap_im[b][0], tap_re[b][0]};
+      channel[(b * 4 + 1) * 24 +: 24] = {tap_im[b][1], tap_re[b][1]};
+      channel[(b * 4 + 2) * 24 +: 24] = {bank_a[2 * b + 1][15:4], bank_a[2 * b][15:4]};
+      channel[(b * 4 + 3) * 24 +: 24] = {bank_b[2 * b + 1][15:4], bank_b[2 * b][15:4]};
     end
   end
 

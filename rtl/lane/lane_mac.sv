@@ -1,5 +1,5 @@
 module lane_mac #(
-  parameter int MAC_COUNT = 2
+  parameter int MAC_COUNT = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -221,9 +221,11 @@ module lane_mac #(
   end
 
   // residuals of the training part
-  logic [4:0]  residual_word;
+  logic [4:0]  known_word;
   logic [25:0] training;
   logic [3:0]  negative;
+  logic [11:0] known_low [8];
+  logic [1:0]  known_high [8];
   logic [23:0] sample [4];
   logic [23:0] residual [4];
   logic [23:0] error_now [4];
@@ -236,68 +238,87 @@ module lane_mac #(
   assign training = tsc_bits(tsc);
 
   // symbol k taps back from position nr = word + 3 is training[nr - k],
-  // held MSB first, with a set bit for -1; registered a word ahead to keep
-  // the code table off the path from the burst memory
+  // held MSB first, with a set bit for -1
   function automatic logic [3:0] known_signs(input logic [25:0] bits, input logic [4:0] word);
     for (int k = 0; k < 4; k++) begin
       known_signs[k] = bits[5'd22 - word + 5'(k)];
     end
   endfunction
 
+  // the signs of a word are ready the cycle before its read is issued and
+  // its known sum the cycle before its data, so only a 12-bit subtraction
+  // and the saturation follow the burst memory.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       negative <= '0;
+      known_word <= '0;
     end else if (state == IDLE && cov_start) begin
       negative <= known_signs(training, 5'd0);
-    end else if (cov_pipe[2]) begin
-      negative <= known_signs(training, residual_word + 5'd1);
+      known_word <= '0;
+    end else if (cov_pipe[1]) begin
+      negative <= known_signs(training, known_word + 5'd1);
+      known_word <= known_word + 5'd1;
     end
   end
+
+  // a known sum K (component c = 2b for re, 2b+1 for im, |K| <= 8192) is
+  // kept as its low 12 bits and a class of K >> 12: 0, -1, >= 1 (the
+  // residual saturates low) or <= -2 (it saturates high).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        known_low[c] <= '0;
+        known_high[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic signed [14:0] sum;
+        sum = '0;
+        for (int k = 0; k < 4; k++) begin
+          if (negative[k]) begin
+            sum = sum - 15'(signed'(channel[((c / 2) * 4 + k) * 24 + (c % 2) * 12 +: 12]));
+          end else begin
+            sum = sum + 15'(signed'(channel[((c / 2) * 4 + k) * 24 + (c % 2) * 12 +: 12]));
+          end
+        end
+        known_low[c] <= sum[11:0];
+        known_high[c] <= {sum[14:12] != 3'b000 && sum[14:12] != 3'b111, sum[14]};
+      end
+    end
+  end
+
+  // t = x - (K mod 4096) is within -6143..2047; the residual x - K is t for
+  // class 0 and t + 4096 for class -1, which share their low 12 bits
+  function automatic logic [11:0] residual_part(input logic [11:0] value, input logic [11:0] low,
+                                                input logic [1:0] high);
+    logic [13:0] t;
+    logic        in_range;
+    t = 14'(signed'(value)) - {2'b00, low};
+    in_range = !t[13] || (t[12] && t[11]);
+    if (!high[1] && (in_range ^ high[0])) begin
+      return t[11:0];
+    end
+    return high[0] ? 12'h7FF : 12'h800;
+  endfunction
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic signed [15:0] sum_re;
-      logic signed [15:0] sum_im;
-      sum_re = 16'(signed'(sample[b][11:0]));
-      sum_im = 16'(signed'(sample[b][23:12]));
-      for (int k = 0; k < 4; k++) begin
-        if (negative[k]) begin
-          sum_re = sum_re + 16'(signed'(channel[(b * 4 + k) * 24 +: 12]));
-          sum_im = sum_im + 16'(signed'(channel[(b * 4 + k) * 24 + 12 +: 12]));
-        end else begin
-          sum_re = sum_re - 16'(signed'(channel[(b * 4 + k) * 24 +: 12]));
-          sum_im = sum_im - 16'(signed'(channel[(b * 4 + k) * 24 + 12 +: 12]));
-        end
-      end
-      residual[b] = {saturate12(sum_im), saturate12(sum_re)};
+      residual[b] = {residual_part(sample[b][23:12], known_low[2 * b + 1], known_high[2 * b + 1]),
+                     residual_part(sample[b][11:0], known_low[2 * b], known_high[2 * b])};
     end
   end
 
-  function automatic logic [11:0] saturate12(input logic signed [15:0] value);
-    if (value > 16'sd2047) begin
-      return 12'h7FF;
-    end
-    if (value < -16'sd2048) begin
-      return 12'h800;
-    end
-    return value[11:0];
-  endfunction
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residual_word <= '0;
       for (int b = 0; b < 4; b++) begin
         error_now[b] <= '0;
         error_before[b] <= '0;
       end
     end else if (cov_pipe[2]) begin
-      residual_word <= residual_word + 5'd1;
       for (int b = 0; b < 4; b++) begin
         error_now[b] <= residual[b];
         error_before[b] <= error_now[b];
       end
-    end else if (state == IDLE && cov_start) begin
-      residual_word <= '0;
     end
   end
 
@@ -570,7 +591,13 @@ module lane_mac #(
   logic [4:0] amount;
   logic [7:0] symbol;
 
-  assign amount = 5'(shift + 6'd8);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amount <= '0;
+    end else begin
+      amount <= 5'(shift + 6'd8);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -19,10 +19,10 @@ module lane_mac_unit #(
   logic signed [11:0] a_im;
   logic signed [17:0] b_re;
   logic signed [17:0] b_im;
-  logic signed [29:0] chain_re [SLOTS];
-  logic signed [29:0] chain_im [IMAG_SLOTS];
-  logic signed [29:0] head_re;
-  logic signed [29:0] head_im;
+  logic signed [28:0] chain_re [SLOTS];
+  logic signed [28:0] chain_im [IMAG_SLOTS];
+  logic signed [28:0] sum_re;
+  logic signed [28:0] sum_im;
 
   // operands, loaded every cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,9 +51,13 @@ module lane_mac_unit #(
   end
 
   // covariance entries of this unit; each addition rotates the chain by one
-  // slot, so every entry is back in its own place after each position
-  assign head_re = cov_first ? 30'sd0 : chain_re[0];
-  assign head_im = cov_first ? 30'sd0 : chain_im[0];
+  // slot, so every entry is back in its own place after each position.
+  // a residual product is at most 2^23 in magnitude and 22 positions sum to
+  // under 2^28, so 29 bits hold every entry.
+  // the first position loads the product, chosen after the adder to keep
+  // the wide fan-out of cov_first off the carry path
+  assign sum_re = chain_re[0] + product_re[28:0];
+  assign sum_im = chain_im[0] + product_im[28:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +68,7 @@ module lane_mac_unit #(
       for (int s = 0; s < SLOTS - 1; s++) begin
         chain_re[s] <= chain_re[s + 1];
       end
-      chain_re[SLOTS - 1] <= head_re + product_re[29:0];
+      chain_re[SLOTS - 1] <= cov_first ? product_re[28:0] : sum_re;
     end
   end
 
@@ -78,16 +82,16 @@ module lane_mac_unit #(
       for (int s = 0; s < IMAG_SLOTS - 1; s++) begin
         chain_im[s] <= chain_im[s + 1];
       end
-      chain_im[IMAG_SLOTS - 1] <= head_im + product_im[29:0];
+      chain_im[IMAG_SLOTS - 1] <= cov_first ? product_im[28:0] : sum_im;
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      store_re[s * 30 +: 30] = chain_re[s];
+      store_re[s * 30 +: 30] = 30'(chain_re[s]);
     end
     for (int s = 0; s < IMAG_SLOTS; s++) begin
-      store_im[s * 30 +: 30] = chain_im[s];
+      store_im[s * 30 +: 30] = 30'(chain_im[s]);
     end
   end
 

@@ -1,5 +1,5 @@
 module stirc_lane #(
-  parameter int MAC_COUNT = 2
+  parameter int MAC_COUNT = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

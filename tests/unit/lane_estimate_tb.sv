@@ -3,6 +3,7 @@
 module lane_estimate_tb;
 
   localparam int MAX_CASES = 128;
+  localparam int BUDGET = 130;
 
   logic         clk;
   logic         rst_n;
@@ -96,6 +97,10 @@ module lane_estimate_tb;
       end
       if (!done) begin
         $display("ERROR: case %0d: no done", c);
+        errors++;
+      end
+      if (done && cycles > BUDGET) begin
+        $display("ERROR: case %0d: done after %0d cycles, over the budget of %0d", c, cycles, BUDGET);
         errors++;
       end
       if (cycles > worst) begin
