@@ -1,0 +1,200 @@
+# floorplan and scan targets of a placed level, from its database
+#
+# Environment: CHECK_DB (database), CHECK_LEVEL (lane or top), CHECK_CONFIG
+# (the level's flow settings) and CHECK_UTILIZATION (the floorplan's target, percent).
+# Every failed target is printed as FAIL and the script exits 1.
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level $::env(CHECK_LEVEL)
+set failures 0
+
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]} {
+    if {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "outline %.1f x %.1f um, utilization %.1f%%" $die_width $die_height $utilization]
+
+# pins by edge
+proc pin_side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set best ""
+  set nearest ""
+  foreach {side distance} $distances {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $side
+    }
+  }
+  return $best
+}
+
+proc check_pins {pattern side} {
+  global block
+  set count 0
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    if {[pin_side $bterm] ne $side} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  check [expr {$count > 0 && [llength $wrong] == 0}] \
+    "pins $pattern on the $side edge ($count pins, [llength $wrong] elsewhere [lrange $wrong 0 3])"
+}
+
+proc routing_layer {name} {
+  set value [exec sh -c "grep -E '^export $name *=' $::env(CHECK_CONFIG) | tail -1 | sed 's/.*= *//'"]
+  return [string trim $value]
+}
+
+if {$level eq "lane"} {
+  set target $::env(CHECK_UTILIZATION)
+  check [expr {abs($utilization - $target) <= 2.0}] \
+    [format "partition utilization %.1f%% at the floorplan target %s%% within 2 points" $utilization $target]
+
+  # four memories in one row along the north edge, west to east in data-flow order, pins south
+  set order {u_mem_ant0 u_mem_ant1 u_mem_pref u_mem_surv}
+  check [expr {[llength $macros] == 4}] "four memories placed ([llength $macros])"
+  set previous ""
+  foreach name $order {
+    set inst ""
+    foreach candidate $macros {
+      if {[string match "${name}.*" [$candidate getName]]} {
+        set inst $candidate
+      }
+    }
+    if {$inst eq ""} {
+      check 0 "memory $name found"
+      continue
+    }
+    set box [$inst getBBox]
+    check [expr {[$inst getOrient] eq "R0"}] "$name orientation R0, pins facing south ([$inst getOrient])"
+    check [expr {[um [expr {[$core yMax] - [$box yMax]}]] < 4.0}] \
+      [format "%s along the north edge (%.1f um below it)" $name [um [expr {[$core yMax] - [$box yMax]}]]]
+    if {$previous ne ""} {
+      check [expr {[$box xMin] > [[$previous getBBox] xMax]}] "$name east of [$previous getName]"
+    }
+    set previous $inst
+
+    # keep-out on the pin side
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area yMin] <= [$box yMin] - round(20 * $dbu) && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]} {
+        set covered 1
+      }
+    }
+    check $covered "$name has a 20 um keep-out on its pin side"
+  }
+
+  check_pins "smp_*" west
+  check_pins "bist_*" west
+  check_pins "cfg_*" west
+  check_pins "sts_*" west
+  check_pins "scan_*" west
+  check_pins "rst_n" west
+  check_pins "dec_*" east
+  check_pins "clk" south
+  set clock_box [[$block findBTerm clk] getBBox]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  check [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $middle) < [$die dx] / 10}] \
+    "clock pin at the middle of the south edge"
+
+  check [expr {[routing_layer MIN_ROUTING_LAYER] eq "Metal2" && [routing_layer MAX_ROUTING_LAYER] eq "Metal5"}] \
+    "signal routing on Metal1 to Metal5 ([routing_layer MIN_ROUTING_LAYER] to [routing_layer MAX_ROUTING_LAYER])"
+
+  # scan: every flop is a scan flop, and at most twelve chains of at most 600 flops
+  set plain 0
+  set scan 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_sdf*" $master]} {
+      incr scan
+    } elseif {[string match "sg13g2_df*" $master]} {
+      incr plain
+    }
+  }
+  check [expr {$plain == 0 && $scan > 0}] "every flop is a scan flop ($scan scan, $plain plain)"
+  check [expr {$scan <= 12 * 600}] "the lane's flops fit twelve chains of at most 600 ($scan)"
+} else {
+  check [expr {abs($die_width / $die_height - 1.6) <= 0.02}] \
+    [format "die aspect %.3f within 1.6 +- 0.02" [expr {$die_width / $die_height}]]
+
+  # lanes stacked north to south in one column, u_lane0 at the south, channels at most 25 um
+  set lanes {}
+  foreach index {0 1 2 3} {
+    foreach candidate $macros {
+      if {[$candidate getName] eq "u_lane$index"} {
+        lappend lanes $candidate
+      }
+    }
+  }
+  check [expr {[llength $lanes] == 4}] "four lanes placed ([llength $lanes])"
+  for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set below [[lindex $lanes [expr {$index - 1}]] getBBox]
+    set above [[lindex $lanes $index] getBBox]
+    set channel [um [expr {[$above yMin] - [$below yMax]}]]
+    check [expr {$channel > 0 && $channel <= 25.0}] [format "channel under u_lane%d %.1f um (at most 25)" $index $channel]
+    check [expr {[$above xMin] == [$below xMin]}] "u_lane$index in the column of u_lane0"
+  }
+
+  check_pins "smp_*" west
+  check_pins "dec_*" east
+  foreach pattern {clk rst_n ring_* jtag_* scan_*} {
+    check_pins $pattern south
+  }
+  check [expr {[routing_layer MAX_ROUTING_LAYER] eq "TopMetal1"}] \
+    "top signal routing up to TopMetal1 ([routing_layer MAX_ROUTING_LAYER])"
+}
+
+puts "$failures failed"
+if {$failures > 0} {
+  exit 1
+}
+exit 0
