@@ -175,7 +175,6 @@ timing-lane: $(LANE_BUILD)/3_5_place_dp.def
 
 # CI: the lane through global placement, its rules, then its netlist against the RTL
 ci-lane: $(LANE_BUILD)/checks/global.pass equivalence-lane
-ci: ci-lane
 checks-lane: $(LANE_BUILD)/checks/global.pass $(LANE_BUILD)/checks/detailed.pass
 
 # A constraint that matches nothing is only a warning when it is read, so the
@@ -228,3 +227,5 @@ clean-lane:
 	rm -rf $(LANE_BUILD)
 
 FORCE:
+
+include ci.mk

@@ -129,10 +129,12 @@ decisions.
 unit                module             function
 =================== ================== =============================================
 sequencer           ``lane_control``   framing, burst memory writes, stage A order
-channel estimator   ``lane_estimate``  40 complex correlations, offset choice
+channel estimator   ``lane_estimate``  40 complex correlations, two lags a pass
 MAC array           ``lane_mac``       residuals, covariance store, prefilter
 solver              ``lane_cholesky``  normalization, LDL, weights, whitened channel
-Viterbi             ``lane_viterbi``   forward pass, traceback, decision words
+Viterbi             ``lane_viterbi``   16 distance units used twice a step, 16
+                                       add-compare-select cells, traceback,
+                                       decision words
 BIST collar         ``lane_bist``      memory BIST ports, compare, fail flags
 memory wrapper      ``lane_sram``      kit macro and its read-data register
 =================== ================== =============================================
@@ -143,7 +145,9 @@ memory              contents                              kit macro
 antenna 0 burst     156 words of two 24-bit samples       256 x 48
 antenna 1 burst     as antenna 0                          256 x 48
 prefiltered stream  156 words of one 32-bit sample        256 x 32
-survivors           148 words of 16 bits and 16 x 3 bits  256 x 64
+survivors           148 words of 16 bits and 16 x 3 bits, 256 x 64
+                    the decision words at 0xF0 to 0xFE
+                    and the header at 0xFF
 =================== ===================================== =========================
 
 The prefiltered memory and the whitened channel hold one burst. Stage A
@@ -160,23 +164,27 @@ not gated, and ``A_DLY`` is tied to 1.
 Cycle budget
 ~~~~~~~~~~~~
 
-The budget of stage A at ``MAC_COUNT`` = 2 is 1,600 cycles a burst, and a
-burst's last decision leaves within 2,000 cycles of its last sample. At 1 MAC
-they are 2,600 and 3,200 cycles and the product drops to 96 carriers; at 3 they
-are 1,200 and 2,000. One burst every 2,398 cycles a lane serves 32 carriers
-(eight timeslots of 576.9 us at 133 MHz).
+The requirements give the budgets by MAC count: at 2 MACs stage A takes 1,600
+cycles a burst and a burst's last decision leaves within 2,000 cycles of its
+last sample; at 1 MAC they are 2,600 and 3,200 and the product drops to 96
+carriers; at 3 they are 1,200 and 2,000. One burst every 2,398 cycles a lane
+would serve 32 carriers (eight timeslots of 576.9 us at 133 MHz).
+``MAC_COUNT`` is 1 (Sizing), so the budgets of 1 MAC apply.
 
-=========================== ======================== ====================
-step                        operations               cycles at 2 MACs
-=========================== ======================== ====================
-receive                     157 beats                157
-estimate                    25 reads, 7 offsets      about 40
-covariance                  26 complex MACs x 22     about 290
-solve                       LDL, two substitutions   about 450
-prefilter                   8 complex MACs x 156     about 630
-=========================== ======================== ====================
+=========================== ================================ =============
+step                        work                             cycles, 1 MAC
+=========================== ================================ =============
+receive                     157 beats                        157
+estimate                    7 passes of 17 reads, 2 lags     127
+covariance                  26 complex MACs x 22 positions   579
+solve                       LDL, two substitutions, c        390
+prefilter                   8 complex MACs x 156 symbols     1,250
+Viterbi forward pass        148 steps, two cycles a step     302
+traceback and output        144 reads, 16 words              about 190
+=========================== ================================ =============
 
-The measured figures are in the README.
+Stage A is the first five rows and stage B the last two. The measured
+figures are in the README.
 
 Top level
 ---------
@@ -245,9 +253,9 @@ to east at both levels.
 
 Inside a lane the four memories stand in one row along the north edge, pins
 facing south into the logic, west to east: antenna 0, antenna 1, prefiltered,
-survivors. The estimator and the MAC array sit under the burst memories, the
-solver under the prefiltered memory, the Viterbi under the survivor memory,
-and the output formatter at the east edge. Lane pins are on the west edge
+survivors. No fences hold the units: timing-driven placement puts the Viterbi
+under the survivor memory and the output at the east edge, and may swap the
+MAC array and the solver between the memories, as the first placement did. Lane pins are on the west edge
 (samples, BIST, configuration, scan, reset), the east edge (decisions) and the
 middle of the south edge (clock). The lane outline is derived from the
 synthesized area at 53% utilization, and its aspect is chosen so that the die
@@ -331,5 +339,28 @@ timing arc. Six March elements over 256 addresses take 2,560 cycles.
 Sizing
 ------
 
-The lane and die outlines, and ``MAC_COUNT``, follow from the first synthesis
-and are recorded in the runs.
+The lane was synthesized for each accepted MAC count (``make sizing``, commit
+83b32bb). Cells are counted without the synthesis buffers.
+
+========== ======== ======== ======= ============== ================
+MAC_COUNT  cells    buffers  flops   cell area um2  with memories
+========== ======== ======== ======= ============== ================
+1          45,871   1,891    5,759   679,693        964,062
+2          50,761   2,006    5,889   734,396        1,018,765
+3          57,848   2,187    6,183   814,706        1,099,075
+========== ======== ======== ======= ============== ================
+
+Every count lies far above the estimate of 18,000 cells, because the kit has
+no full-adder cell and the lane's arithmetic is wide. The count nearest 18,000
+is that of one MAC, so ``MAC_COUNT`` is 1 and the budgets of one MAC apply. The
+count is also above the ceiling of 36,000 cells, though within the 1.5 times
+that synthesis may hold.
+
+The lane outline follows from the cell area with scan flops (about 0.76 mm2)
+and the memories at 53% utilization: a core of 3,538.6 x 559.4 um and a die of
+3,553.9 x 574.6 um. Its width is set so that the die stays 1.6:1 with the
+lanes stacked in one column, 20 um channels, a 160 um south strip and
+390 um of west and east columns.
+
+Four lanes of 5,759 flops and the top's 1,116 are 24,152 flops, so 48 chains
+of about 480 lane flops and 23 top flops each stay below 600.

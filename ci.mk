@@ -1,0 +1,39 @@
+# continuous integration: each step is a target, and `make ci` runs them all
+# and closes with one line of counts
+
+CI_STEPS = ci-function-lane ci-function-top ci-lane ci-floorplan-lane ci-early-lane ci-early-top ci-bist-fault
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# RTL, bench and mutants at both levels
+ci-function-lane:
+	signoff run signoff/stirc_lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_lane -j 4
+
+ci-function-top:
+	signoff run signoff/stirc.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_top -j 4
+
+# the placed lane held to the floorplan and scan targets
+ci-floorplan-lane: $(LANE_RESULTS)/3_3_place_gp.odb
+	CHECK_DB=$< CHECK_LEVEL=lane CHECK_CONFIG=$(LANE_CONFIG) CHECK_UTILIZATION=53 \
+	  $(call route_script,$(LANE_SCRIPTS)/check_floorplan.tcl,$(OUT)/ci/floorplan_lane.log)
+
+# constraints and taps before routing: the lane on its placed DEF, the top on its netlist
+ci-early-lane: $(LANE_BUILD)/3_3_place_gp.def
+	signoff run signoff/stirc_lane.toml --early $< --out $(OUT)/ci/early_lane -j 4
+
+ci-early-top: $(TOP_SYNTH)/stirc.v
+	signoff run signoff/stirc.toml --early $< --out $(OUT)/ci/early_top -j 4
+
+# BIST finds a stuck-at cell planted in a copy of the memory model
+ci-bist-fault:
+	python3 tests/bist_fault/run.py
