@@ -936,6 +936,7 @@ module lane_cholesky (
   logic signed [33:0] scale_value;
   logic signed [41:0] widened;
   logic [4:0]         scale_shift;
+  logic [11:0]        scaled;
 
   assign peak_value = tag3.half ? acc_im : acc_re;
   assign magnitude = peak_value[33] ? 34'(-peak_value) : peak_value;
@@ -944,6 +945,7 @@ module lane_cholesky (
   assign scale_shift = peak_bits < 6'd3 ? 5'd0 : 5'(peak_bits - 6'd3);
   assign shift = 6'(signed'({1'b0, scale_shift}) - 6'sd8);
   assign widened = signed'({scale_value, 8'd0}) >>> scale_shift;
+  assign scaled = saturate12(48'(widened));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -969,8 +971,14 @@ module lane_cholesky (
         if (tag3.op == OP_SUM && tag3.last && magnitude_bits > peak_bits) begin
           peak_bits <= magnitude_bits;
         end
+        // a fixed part-select per slot, because the elaborated netlist writes a variable
+        // one as a select from a negative offset, which Verilator reads as zero
         if (phase == PHASE_SCALE) begin
-          coefficients[{term, half} * 12 +: 12] <= saturate12(48'(widened));
+          for (int k = 0; k < 10; k++) begin
+            if ({term, half} == 4'(k)) begin
+              coefficients[k * 12 +: 12] <= scaled;
+            end
+          end
           done <= term == 3'd4 && half;
         end
       end

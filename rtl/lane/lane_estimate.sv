@@ -49,14 +49,15 @@ module lane_estimate (
   logic [4:0] next_word;
   logic [2:0] next_pass;
   logic [3:0] next_lag;
-  logic [25:0] training;
+  logic [31:0] training;
 
   logic [2:0]  chosen;
   logic        decide;
   logic        compare;
   logic [2:0]  candidate;
 
-  assign training = tsc_bits(tsc);
+  // zero padded, so that any 5-bit index reads a defined bit
+  assign training = 32'(tsc_bits(tsc));
   assign data_valid = read_pipe[1];
 
   // next read request

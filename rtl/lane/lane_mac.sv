@@ -222,7 +222,7 @@ module lane_mac #(
 
   // residuals of the training part
   logic [4:0]  known_word;
-  logic [25:0] training;
+  logic [31:0] training;
   logic [3:0]  negative;
   logic [11:0] known_low [8];
   logic [1:0]  known_high [8];
@@ -235,11 +235,12 @@ module lane_mac #(
   assign sample[1] = rd_data0[47:24];
   assign sample[2] = rd_data1[23:0];
   assign sample[3] = rd_data1[47:24];
-  assign training = tsc_bits(tsc);
+  // zero padded, so that the index past the last word reads a defined bit
+  assign training = 32'(tsc_bits(tsc));
 
   // symbol k taps back from position nr = word + 3 is training[nr - k],
   // held MSB first, with a set bit for -1
-  function automatic logic [3:0] known_signs(input logic [25:0] bits, input logic [4:0] word);
+  function automatic logic [3:0] known_signs(input logic [31:0] bits, input logic [4:0] word);
     for (int k = 0; k < 4; k++) begin
       known_signs[k] = bits[5'd22 - word + 5'(k)];
     end
@@ -348,15 +349,19 @@ module lane_mac #(
       logic [23:0] cov_b;
       logic [23:0] pre_a;
       logic [35:0] pre_b;
+      logic [1:0]  row_index;
+      logic [1:0]  column_index;
 
       entry = int'(slot) * MAC_COUNT + u;
       cov_valid[u] = state == COV_RUN && entry < ENTRIES;
       cov_real[u] = entry_real(entry);
-      cov_a = error_now[entry_row(entry) % 4];
+      row_index = 2'(entry_row(entry));
+      column_index = 2'(entry_column(entry));
+      cov_a = error_now[row_index];
       if (entry >= 10) begin
-        cov_b = error_before[entry_column(entry) % 4];
+        cov_b = error_before[column_index];
       end else begin
-        cov_b = error_now[entry_column(entry) % 4];
+        cov_b = error_now[column_index];
       end
 
       g = load_product + 11'(u);
