@@ -1,6 +1,9 @@
 # continuous integration: each step is a target, and `make ci` runs them all
 # and closes with one line of counts
 
+# CI runs alone on the machine, so the mutant runs take most of its cores
+CI_JOBS ?= 12
+
 CI_STEPS = ci-function-lane ci-function-top ci-lane ci-floorplan-lane ci-early-lane ci-early-top ci-bist-fault
 
 .PHONY: ci $(CI_STEPS)
@@ -17,10 +20,10 @@ ci:
 
 # RTL, bench and mutants at both levels
 ci-function-lane:
-	signoff run signoff/stirc_lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_lane -j 4
+	signoff run signoff/stirc_lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_lane -j $(CI_JOBS)
 
 ci-function-top:
-	signoff run signoff/stirc.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_top -j 4
+	signoff run signoff/stirc.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_top -j $(CI_JOBS)
 
 # the placed lane held to the floorplan and scan targets
 ci-floorplan-lane: $(LANE_RESULTS)/3_3_place_gp.odb

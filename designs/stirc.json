@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=table_reset",
       "+test=bist",
-      "+test=bist_traffic"
+      "+test=bist_traffic",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,8 @@
       "+test=ring",
       "+test=table_reset",
       "+test=bist",
-      "+test=bist_traffic"
+      "+test=bist_traffic",
+      "+test=stress"
     ],
     "instance": "dut.u_lane0"
   },

@@ -49,6 +49,10 @@ reset           effect
                 on. The core is not affected.
 =============== ==============================================================
 
+While ``scan_mode`` is high the ring node is clocked by ``clk`` and both
+reset synchronizers are bypassed, so a frame passes the node in six ``clk``
+cycles.
+
 No port accepts a transfer while the logic behind it is in reset: ``smp_ready``
 is low during a core reset, ``dec_valid`` is low, the ring node drives no
 valid byte during a ring reset, and the TAP holds Test-Logic-Reset during a
@@ -97,7 +101,8 @@ short and is dropped by the same rule.
 The top accepts a header only when the table-valid bit is set, BIST is
 neither requested nor running, and a lane can take a burst. It sends the burst
 to the lowest-numbered lane that can. A lane can take a new burst once its
-stage A has finished the previous one.
+stage A has finished the previous one. While a lane can take a burst,
+``smp_ready`` does not fall between a burst's last beat and the next header.
 
 Decision stream
 ---------------
@@ -240,7 +245,8 @@ at the next burst boundary and waits until every lane and the merger are
 idle. The memories are then switched to their BIST ports, tested, and switched
 back, and the lanes start empty. ``smp_ready`` rises again if the table is
 valid. The status holds done, passed and the sixteen sticky fail flags until
-the next start or core reset. A start during a run is ignored.
+the next start or core reset. A start during a run is ignored. On an idle core
+with the table valid, a run holds ``smp_ready`` low for exactly 2,581 cycles.
 
 Lane ports
 ----------
