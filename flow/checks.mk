@@ -1,0 +1,73 @@
+# checks of the routed hierarchy that sign-off does not make: flat timing of
+# the top with the lanes linked in, clock insertion and skew from it, and the
+# hold repair's share of cell area at each level
+#
+# Included after the lane's and the top's parts of the Makefile, whose result
+# folders it reads. Each session takes CHECKS_THREADS threads, so
+# `make -k -j2 checks-flat` stays within four and runs every check.
+
+CHECKS_BUILD := $(abspath $(OUT))/checks
+CHECKS_THREADS ?= 2
+FLAT_LANE_RESULTS ?= $(LANE_RESULTS)
+FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
+FLAT_MODES := func jtag bist shift capture
+FLAT_CORNERS := slow fast
+
+# libraries by corner
+FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# A corner's own SPEF is taken where the flow writes one, else the single one.
+flat_spef = $(firstword $(wildcard $(1)/6_final_$(2).spef) $(1)/6_final.spef)
+
+# The results are read as they stand and never rebuilt from here, so every
+# session runs again on each call, and fails on a missing file.
+
+flat_session = FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_LANE_NETLIST=$(FLAT_LANE_RESULTS)/6_final.v \
+  FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_RESULTS),$(2)) \
+  FLAT_LANE_SPEF=$(call flat_spef,$(FLAT_LANE_RESULTS),$(2)) \
+  FLAT_CONSTRAINTS=$(abspath constraints/stirc) FLAT_REPORT=$(3) \
+  $(call route_script,$(1),$(basename $(3)).log) > /dev/null
+
+.PHONY: checks-flat flat-timing flat-clock hold-buffers
+
+checks-flat: flat-timing flat-clock hold-buffers
+
+# flat timing, one session a mode and corner
+FLAT_TIMING_REPORTS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(CHECKS_BUILD)/timing/$(m)_$(c).rpt))
+
+$(CHECKS_BUILD)/timing/%.rpt: NUM_CORES = $(CHECKS_THREADS)
+$(CHECKS_BUILD)/timing/%.rpt: FORCE
+	@mkdir -p $(dir $@); rm -f $@
+	FLAT_MODE=$(firstword $(subst _, ,$*)) \
+	  $(call flat_session,flow/scripts/flat_timing.tcl,$(lastword $(subst _, ,$*)),$@)
+
+flat-timing: $(FLAT_TIMING_REPORTS)
+	tclsh flow/scripts/check_flat_timing.tcl $(CHECKS_BUILD)/timing | tee $(CHECKS_BUILD)/timing/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# insertion and skew, one session a corner
+$(CHECKS_BUILD)/clock/clock_%.rpt: NUM_CORES = $(CHECKS_THREADS)
+$(CHECKS_BUILD)/clock/clock_%.rpt: FORCE
+	@mkdir -p $(dir $@); rm -f $@
+	$(call flat_session,flow/scripts/flat_clock.tcl,$*,$@)
+
+flat-clock: $(foreach c,$(FLAT_CORNERS),$(CHECKS_BUILD)/clock/clock_$(c).rpt)
+	tclsh flow/scripts/check_flat_clock.tcl $(CHECKS_BUILD)/clock | tee $(CHECKS_BUILD)/clock/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# hold repair against cell area, each level alone
+hold-buffers: NUM_CORES = 1
+hold-buffers:
+	@mkdir -p $(CHECKS_BUILD)/hold
+	status=0; \
+	for level in stirc_lane:$(FLAT_LANE_RESULTS) stirc:$(FLAT_TOP_RESULTS); do \
+	  name=$${level%%:*}; \
+	  CHECK_DB=$${level#*:}/6_final.odb $(call route_script,flow/scripts/check_hold_buffers.tcl,$(CHECKS_BUILD)/hold/$$name.log) \
+	    > /dev/null || status=1; \
+	  grep -v '^\(read\|generated-by\)' $(CHECKS_BUILD)/hold/$$name.log; \
+	done; \
+	exit $$status
