@@ -4,6 +4,10 @@
 SYNTH_EXE ?= gatesyn
 ROUTER_EXE ?= /usr/local/bin/laypnr
 SIM_EXE ?= poppy
+
+# the four-state gate and RTL simulations: {files} and {top} are filled in by the scripts
+FOUR_STATE_SIM ?= $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps -nospecify -f {files} --top {top}
+export FOUR_STATE_SIM
 EQUIV_EXE ?= eqcheck
 
 SYNTH_THREADS ?= 4
@@ -20,6 +24,10 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH
 
 # the router runs the ORFS flow as its OpenROAD
 FLOW_ROUTER = OPENROAD_EXE=$(ROUTER_EXE)
+
+# hooks with the router's own commands, which the flow scripts source by these names
+export ROUTER_ESTIMATES_TCL := $(abspath $(TOOLS_DIR)/router_estimates.tcl)
+export ROUTER_CLOCK_RETUNE_TCL := $(abspath $(TOOLS_DIR)/router_clock_retune.tcl)
 
 # a script in the router: $(call route_script,SCRIPT,LOG)
 route_script = $(ROUTER_EXE) -exit -no_splash -threads $(NUM_CORES) -log $(2) $(1)
