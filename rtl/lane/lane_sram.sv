@@ -97,9 +97,11 @@ module lane_sram #(
   end
 
   // the macro forbids any access in the cycle before and after A_BIST_EN changes
+  // Judged only after two cycles out of reset, because a random start can
+  // leave the synchronized reset high until the first clock edge.
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men)
+    $changed(bist_en) && $past(rst_n) && $past(rst_n, 2) |-> !(men || bist_men) && !$past(men || bist_men)
   );
 
 endmodule
