@@ -38,7 +38,7 @@ LANE_SDC := $(LANE_BUILD)/clock_only.sdc
 endif
 LANE_SDC_FILES := $(LANE_SDC) $(filter-out $(LANE_SDC),$(wildcard constraints/stirc_lane/*.sdc))
 
-.PHONY: all lane synth synth-lane synth-top floorplan-lane place-lane ci ci-lane checks-lane equivalence-lane sizing \
+.PHONY: all lane synth synth-lane synth-top floorplan-lane place-lane cts-lane grt-lane route-lane views-lane ci ci-lane checks-lane equivalence-lane sizing \
   images-lane timing-lane clean-lane FORCE
 
 all: place-lane
@@ -57,7 +57,9 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-FLOW_SETTINGS = "NUM_CORES=$(NUM_CORES)" "ROUTER=$(ROUTER_EXE)"
+# The thread count is left out, so that a run at another count (another make
+# target, or a level that reads the lane's views) does not redo every stage.
+FLOW_SETTINGS = "ROUTER=$(ROUTER_EXE)"
 
 ORFS = $(FLOW_ROUTER) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base \
@@ -96,26 +98,8 @@ $(LANE_SYNTH)/stirc_lane.v: $(LANE_STAMPS)/synth.sum
 synth-lane: $(LANE_SYNTH)/stirc_lane.v
 
 # the top, with the lane as a hardened block
-TOP_BUILD := $(abspath $(OUT))/stirc
-TOP_SYNTH := $(TOP_BUILD)/synth
-TOP_CONSTRAINTS := $(abspath constraints/stirc)
-TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := $(firstword $(wildcard constraints/stirc/flow.sdc constraints/stirc/func.sdc))
-TOP_SDC_FILES := $(wildcard constraints/stirc/*.sdc)
+include flow/stirc/top.mk
 
-$(TOP_SYNTH)/files.f: FORCE
-	@mkdir -p $(dir $@)
-	@printf '%s\n' $(TOP_RTL) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(TOP_BUILD)/stamps/synth.sum: $(TOP_SYNTH)/files.f FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl,"$(SYNTH_EXE) $(SYNTH_THREADS) $(SRAM_MACROS)")
-
-$(TOP_SYNTH)/stirc.v: $(TOP_BUILD)/stamps/synth.sum
-	$(call rtl_snapshot,$(TOP_SYNTH),$(TOP_SYNTH)/files.f)
-	CONSTRAINTS_DIR=$(TOP_CONSTRAINTS) $(call synthesize,stirc,$(TOP_SYNTH)/sources.f,$(TOP_SDC),$(TOP_SYNTH),,stirc_lane)
-
-synth-top: $(TOP_SYNTH)/stirc.v
 synth: synth-lane synth-top
 
 # lane flow, stage by stage
@@ -150,13 +134,66 @@ $(eval $(call flow_stage,2_4_floorplan_pdn,$(LANE_RESULTS)/2_3_floorplan_tapcell
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(LANE_RESULTS)/2_4_floorplan_pdn.odb,do-3_1_place_gp_skip_io))
 $(eval $(call flow_stage,3_2_place_iop,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb \
   $(LANE_SCRIPTS)/lane_pins.tcl,do-3_2_place_iop))
-$(eval $(call flow_stage,3_3_place_gp,$(LANE_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call flow_stage,3_3_place_gp,$(LANE_RESULTS)/3_2_place_iop.odb $(LANE_SCRIPTS)/scan_stitch.tcl \
+  $(LANE_SCRIPTS)/scan_order.py,do-3_3_place_gp))
 $(eval $(call flow_stage,3_4_place_resized,$(LANE_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call flow_stage,3_5_place_dp,$(LANE_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
 
+$(eval $(call flow_stage,4_1_cts,$(LANE_RESULTS)/3_5_place_dp.odb \
+  $(LANE_SCRIPTS)/lane_post_cts.tcl,do-4_1_cts do-4_cts))
+$(eval $(call flow_stage,5_1_grt,$(LANE_RESULTS)/4_1_cts.odb $(LANE_SCRIPTS)/lane_route.tcl,do-5_1_grt))
+$(eval $(call flow_stage,5_2_route,$(LANE_RESULTS)/5_1_grt.odb,do-5_2_route))
+$(eval $(call flow_stage,5_3_fillcell,$(LANE_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,6_final,$(LANE_RESULTS)/5_3_fillcell.odb,do-finish do-gds))
+
 floorplan-lane: $(LANE_RESULTS)/2_4_floorplan_pdn.odb
 place-lane: $(LANE_RESULTS)/3_5_place_dp.odb
-lane: place-lane
+cts-lane: $(LANE_RESULTS)/4_1_cts.odb
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/6_final.odb
+lane: route-lane $(LANE_BUILD)/scan_chains.txt
+
+# a stage's slack, clock insertion and skew, and areas at each corner
+$(LANE_BUILD)/figures/%_slow.log $(LANE_BUILD)/figures/%_fast.log: $(LANE_RESULTS)/%.odb $(LANE_SCRIPTS)/lane_figures.tcl
+	@mkdir -p $(dir $@)
+	for corner in slow fast; do \
+	  libs="$(LANE_LIBS_SLOW)"; [ $$corner = fast ] && libs="$(LANE_LIBS_FAST)"; \
+	  LANE_DB=$< LANE_CORNER=$$corner LANE_LIBS="$$libs" LANE_SDC=$(abspath $(LANE_SDC)) \
+	    LANE_REPORT=$(LANE_BUILD)/figures/$*_$$corner.rpt LANE_GLOBAL_ROUTE=$(if $(filter 5_1_grt,$*),1,0) \
+	    LANE_GUIDES=$(LANE_RESULTS)/route.guide \
+	    $(call route_script,$(LANE_SCRIPTS)/lane_figures.tcl,$(LANE_BUILD)/figures/$*_$$corner.log) || true; \
+	done
+	@grep -h '^timing\|^area\|^clock' $(LANE_BUILD)/figures/$*_slow.log $(LANE_BUILD)/figures/$*_fast.log
+
+figures-lane-%: $(LANE_BUILD)/figures/%_slow.log
+	@true
+
+# scan chains as stitched, one a line: scan_in pin, flops in shift order, scan_out pin
+$(LANE_BUILD)/scan_chains.txt: $(LANE_RESULTS)/3_3_place_gp.odb
+	cp $(LANE_RESULTS)/scan_chains.txt $@
+
+# views for the top, each Liberty corner in a session of its own, from any
+# stage's database (LANE_VIEW_STAGE=4_1_cts gives early ones)
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_LIBS_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+LANE_LIBS_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+$(LANE_VIEWS)/stirc_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SCRIPTS)/lane_views.tcl $(LANE_SDC_FILES)
+	@mkdir -p $(LANE_VIEWS)
+	LANE_DB=$< LANE_CORNER=$* LANE_LIBS="$(LANE_LIBS_$(shell echo $* | tr a-z A-Z))" \
+	  LANE_SDC=$(abspath constraints/stirc_lane/func.sdc) TIMING_VIEW=1 LANE_VIEWS=$(LANE_VIEWS) \
+	  $(call route_script,$(LANE_SCRIPTS)/lane_views.tcl,$(LANE_VIEWS)/stirc_lane_$*.log)
+
+$(LANE_VIEWS)/stirc_lane.lef: $(LANE_VIEWS)/stirc_lane_slow.lib
+$(LANE_VIEWS)/stirc_lane.gds: $(LANE_RESULTS)/6_final.odb
+	@mkdir -p $(LANE_VIEWS)
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+views-lane: $(foreach c,slow typ fast,$(LANE_VIEWS)/stirc_lane_$(c).lib) $(LANE_VIEWS)/stirc_lane.lef
+	@if [ "$(LANE_VIEW_STAGE)" = 6_final ]; then $(MAKE) --no-print-directory $(LANE_VIEWS)/stirc_lane.gds; fi
 
 # what each stage left, as DEF for the open viewer, with timing at the slow corner
 $(LANE_BUILD)/%.def: $(LANE_RESULTS)/%.odb $(LANE_SCRIPTS)/lane_report.tcl
@@ -175,7 +212,17 @@ timing-lane: $(LANE_BUILD)/3_5_place_dp.def
 
 # CI: the lane through global placement, its rules, then its netlist against the RTL
 ci-lane: $(LANE_BUILD)/checks/global.pass equivalence-lane
-checks-lane: $(LANE_BUILD)/checks/global.pass $(LANE_BUILD)/checks/detailed.pass
+checks-lane: $(LANE_BUILD)/checks/global.pass $(LANE_BUILD)/checks/detailed.pass \
+  $(LANE_BUILD)/checks/floorplan_3_5_place_dp.pass
+
+# floorplan and scan targets of a stage's database
+$(LANE_BUILD)/checks/floorplan_%.pass: $(LANE_RESULTS)/%.odb $(LANE_SCRIPTS)/check_floorplan.tcl $(LANE_CONFIG)
+	@mkdir -p $(dir $@)
+	rm -f $@
+	CHECK_DB=$< CHECK_LEVEL=lane CHECK_CONFIG=$(LANE_CONFIG) CHECK_UTILIZATION=53 \
+	  CHECK_CHAINS=$(LANE_RESULTS)/scan_chains.txt \
+	  $(call route_script,$(LANE_SCRIPTS)/check_floorplan.tcl,$(LANE_BUILD)/checks/floorplan_$*.log)
+	touch $@
 
 # A constraint that matches nothing is only a warning when it is read, so the
 # log is searched for the timer's warnings too.
@@ -228,4 +275,6 @@ clean-lane:
 
 FORCE:
 
+include flow/checks.mk
+include tests/gate/gate.mk
 include ci.mk

@@ -40,3 +40,29 @@ ci-early-top: $(TOP_SYNTH)/stirc.v
 # BIST finds a stuck-at cell planted in a copy of the memory model
 ci-bist-fault:
 	python3 tests/bist_fault/run.py
+
+# the whole rebuild to GDS, the sign-off command at both levels and the
+# project's own checks; each step runs even when an earlier one fails
+SIGNOFF_STEPS = signoff-lane signoff-top checks-flat gate floorplan-top-final
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "sign-off step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-lane: lane views-lane
+	signoff run signoff/stirc_lane.toml -j $(CI_JOBS)
+
+signoff-top: gds-top
+	signoff run signoff/stirc.toml -j $(CI_JOBS)
+
+floorplan-top-final: $(TOP_RESULTS)/6_final.odb
+	CHECK_DB=$< CHECK_LEVEL=top CHECK_CONFIG=$(TOP_CONFIG) CHECK_UTILIZATION=53 \
+	  $(call route_script,$(LANE_SCRIPTS)/check_floorplan.tcl,$(OUT)/floorplan_top.log)

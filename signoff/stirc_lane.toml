@@ -3,6 +3,12 @@ design = "designs/stirc_lane.json"
 
 [files]
 synth = "build/stirc_lane/synth/stirc_lane.v"
+def = "build/stirc_lane/flow/results/ihp-sg13g2/stirc_lane/base/6_final.def"
+gds = "build/stirc_lane/flow/results/ihp-sg13g2/stirc_lane/base/6_final.gds"
+
+# The lane is over 10,000 cells, so the kit's extra rules are left to the release run.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -52,6 +58,15 @@ output_ns = [0.0, 19.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The lane reset is asserted at once and released through the lane's own
+# two-flop synchronizer; in the test modes the pin bypasses it.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through the two-flop synchronizer u_rst_sync"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

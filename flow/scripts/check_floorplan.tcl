@@ -88,6 +88,88 @@ proc check_pins {pattern side} {
     "pins $pattern on the $side edge ($count pins, [llength $wrong] elsewhere [lrange $wrong 0 3])"
 }
 
+proc centre_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  expr {abs(([$box_a xMin] + [$box_a xMax]) / 2 - ([$box_b xMin] + [$box_b xMax]) / 2) +
+        abs(([$box_a yMin] + [$box_a yMax]) / 2 - ([$box_b yMin] + [$box_b yMax]) / 2)}
+}
+
+# Buffers, delay cells and inverter pairs pass a chain on: from a net, the
+# scan data pins and ports that it reaches through them at even polarity.
+# Repair builds inverter pairs from a flop output's existing inverter.
+proc chain_loads {net} {
+  set loads {}
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName],$inverted]} {
+      continue
+    }
+    dict set seen [$net getName],$inverted 1
+    foreach bterm [$net getBTerms] {
+      if {!$inverted && [string match "scan_out*" [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match "sg13g2_sdf*" $master] && $pin eq "SCD"} {
+        if {!$inverted} {
+          lappend loads [list flop $inst]
+        }
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} {
+        set next $inverted
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        set next [expr {!$inverted}]
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# {flops end}: the flops of a chain in shift order, and its scan_out port
+# if the chain reaches the expected one
+proc trace_chain {net expected_end} {
+  set flops {}
+  set visited {}
+  while {1} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      return [list $flops ""]
+    }
+    lassign [lindex $loads 0] kind item
+    if {$kind eq "port"} {
+      return [list $flops [expr {$item eq $expected_end ? $item : ""}]]
+    }
+    if {[dict exists $visited [$item getName]]} {
+      return [list $flops ""]
+    }
+    dict set visited [$item getName] 1
+    lappend flops $item
+    set net [[$item findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      return [list $flops ""]
+    }
+  }
+}
+
 proc routing_layer {name} {
   set value [exec sh -c "grep -E '^export $name *=' $::env(CHECK_CONFIG) | tail -1 | sed 's/.*= *//'"]
   return [string trim $value]
@@ -162,6 +244,97 @@ if {$level eq "lane"} {
   }
   check [expr {$plain == 0 && $scan > 0}] "every flop is a scan flop ($scan scan, $plain plain)"
   check [expr {$scan <= 12 * 600}] "the lane's flops fit twelve chains of at most 600 ($scan)"
+
+  # chains as wired: scan_in[k] to scan_out[k] through buffers and delay cells
+  set chains {}
+  set chained 0
+  set reached {}
+  for {set index 0} {$index < 12} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL"} {
+      check 0 "port scan_in\[$index\] present"
+      continue
+    }
+    set chain [trace_chain [$scan_in getNet] "scan_out\[$index\]"]
+    lappend chains $chain
+    lassign $chain flops end
+    incr chained [llength $flops]
+    foreach inst $flops {
+      dict incr reached [$inst getName]
+    }
+  }
+  set lengths {}
+  set ends_ok 1
+  set complete 1
+  set last_names {}
+  foreach chain $chains {
+    lassign $chain flops end
+    lappend lengths [llength $flops]
+    if {$end eq ""} {
+      set complete 0
+    }
+    if {[llength $flops] > 0} {
+      set last [[lindex $flops end] getName]
+      lappend last_names $last
+      if {[string match "u_rst_sync.stage1*" $last]} {
+        set ends_ok 0
+      }
+    }
+  }
+  check [expr {[llength $chains] == 12 && $complete}] \
+    "twelve chains each from scan_in\[k\] to scan_out\[k\] ([llength $chains] traced, lengths [join $lengths ,])"
+  check [expr {$chained == $scan && [dict size $reached] == $scan}] \
+    "every scan flop on exactly one chain ($chained on chains, [dict size $reached] distinct, $scan scan flops)"
+  set longest [tcl::mathfunc::max 0 {*}$lengths]
+  set shortest [tcl::mathfunc::min $longest {*}$lengths]
+  check [expr {$longest > 0 && $longest <= 600}] "no chain over 600 flops (longest $longest)"
+  check [expr {$longest > 0 && $shortest >= 0.95 * $longest}] \
+    [format "chains within 5%% of the longest (shortest %d, %.1f%% of %d)" $shortest \
+      [expr {$longest > 0 ? 100.0 * $shortest / $longest : 0.0}] $longest]
+  check $ends_ok "no chain ends on the reset synchronizer's first stage"
+
+  # the chain file handed to test, line by line against the wiring
+  if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+    set chain_file [open $::env(CHECK_CHAINS)]
+    set lines {}
+    foreach line [split [string trim [read $chain_file]] "\n"] {
+      lappend lines [split [string trim $line] " "]
+    }
+    close $chain_file
+    set differing 0
+    for {set index 0} {$index < 12} {incr index} {
+      set names [lrange [lindex $lines $index] 1 end-1]
+      set wired {}
+      foreach inst [lindex [lindex $chains $index] 0] {
+        lappend wired [$inst getName]
+      }
+      if {$names ne $wired || [lindex [lindex $lines $index] 0] ne "scan_in\[$index\]" ||
+          [lindex [lindex $lines $index] end] ne "scan_out\[$index\]"} {
+        incr differing
+      }
+    }
+    check [expr {[llength $lines] == 12 && $differing == 0}] \
+      "chain file agrees with the wiring ([llength $lines] lines, $differing chains differ)"
+  }
+
+  # hops between flops, Manhattan between cell centres
+  set worst_hop 0.0
+  set worst_pair ""
+  foreach chain $chains {
+    set previous ""
+    foreach inst [lindex $chain 0] {
+      if {$previous ne ""} {
+        set hop [um [centre_distance $previous $inst]]
+        if {$hop > $worst_hop} {
+          set worst_hop $hop
+          set worst_pair "[$previous getName] -> [$inst getName]"
+        }
+      }
+      set previous $inst
+    }
+  }
+  check [expr {$worst_hop > 0.0 && $worst_hop <= 150.0}] \
+    [format "no scan hop over 150 um (longest %.1f um, %s)" $worst_hop $worst_pair]
 } else {
   check [expr {abs($die_width / $die_height - 1.6) <= 0.02}] \
     [format "die aspect %.3f within 1.6 +- 0.02" [expr {$die_width / $die_height}]]

@@ -38,37 +38,26 @@ foreach entry $lanes {
   set y [expr {$y + $lane_height + $channel}]
 }
 
-# no rows under the lanes
+# No rows under the lanes. The channels keep their rows for the clock trunk,
+# the lane clock drivers and repair buffers, under a soft blockage that keeps
+# the global placer's logic out of them.
 set halo [expr {round(2.0 * $dbu)}]
 set lane_bottom [expr {[$core yMax] - $stack}]
-odb::dbBlockage_create $block [expr {$x - $halo}] [expr {$lane_bottom - $halo}] \
-  [expr {$x + $lane_width + $halo}] [$core yMax]
+foreach entry $lanes {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+for {set i 1} {$i < [llength $lanes]} {incr i} {
+  set below [[lindex $lanes [expr {$i - 1}] 1] getBBox]
+  set above [[lindex $lanes $i 1] getBBox]
+  set channel_blockage [odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
+  $channel_blockage setSoft
+}
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
-# Top logic by its module: dispatcher west and merger east. A region closes its
-# rows to every other cell, so the rest, with the clock and port buffers, takes
-# the rows left outside the two columns, which are those of the south strip.
-proc place_in_region {block name box patterns} {
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    error "region $name: no cell matches $patterns"
-  }
-  puts "region $name: $count cells"
-}
-
-set west_box [list [$core xMin] $lane_bottom [expr {$x - $halo}] [$core yMax]]
-set east_box [list [expr {$x + $lane_width + $halo}] $lane_bottom [$core xMax] [$core yMax]]
-place_in_region $block west $west_box {u_dispatch.*}
-place_in_region $block east $east_box {u_merge.*}
+# The top's own logic is not fenced. The placer puts the dispatcher in the
+# west column and the merger in the east by their ports and the lanes' pins,
+# and the registers in the south strip. Fences by module kept the repair
+# buffers of the long reset and enable nets out of the columns, and the
+# placed top missed by 4 ns (runs/top_place.rst).

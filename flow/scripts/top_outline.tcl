@@ -37,10 +37,12 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {40 * $site_width}]
 set margin_y [expr {6 * $row_height}]
-set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
+# the height is snapped to whole rows first and the width follows it, so that
+# the snapped die stays 1.6:1
 set core_height [expr {ceil(($height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \

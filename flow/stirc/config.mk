@@ -33,6 +33,8 @@ export NUM_CORES ?= 8
 # The outline script sizes the die from the lane's outline, and the macro
 # script places the lanes and the regions of the top's own logic.
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
+export MAKE_TRACKS = $(TOP_SCRIPTS)/lane_tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_lanes.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_taps.tcl
@@ -40,14 +42,26 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # place
+# The chains are stitched by location after global placement, and setup is
+# repaired once the cells are legal.
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 
-# clock tree: the fanout limit of 8 binds the tree, and port budgets follow it
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree
+# The lanes' clock pins are sinks with the latency of their views, so the
+# top's registers are balanced to the lane flops. The fanout limit of 8 binds
+# the leaves, and the top's share of the skew is 0.3 ns.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_layers.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_post_global_route.tcl
 
 # later stages
 export HOLD_SLACK_MARGIN = 0.1

@@ -51,5 +51,27 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(LANE_SCRIPTS)/lane_pins.tcl
 export PLACE_DENSITY = 0.60
 
-# later stages
-export HOLD_SLACK_MARGIN = 0.1
+# Scan chains are stitched by location once the pins are placed too, because
+# flops that drive or read a port still move to it in the placement with pins.
+export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/scan_stitch.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too. Timing is repaired after the
+# tree, once the port budgets count from the clock's mean arrival.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_SCRIPTS)/lane_post_cts.tcl
+export LANE_FLOW_SDC = $(SDC_FILE)
+
+# Hold into the memories is large at the slow corner and is repaired at both
+# corners. At 0.1 ns the routed lane kept 7 ps at a memory's data input, because
+# routing moved the memory's clock branch, so the margin is 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_SCRIPTS)/lane_route.tcl
+
+# finish: plain fill, because decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,475 @@
+# top scan chains, stitched by location after global placement
+#
+# Chain k runs from scan_in[k] through a segment of the top's scan flops and a
+# lockup latch beside the lane into scan_in[k % 12] of lane k / 12, whose
+# scan_out[k % 12] is the top's scan_out[k] in the RTL already. The segments
+# are compact groups of equal length, and each lane takes the twelve nearest
+# its scan pins. Ring flops come last in their chains, behind a lockup latch
+# on clk, and the latch into the lane then runs on the ring clock. A
+# synchronizer's second stage follows its first, so that no chain ends on a
+# first stage.
+
+# hooks run inside a proc, and the procs below share these
+global block flops follower latch_master tie_master
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set lanes_count 4
+set chains_per_lane 12
+set chain_count [expr {$lanes_count * $chains_per_lane}]
+
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set core_clock [$block findNet clk]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc hop2 {a b} {
+  set dx [expr {double([lindex $a 0] - [lindex $b 0])}]
+  set dy [expr {double([lindex $a 1] - [lindex $b 1])}]
+  return [expr {$dx * $dx + $dy * $dy}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# flops by domain; a ring flop's clock comes from the ring clock mux
+set flops {}
+set ring_clock ""
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq $core_clock} {
+    set domain core
+  } else {
+    set domain ring
+    set ring_clock $clock_net
+  }
+  dict set flops [$inst getName] [list $inst $domain [center $inst]]
+}
+set flop_count [dict size $flops]
+puts "top scan: $flop_count flops"
+
+# lane scan pins, with the place for each chain's lockup latch just west of the pin
+set pins {}
+for {set lane 0} {$lane < $lanes_count} {incr lane} {
+  set lane_inst [$block findInst u_lane$lane]
+  for {set j 0} {$j < $chains_per_lane} {incr j} {
+    set iterm [$lane_inst findITerm "scan_in\[$j\]"]
+    set box [$iterm getBBox]
+    set x [expr {[$box xMin] - round(6.0 * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins [list $iterm [list $x $y]]
+  }
+}
+
+# A synchronizer pair moves as one unit under its first stage, so that its
+# second stage is stitched right behind it.
+set units {}
+set follower {}
+dict for {name entry} $flops {
+  if {[regexp {^(.*)\.stage2\$} $name -> prefix]} {
+    set first [lsearch -inline -glob [dict keys $flops] "${prefix}.stage1\$*"]
+    if {$first ne ""} {
+      dict set follower $first $name
+      continue
+    }
+  }
+  lappend units $name
+}
+
+# Each synchronizer's second stage is put beside its first, so that the pair
+# stays together through legalization and its hop is short.
+dict for {first second} $follower {
+  set first_inst [lindex [dict get $flops $first] 0]
+  set second_inst [lindex [dict get $flops $second] 0]
+  lassign [$first_inst getLocation] x y
+  $second_inst setLocation [expr {$x + [[$first_inst getMaster] getWidth]}] $y
+  dict set flops $second [lreplace [dict get $flops $second] 2 2 [center $second_inst]]
+}
+
+# Segments are cut by location, halving the flops across their longer side
+# until there are as many compact groups of equal length as chains.
+proc unit_size {name} {
+  return [expr {[dict exists $::follower $name] ? 2 : 1}]
+}
+
+proc cut {names count} {
+  if {$count == 1} {
+    return [list $names]
+  }
+  set xs {}
+  set ys {}
+  set total 0
+  set keyed {}
+  foreach name $names {
+    lassign [lindex [dict get $::flops $name] 2] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $name]
+    incr total [unit_size $name]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set first_count [expr {$count / 2}]
+  set goal [expr {round(double($total) * $first_count / $count)}]
+  set first {}
+  set second {}
+  set taken 0
+  foreach key [lsort -integer -index $axis $keyed] {
+    set name [lindex $key 2]
+    if {$taken + [unit_size $name] <= $goal} {
+      lappend first $name
+      incr taken [unit_size $name]
+    } else {
+      lappend second $name
+    }
+  }
+  return [concat [cut $first $first_count] [cut $second [expr {$count - $first_count}]]]
+}
+
+set groups [cut $units $chain_count]
+
+# each lane takes the twelve groups nearest its scan pins, and the groups go to
+# its chains in the order of the pins from south to north
+set lane_sites {}
+for {set lane 0} {$lane < $lanes_count} {incr lane} {
+  lappend lane_sites [lindex $pins [expr {$lane * $chains_per_lane + $chains_per_lane / 2}] 1]
+}
+set pairs {}
+set centres {}
+for {set g 0} {$g < [llength $groups]} {incr g} {
+  set sx 0
+  set sy 0
+  set members [lindex $groups $g]
+  foreach name $members {
+    lassign [lindex [dict get $flops $name] 2] x y
+    incr sx $x
+    incr sy $y
+  }
+  set centre [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  lappend centres $centre
+  for {set lane 0} {$lane < $lanes_count} {incr lane} {
+    lappend pairs [list [distance $centre [lindex $lane_sites $lane]] $g $lane]
+  }
+}
+set lane_groups [lrepeat $lanes_count {}]
+set placed {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair dist g lane
+  if {[dict exists $placed $g] || [llength [lindex $lane_groups $lane]] >= $chains_per_lane} {
+    continue
+  }
+  dict set placed $g $lane
+  lset lane_groups $lane [concat [lindex $lane_groups $lane] [list [list [lindex $centres $g 1] $g]]]
+}
+set chains {}
+for {set lane 0} {$lane < $lanes_count} {incr lane} {
+  set lane_pins {}
+  for {set j 0} {$j < $chains_per_lane} {incr j} {
+    lappend lane_pins [list [lindex $pins [expr {$lane * $chains_per_lane + $j}] 1 1] $j]
+  }
+  set order [lsort -integer -index 0 [lindex $lane_groups $lane]]
+  set slots [lsort -integer -index 0 $lane_pins]
+  set by_chain [lrepeat $chains_per_lane {}]
+  foreach group $order slot $slots {
+    lset by_chain [lindex $slot 1] [lindex $groups [lindex $group 1]]
+  }
+  set chains [concat $chains $by_chain]
+}
+if {[llength $chains] != $chain_count} {
+  utl::error FLW 922 "top scan: [llength $chains] segments for $chain_count chains"
+}
+
+# A chain of ring flops alone would take them straight from its scan_in
+# port, whose delay counts from clk, which is the ring flops' clock only in the
+# scan modes. Such a chain swaps one ring flop for the nearest core flop of a
+# chain that has two or more.
+proc domain_count {names domain} {
+  set count 0
+  foreach name $names {
+    if {[lindex [dict get $::flops $name] 1] eq $domain} {
+      incr count
+    }
+  }
+  return $count
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set names [lindex $chains $k]
+  if {[domain_count $names core] > 0} {
+    continue
+  }
+  set best ""
+  foreach ring_name $names {
+    if {[unit_size $ring_name] != 1} {
+      continue
+    }
+    set where [lindex [dict get $flops $ring_name] 2]
+    for {set other 0} {$other < $chain_count} {incr other} {
+      set others [lindex $chains $other]
+      if {$other == $k || [domain_count $others core] < 2} {
+        continue
+      }
+      foreach core_name $others {
+        if {[lindex [dict get $flops $core_name] 1] ne "core" || [unit_size $core_name] != 1} {
+          continue
+        }
+        set dist [distance $where [lindex [dict get $flops $core_name] 2]]
+        if {$best eq "" || $dist < [lindex $best 0]} {
+          set best [list $dist $ring_name $other $core_name]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 923 "top scan: chain $k holds ring flops alone"
+  }
+  lassign $best dist ring_name other core_name
+  lset chains $k [lreplace $names [lsearch -exact $names $ring_name] [lsearch -exact $names $ring_name] $core_name]
+  set others [lindex $chains $other]
+  lset chains $other [lreplace $others [lsearch -exact $others $core_name] [lsearch -exact $others $core_name] $ring_name]
+}
+
+# order of a segment: core units, then ring units, each a nearest-neighbour walk
+# that ends nearest what follows it
+proc walk {names goal} {
+  if {[llength $names] == 0} {
+    return {}
+  }
+  set left $names
+  set here $goal
+  set reversed {}
+  while {[llength $left] > 0} {
+    set best ""
+    foreach name $left {
+      set dist [distance [lindex [dict get $::flops $name] 2] $here]
+      if {$best eq "" || $dist < $best_dist} {
+        set best $name
+        set best_dist $dist
+      }
+    }
+    lappend reversed $best
+    set left [lsearch -all -inline -exact -not $left $best]
+    set here [lindex [dict get $::flops $best] 2]
+  }
+  set units [lreverse $reversed]
+
+  # Reversing stretches of the walk where that shortens it, by the sum of
+  # squared hops, takes out most of the long jumps that it leaves.
+  set places {}
+  foreach name $units {
+    lappend places [lindex [dict get $::flops $name] 2]
+  }
+  lappend places $goal
+  set count [llength $units]
+  set better 1
+  while {$better} {
+    set better 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set before [expr {[hop2 [lindex $places $j] [lindex $places [expr {$j + 1}]]]}]
+        set after [expr {[hop2 [lindex $places $i] [lindex $places [expr {$j + 1}]]]}]
+        if {$i > 0} {
+          set before [expr {$before + [hop2 [lindex $places [expr {$i - 1}]] [lindex $places $i]]}]
+          set after [expr {$after + [hop2 [lindex $places [expr {$i - 1}]] [lindex $places $j]]}]
+        }
+        if {$after < $before} {
+          set units [concat [lrange $units 0 [expr {$i - 1}]] [lreverse [lrange $units $i $j]] [lrange $units [expr {$j + 1}] end]]
+          set places [concat [lrange $places 0 [expr {$i - 1}]] [lreverse [lrange $places $i $j]] [lrange $places [expr {$j + 1}] end]]
+          set better 1
+        }
+      }
+    }
+  }
+
+  set order {}
+  foreach name $units {
+    lappend order $name
+    if {[dict exists $::follower $name]} {
+      lappend order [dict get $::follower $name]
+    }
+  }
+  return $order
+}
+
+# a segment's whole order: core units, then ring units, ending at the latch
+proc segment_order {names latch_site} {
+  set ring_names {}
+  set core_names {}
+  foreach name $names {
+    if {[lindex [dict get $::flops $name] 1] eq "ring"} {
+      lappend ring_names $name
+    } else {
+      lappend core_names $name
+    }
+  }
+  set ring_order [walk $ring_names $latch_site]
+  set core_goal $latch_site
+  if {[llength $ring_order] > 0} {
+    set core_goal [lindex [dict get $::flops [lindex $ring_order 0]] 2]
+  }
+  return [list [walk $core_names $core_goal] $ring_order]
+}
+
+# longest hop between two flops of a segment, in database units; the hop from
+# the core part to the ring part passes the lockup latch and is left out
+proc longest_hop {order} {
+  set longest 0
+  foreach part $order {
+    for {set i 1} {$i < [llength $part]} {incr i} {
+      set hop [distance [lindex [dict get $::flops [lindex $part [expr {$i - 1}]]] 2] \
+        [lindex [dict get $::flops [lindex $part $i]] 2]]
+      set longest [expr {max($longest, $hop)}]
+    }
+  }
+  return $longest
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc lockup_latch {name clock_net data_net where} {
+  set latch [odb::dbInst_create $::block $::latch_master $name]
+  set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
+  set high [odb::dbNet_create $::block ${name}_reset_n]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm D] connect $data_net
+  set output [odb::dbNet_create $::block ${name}_q]
+  [$latch findITerm Q] connect $output
+  foreach inst [list $latch $tie] {
+    $inst setLocation [lindex $where 0] [lindex $where 1]
+    $inst setPlacementStatus PLACED
+  }
+  return $latch
+}
+
+# Hops between flops over the limit, after legalization 150 um, are taken out
+# where a swap of one flop with a nearby flop of another chain shortens the
+# longer of the two chains' longest hops. The limit here leaves room for the
+# cells to move.
+set hop_limit [expr {round(120.0 * $dbu)}]
+set orders {}
+set longest {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set order [segment_order [lindex $chains $k] [lindex $pins $k 1]]
+  lappend orders $order
+  lappend longest [longest_hop $order]
+}
+set swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  for {set a 0} {$a < $chain_count} {incr a} {
+    if {[lindex $longest $a] <= $hop_limit} {
+      continue
+    }
+    set done 0
+    foreach unit [lindex $chains $a] {
+      if {$done || [unit_size $unit] != 1} {
+        continue
+      }
+      lassign [dict get $flops $unit] inst domain where
+      for {set b 0} {$b < $chain_count && !$done} {incr b} {
+        if {$b == $a} {
+          continue
+        }
+        foreach other [lindex $chains $b] {
+          if {[unit_size $other] != 1 || [lindex [dict get $flops $other] 1] ne $domain ||
+              [distance $where [lindex [dict get $flops $other] 2]] > 2 * $hop_limit} {
+            continue
+          }
+          set names_a [lindex $chains $a]
+          set names_b [lindex $chains $b]
+          set names_a [lreplace $names_a [lsearch -exact $names_a $unit] [lsearch -exact $names_a $unit] $other]
+          set names_b [lreplace $names_b [lsearch -exact $names_b $other] [lsearch -exact $names_b $other] $unit]
+          if {[domain_count $names_a core] == 0 || [domain_count $names_b core] == 0} {
+            continue
+          }
+          set order_a [segment_order $names_a [lindex $pins $a 1]]
+          set order_b [segment_order $names_b [lindex $pins $b 1]]
+          set hop_a [longest_hop $order_a]
+          set hop_b [longest_hop $order_b]
+          if {max($hop_a, $hop_b) < max([lindex $longest $a], [lindex $longest $b])} {
+            lset chains $a $names_a
+            lset chains $b $names_b
+            lset orders $a $order_a
+            lset orders $b $order_b
+            lset longest $a $hop_a
+            lset longest $b $hop_b
+            incr swaps
+            set done 1
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "top scan: $swaps swaps, longest hop between flops [format %.1f [expr {double([tcl::mathfunc::max {*}$longest]) / $dbu}]] um"
+
+set report [open $::env(RESULTS_DIR)/scan_chains.def w]
+puts $report "SCANCHAINS $chain_count ;"
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lassign [lindex $pins $k] lane_pin latch_site
+  lassign [lindex $orders $k] core_order ring_order
+
+  # the chain starts behind the scan_in port's input buffer
+  set chain_in [$lane_pin getNet]
+  $lane_pin disconnect
+  set data $chain_in
+  set elements {}
+  set previous ""
+  foreach name [concat $core_order $ring_order] {
+    set inst [lindex [dict get $flops $name] 0]
+    if {$previous ne "" && [lindex [dict get $flops $previous] 1] eq "core" &&
+        [lindex [dict get $flops $name] 1] eq "ring"} {
+      set site [lindex [dict get $flops $previous] 2]
+      set latch [lockup_latch scan_lockup_ring_$k $core_clock $data $site]
+      set data [[$latch findITerm Q] getNet]
+      lappend elements [list $latch D Q]
+    }
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $data
+    set data [output_net $inst]
+    lappend elements [list $inst SCD Q]
+    set previous $name
+  }
+  set last_clock $core_clock
+  if {$previous ne "" && [lindex [dict get $flops $previous] 1] eq "ring"} {
+    set last_clock $ring_clock
+  }
+  set latch [lockup_latch scan_lockup_$k $last_clock $data $latch_site]
+  lappend elements [list $latch D Q]
+  $lane_pin connect [[$latch findITerm Q] getNet]
+  lappend lengths [expr {[llength $ring_order] + [llength $core_order]}]
+
+  set lane [expr {$k / $chains_per_lane}]
+  set j [expr {$k % $chains_per_lane}]
+  puts $report "  - chain_$k"
+  puts $report "    + START PIN scan_in\[$k\]"
+  puts $report "    + ORDERED"
+  foreach element $elements {
+    lassign $element inst in out
+    puts $report "      [$inst getName] ( IN $in ) ( OUT $out )"
+  }
+  puts $report "    + STOP u_lane$lane scan_in\[$j\] ;"
+}
+puts $report "END SCANCHAINS"
+close $report
+
+puts "top scan: $chain_count chains, top segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
