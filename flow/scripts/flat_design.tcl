@@ -43,6 +43,23 @@ foreach lane $lanes {
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
 set unannotated [lmap line [lsearch -all -inline -not -regexp [split $annotation \n] {^\s*$|^Found |/L_(LO|HI)$}] {string trim $line}]
+
+# A driver whose net has no load has no wire either; such cells are listed,
+# not taken as missing parasitics.
+set loaded {}
+foreach driver $unannotated {
+  set pin [get_pins -quiet $driver]
+  set loads 0
+  if {[llength $pin]} {
+    set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
+  }
+  if {$loads == 0} {
+    puts "flat: driver without load, so without parasitics: $driver"
+  } else {
+    lappend loaded $driver
+  }
+}
+set unannotated $loaded
 if {![regexp {Found 0 partially unannotated drivers} $annotation] || [llength $unannotated]} {
   fail "parasitics missing on [llength $unannotated] drivers: [lrange $unannotated 0 4]"
 }
