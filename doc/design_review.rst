@@ -9,9 +9,10 @@ that covers it. A row marked open has no passing test or run yet.
 ======= ================================================ ======== ================================================ ===========================================
 finding failing case                                     severity fix                                              covered by
 ======= ================================================ ======== ================================================ ===========================================
-R1      MAC_COUNT chosen by cell count can leave 1 MAC   high     The goals follow the chosen value by the         Sizing record in runs; bench run workload
-        nearest 18,000, where a burst takes 2,600                 requirements' figures.                           (FIGURE burst_cycles, latency_cycles)
-        cycles against 1,600.
+R1      MAC_COUNT chosen by cell count can leave 1 MAC   high     The goals follow the chosen value by the         sizing run R02 (1 MAC nearest 18,000); bench
+        nearest 18,000, where a burst takes 2,600                 requirements' figures.                           run workload: 2,512 and 2,850 cycles, within
+        cycles against 1,600.                                                                                      2,600 and 3,200; open against the locked
+                                                                                                                   1,600 and 2,000
 R2      BIST started while bursts are in flight breaks   high     BIST starts only with the core drained;          bench runs bist and bist_traffic; the
         the SRAM's one-cycle rule around A_BIST_EN and            A_BIST_EN comes from a collar register that      assertions on every memory's pins in
         corrupts bursts.                                          changes with the memory enables low.             the lane
@@ -29,17 +30,17 @@ R7      A core reset in mid-burst turns a sample beat    high     A burst withou
                                                                   smp_last.
 R8      A synchronizer on TRST swallows the first TCK    high     The TAP controller and instruction register are  bench run rst_tap
         edges after release.                                      reset and released directly by jtag_trst_n.
-R9      Scan shift checks time ring-to-core scan hops    medium   Ring flops sit at one end of a chain; each hop   open: sign-off timing in func, jtag and bist
-        between asynchronous clocks in func, jtag and             is bounded at its lockup latch by set_max_delay  at the top after scan stitching
+R9      Scan shift checks time ring-to-core scan hops    medium   Ring flops sit at one end of a chain; each hop   sign-off constrained, exceptions and slack at
+        between asynchronous clocks in func, jtag and             is bounded at its lockup latch by set_max_delay  the top on the stitched layout (final run F01)
         bist.                                                     with a hold false path.
-R10     Top registers balanced to the lane pins carry    high     The top's tree takes each lane clock pin as a    open: flat-timing insertion and skew
-        2.8 ns of skew against the lane flops.                    sink with the lane's internal latency.
-R11     The skew split left too little for the derate    medium   Skew is taken without the derate; 0.4 ns lane,   open: flat-timing skew at both corners
-        on the unshared tree.                                     0.3 ns top, 0.1 ns spare.
-R12     The die estimate was 1.58:1.                     medium   The die is derived again from the synthesized    open: floorplan check (aspect, channels, pin
-                                                                  area.                                            sides)
-R13     The SRAM input hold figures were low.            low      Figures corrected; an early memory clock eases   open: sign-off hold at both corners and the
-                                                                  hold.                                            hold-buffer area script
+R10     Top registers balanced to the lane pins carry    high     The top's tree takes each lane clock pin as a    flat timing F01: insertion 3.41 ns, skew 0.26
+        2.8 ns of skew against the lane flops.                    sink with the lane's internal latency.           ns, boundary paths pass at both corners
+R11     The skew split left too little for the derate    medium   Skew is taken without the derate; 0.4 ns lane,   flat timing F01: skew 0.26 ns slow, 0.13 ns
+        on the unshared tree.                                     0.3 ns top, 0.1 ns spare.                        fast; sign-off slack with the derate passes
+R12     The die estimate was 1.58:1.                     medium   The die is derived again from the synthesized    floorplan check on the top: 1.600, channels
+                                                                  area.                                            20 um, pin sides pass
+R13     The SRAM input hold figures were low.            low      Figures corrected; an early memory clock eases   sign-off hold at both corners (lane +0.056 ns,
+                                                                  hold.                                            top +0.075 ns); hold buffers 0.94% and 2.13%
 C1      A core reset during the table load leaves        high     One loaded bit per entry, cleared by core reset; bench run table_reset
         cleared entries marked valid once the master              a table-valid write is refused with status 0x82
         finishes the load and sets table-valid.                   until every entry has been written since reset.

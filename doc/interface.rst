@@ -254,28 +254,26 @@ Lane ports
 The lane has the stream ports of the top (``smp_`` and ``dec_``), where the
 header beat's ``[10:8]`` carries the code, and these:
 
-===================== ====== ============================================================
-port                  dir    function
-===================== ====== ============================================================
-``cfg_diag_load[7:0]``  in   loading added to the covariance diagonal; sampled with the
-                             header beat
-``sts_idle``            out  the lane holds no burst in any stage, and its output is empty
-``sts_drop``            out  high for one cycle for each dropped burst
-``bist_sel``            in   memories on their BIST ports
-``bist_men``            in   BIST memory enable
-``bist_wen``            in   BIST write
-``bist_ren``            in   BIST read
-``bist_addr[7:0]``      in   BIST address
-``bist_data``           in   BIST background: written, or expected with ``bist_cmp``
-``bist_cmp``            in   compare the data of this read with the background
-``bist_clear``          in   clear the fail flags
-``bist_fail[3:0]``      out  sticky fail flags: antenna 0, antenna 1, prefiltered and
-                             survivor memory
-``scan_en``             in   scan shift enable
-``scan_mode``           in   scan test mode: bypasses the reset synchronizer
-``scan_in[11:0]``       in   scan chain inputs
-``scan_out[11:0]``      out  scan chain outputs
-===================== ====== ============================================================
+======================== ===== ========================================================================
+port                     dir   function
+======================== ===== ========================================================================
+``cfg_diag_load[7:0]``   in    loading added to the covariance diagonal; sampled with the header beat
+``sts_idle``             out   the lane holds no burst in any stage, and its output is empty
+``sts_drop``             out   high for one cycle for each dropped burst
+``bist_sel``             in    memories on their BIST ports
+``bist_men``             in    BIST memory enable
+``bist_wen``             in    BIST write
+``bist_ren``             in    BIST read
+``bist_addr[7:0]``       in    BIST address
+``bist_data``            in    BIST background: written, or expected with ``bist_cmp``
+``bist_cmp``             in    compare the data of this read with the background
+``bist_clear``           in    clear the fail flags
+``bist_fail[3:0]``       out   sticky fail flags: antenna 0, antenna 1, prefiltered and survivor memory
+``scan_en``              in    scan shift enable
+``scan_mode``            in    scan test mode: bypasses the reset synchronizer
+``scan_in[11:0]``        in    scan chain inputs
+``scan_out[11:0]``       out   scan chain outputs
+======================== ===== ========================================================================
 
 The ``bist_`` commands reach the memory pins one cycle after the lane pins.
 The read data are compared in the collar three cycles after the command

@@ -12,6 +12,15 @@ R01   lane    synthesis    met (est.)  --        --        --       --    1,247,
 R02   lane    synthesis    met (est.)  --        --        --       --    679,693      lane_size.rst, sizing.rst
 R03   lane    placement    -2.18       -443      --        --       --    --           lane_place.rst
 R04   lane    placement    +0.025      0         --        --       --    807,007      lane_place.rst
+R05   lane    routed       +0.262      0         +0.116    40       0     836,235      lane_route.rst, lane_signoff.rst
+T04   top     placement    +1.242      0         +0.072    --       --    120,324      top_place.rst
+T12   top     routed       +0.735      0         +0.109    37       0     132,589      top_route.rst, top_signoff.rst
+F01   both    routed       +0.262      0         +0.047    --       0     968,224      final.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
-Area is standard-cell area without the memories (284,370 um2 a lane).
+Area is standard-cell area without the memories (284,370 um2 a lane); F01
+is one lane and the top. Hold is the worst at either corner. Overflow counts the global-route edges
+over the capacity held back for detailed routing, each with free tracks. The run
+records of the clock tree, scan and sign-off are ``lane_cts.rst``,
+``lane_scan.rst``, ``lane_signoff.rst``, ``top_signoff.rst``,
+``flat_timing.rst`` and ``gate_sims.rst``.

@@ -2,45 +2,109 @@
 
 grunion-stirc is the space-time interference-rejection equalizer of a GSM and
 GSM-R base-station receiver, in IHP SG13G2 at 133 MHz. Four identical hardened
-lanes of 32 carriers each sit under a top level that dispatches bursts,
-merges decisions and holds the configuration ring node, an IEEE 1149.1 TAP and
-the memory BIST controller. A lane estimates the channel over the training
-sequence, forms the residual space-time covariance of two antennas at two
-samples a symbol, solves it for a whitening prefilter and runs a 16-state
-Viterbi estimator that emits each coded bit with a 3-bit reliability.
+lanes sit under a top level that dispatches bursts, merges decisions and holds
+the configuration ring node, an IEEE 1149.1 TAP and the memory BIST
+controller. A lane estimates the channel over the training sequence, forms the
+residual space-time covariance of two antennas at two samples a symbol, solves
+it for a whitening prefilter, and runs a 16-state Viterbi estimator that emits
+each coded bit with a 3-bit reliability.
 
-The design is not signed off. What is closed and what is open is listed
-below.
+![top level, routed](runs/readme_top.png)
+
+The design is not signed off. The sign-off command has not yet given SIGNOFF
+PASS at either level; what is closed and what is open is listed below.
 
 ## Targets and results
 
+Figures come from the runs named in the last column (records in `runs/`),
+on the layouts rebuilt from commit 8c190b8 unless the record names another.
+MAC_COUNT is 1, as the size rule gives from the first synthesis (the count
+nearest 18,000 cells).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.518 ns | open | |
+| core clock, slow corner (1.08 V, 125 C) | 7.518 ns | lane setup +0.262 ns, top +0.844 ns (routed, flow's extraction) | lane_route.rst, top_route.rst |
+| hold, fast and slow corners | 0 ns | lane +0.116 / +0.300 ns, top +0.108 / +0.345 ns | lane_route.rst, top_route.rst |
+| sign-off slack, lane | 0 ns | setup +0.235 ns, hold +0.056 ns | lane_signoff.rst |
+| sign-off slack, top | 0 ns | setup +1.384 ns, hold +0.075 ns | final.rst |
+| flat timing, all modes and corners | 0 ns | setup +0.262 ns, hold +0.047 ns (shift, fast) | final.rst |
+| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 ns slow, 1.50 ns fast (flat) | final.rst |
+| clock skew across the block | 0.8 ns | 0.26 ns slow, 0.13 ns fast (flat); lane 0.14 ns, top 0.20 ns | final.rst |
+| partition utilization | 53% | 52.9% sized, 55.2% placed, 56.6% routed | lane_route.rst |
+| top aspect, channels | 1.6:1, at most 25 um | 1.600, 20 um | floorplan check |
+| pin sides, routing layers | as planned | pass at both levels | floorplan check |
+| static IR drop per rail | lane 0.6%, top 1.0% | lane 0.027% | lane_signoff.rst |
+| hold buffers | 10% of cell area | lane 0.94%, top 2.13% | final.rst |
+| scan chains | at most 48, 600 flops, within 5% | 48 chains of 501 to 503 | gate_sims.rst |
+| scan hops other than at lockup latches | 150 um | lane 112.7 um; top 192.7 um (open) | lane_scan.rst, top_place.rst |
+| BIST, first TAP shift to status read | 50,000 cycles | 3,006 (RTL and routed netlists) | gate_sims.rst |
+| cycles a burst per lane | 1,600 locked (2 MACs); 2,600 at 1 MAC | 2,512 at 1 MAC (open against 1,600) | bench workload |
+| last sample to last decision | 2,000 locked (2 MACs); 3,200 at 1 MAC | 2,850 at 1 MAC (open against 2,000) | bench workload |
+| lane cells | 36,000 | 45,871 synthesized (1 MAC) | sizing.rst |
+| top cells | 20,000 | 5,097 synthesized | top_place.rst |
+| mutants caught | 26 of 30, 14 of 20 | top 28 and 17; lane 22 (open) and 19 | CI |
+| coverage | 90% lines and branches | lane 98.3% / 97.6%, top 98.4% / 96.3% | CI |
 
 ## Closed and open
 
-Open: everything in the table above that has no measured figure.
+Closed:
+
+- The RTL of both levels, bit exact against the reference model on 60
+  bursts, in eleven bench runs (workload, each reset alone in mid-traffic,
+  back-pressure, malformed bursts, ring, table reset, BIST, BIST in traffic,
+  stress); coverage above 96%.
+- Both levels placed, clock-tree built, routed with no router, antenna or
+  overflow fault, and written to GDS with the lanes merged; lane views at
+  three corners.
+- At the lane, the sign-off command passes every check but mutants and
+  record on the layouts it has read (DRC and LVS without the kit's extra
+  rules, on the layout before the final one).
+- At the top, sign-off's slack, electrical, clocks, crossings, gate
+  simulation and the constraint checks pass.
+- The project's own checks: floorplan and scan targets, flat timing in every
+  mode at both corners, insertion and skew, hold-buffer area, scan shift
+  through all 48 chains, gate-level BIST, known outputs after reset in four
+  states.
+
+Open, each in `signoff/pending` with its figure:
+
+- The throughput and latency goals: 2,512 and 2,850 cycles at one MAC, which
+  the size rule sets, against locked goals set for two MACs (1,600 and
+  2,000). The goals of one MAC are 2,600 and 3,200.
+- The lane's mutant score, 22 of 30 against 26.
+- Equivalence and RTL comparison at the top, where the sign-off command
+  compares the lanes' scan inputs that the top's chains rewire (a tool
+  limit; a trace of all 48 chains stands in).
+- Four scan hops between top flops over 150 um.
+- The lane's utilization after placement (55.2%) above the 53% outline.
+- The top's whole sign-off run (DRC, LVS, levels) on the final layouts.
 
 ## Using the repository
 
-The test command, also run by continuous integration:
+The test command, which continuous integration runs on a clean clone:
 
     make ci
 
-The tools that the project needs are the sign-off command `signoff`, the
-OpenROAD flow scripts with the IHP SG13G2 kit, Verilator and Python 3 with
-NumPy. Synthesis, the router, the simulator and the equivalence check are the
-team's tools, described in `tools/README.rst`.
+It runs the function checks (design, bench, coverage, mutants) of both
+levels, the lane's flow through global placement with its rule, floorplan
+and equivalence checks, the early sign-off of both levels and the BIST fault
+test, and ends with a line of counts. `make signoff` rebuilds both levels to
+GDS and runs the sign-off command on each.
+
+The project needs the sign-off command `signoff`, the OpenROAD flow scripts
+with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, and Python 3 with
+NumPy. Synthesis, the router, the simulator and the equivalence check are
+the team's tools; `tools/README.rst` gives their versions and which step
+each runs.
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `lane/`, `top/`, `common/` (wrappers) |
 | `model/` | bit-exact lane model and the vector generator |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, which is also the lane's |
 | `tests/` | vectors (`cases/`), unit benches, the BIST fault test |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts by level |
-| `signoff/` | sign-off configurations, locked limits and pending items |
+| `flow/` | floorplan, power grid, scan, clock and routing scripts by level |
+| `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
