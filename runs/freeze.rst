@@ -1,0 +1,19 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 3f1c76c. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit message.
+
+The last changes before the freeze came from this pass:
+
+- f421c45: the solver's whitened-channel write through fixed part-selects,
+  because the mutant check's model of the RTL wrote only one slot, and every
+  index made in range, which cleared synthesis's out-of-range warnings.
+- 3f1c76c: the memory-switch assertion judged only after two cycles out of
+  reset, because sign-off's gate-level runs from random starts failed on it.
+
+At the freeze, the bench passes all eleven runs on the RTL and on the
+netlists of both levels (sign-off's gate-level check at the top, 22 of 22
+runs), coverage is 98.3% of lines and 97.6% of branches at the lane and 98.4%
+and 96.3% at the top, and the mutant check catches 28 of 30 at the top and
+22 of 30 at the lane (open, ``signoff/pending``).

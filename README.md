@@ -11,7 +11,8 @@ each coded bit with a 3-bit reliability.
 
 ![top level, routed](runs/readme_top.png)
 
-The design is not signed off. The sign-off command has not yet given SIGNOFF
+The RTL is frozen at commit 3f1c76c (`runs/freeze.rst`). The design is not
+signed off. The sign-off command has not yet given SIGNOFF
 PASS at either level; what is closed and what is open is listed below.
 
 ## Targets and results
