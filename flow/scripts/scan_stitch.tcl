@@ -199,3 +199,6 @@ proc scan_stitch {chain_count chain_file} {
 
 set ::scan_order_script [file join [file dirname [file normalize [info script]]] scan_order.py]
 scan_stitch 12 $::env(RESULTS_DIR)/scan_chains.txt
+
+# the port buffers added here need their supply pins joined to the rails
+global_connect
