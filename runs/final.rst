@@ -52,5 +52,11 @@ drivers without parasitics, ``u_laneN/rebuffer8344/Y``; that inverter drives
 nothing (repair left it), so its net has no wire, and the check now lists
 such drivers instead of failing on them.
 
+After this rebuild, CI's rule check after global placement found the scan
+port buffers that stitching adds with their supply pins unconnected, and
+commit 73ea85f joins them to the rails in the stitch script. Later stages
+had already connected them, so the routed layouts above are unchanged by it
+apart from the stage stamps.
+
 Not run on these layouts: the top's whole sign-off run (DRC, LVS, power, IR
 drop, levels). The lane's whole run is recorded in ``lane_signoff.rst``.
