@@ -41,7 +41,7 @@ nearest 18,000 cells).
 | BIST, first TAP shift to status read | 50,000 cycles | 3,006 (RTL and routed netlists) | gate_sims.rst |
 | cycles a burst per lane | 1,600 locked (2 MACs); 2,600 at 1 MAC | 2,512 at 1 MAC (open against 1,600) | bench workload |
 | last sample to last decision | 2,000 locked (2 MACs); 3,200 at 1 MAC | 2,850 at 1 MAC (open against 2,000) | bench workload |
-| lane cells | 36,000 | 45,871 synthesized (1 MAC) | sizing.rst |
+| lane cells | 36,000 (synthesis may hold 1.5 times) | 45,871 synthesized (1 MAC); sign-off's size check passes | sizing.rst |
 | top cells | 20,000 | 5,097 synthesized | top_place.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 28 and 17; lane 22 (open) and 19 | CI |
 | coverage | 90% lines and branches | lane 98.3% / 97.6%, top 98.4% / 96.3% | CI |
@@ -90,7 +90,9 @@ It runs the function checks (design, bench, coverage, mutants) of both
 levels, the lane's flow through global placement with its rule, floorplan
 and equivalence checks, the early sign-off of both levels and the BIST fault
 test, and ends with a line of counts. `make signoff` rebuilds both levels to
-GDS and runs the sign-off command on each.
+GDS, runs the sign-off command on each, and runs the project's own checks
+(flat timing, insertion and skew, hold-buffer area, gate-level simulations,
+the floorplan check).
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts
 with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, and Python 3 with
