@@ -48,3 +48,22 @@ Not run on the final layout: drc, lvs, ir, power, gatesim and the project
 checks, which the whole run passed on the layout before it. The two layouts
 differ in the scan input buffers and in what the placer and the repair did
 around them.
+
+Whole run on the final layout
+-----------------------------
+
+``signoff run signoff/stirc_lane.toml --record -j 6`` on the lane rebuilt from
+commit 8c190b8 (43 minutes) passed 27 checks, among them drc, lvs, ir, power,
+gatesim (22 of 22), rtl, equiv, slack, clocks and crossings; mutants stayed
+open (22 of 30) and record failed only because this run wrote
+``runs/signoff.csv`` for the first time::
+
+    OPEN  mutants      1 of 2 items passed
+    FAIL  record       0 of 1 items passed
+            note: 18 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=47828 cell_area_um2=8.3624e+05 power_mw=49.416
+             setup_slack_ns=0.23499 hold_slack_ns=0.055877 timed_endpoints=71195
+    SIGNOFF FAIL stirc_lane (not signed off): 27 passed; failed: record; open: mutants
+
+With the figures committed, the next whole run compares them and the lane
+stands open on its mutants alone.
