@@ -34,7 +34,7 @@ nearest 18,000 cells).
 | partition utilization | 53% | 52.9% sized, 55.2% placed, 56.6% routed | lane_route.rst |
 | top aspect, channels | 1.6:1, at most 25 um | 1.600, 20 um | floorplan check |
 | pin sides, routing layers | as planned | pass at both levels | floorplan check |
-| static IR drop per rail | lane 0.6%, top 1.0% | lane 0.027% | lane_signoff.rst |
+| static IR drop per rail | lane 0.6%, top 1.0% | lane 0.036% (49.4 mW); top open | lane_signoff.rst |
 | hold buffers | 10% of cell area | lane 0.94%, top 2.13% | final.rst |
 | scan chains | at most 48, 600 flops, within 5% | 48 chains of 501 to 503 | gate_sims.rst |
 | scan hops other than at lockup latches | 150 um | lane 112.7 um; top 192.7 um (open) | lane_scan.rst, top_place.rst |
@@ -57,9 +57,9 @@ Closed:
 - Both levels placed, clock-tree built, routed with no router, antenna or
   overflow fault, and written to GDS with the lanes merged; lane views at
   three corners.
-- At the lane, the sign-off command passes every check but mutants and
-  record on the layouts it has read (DRC and LVS without the kit's extra
-  rules, on the layout before the final one).
+- At the lane, the whole sign-off run on its final layout passes 27 checks,
+  DRC (without the kit's extra rules) and LVS among them; mutants are open
+  and record failed only because that run wrote `runs/signoff.csv` first.
 - At the top, sign-off's slack, electrical, clocks, crossings, gate
   simulation and the constraint checks pass.
 - The project's own checks: floorplan and scan targets, flat timing in every
