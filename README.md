@@ -34,7 +34,7 @@ nearest 18,000 cells).
 | partition utilization | 53% | 52.9% sized, 55.2% placed, 56.6% routed | lane_route.rst |
 | top aspect, channels | 1.6:1, at most 25 um | 1.600, 20 um | floorplan check |
 | pin sides, routing layers | as planned | pass at both levels | floorplan check |
-| static IR drop per rail | lane 0.6%, top 1.0% | lane 0.036% (49.4 mW); top open | lane_signoff.rst |
+| static IR drop per rail | lane 0.6%, top 1.0% | lane 0.036% (49.4 mW); top 2.20% VDD, 1.88% VSS (open) | lane_signoff.rst, top_ir.rst |
 | hold buffers | 10% of cell area | lane 0.94%, top 2.13% | final.rst |
 | scan chains | at most 48, 600 flops, within 5% | 48 chains of 501 to 503 | gate_sims.rst |
 | scan hops other than at lockup latches | 150 um | lane 112.7 um; top 192.7 um (open) | lane_scan.rst, top_place.rst |
@@ -61,7 +61,8 @@ Closed:
   DRC (without the kit's extra rules) and LVS among them; mutants are open
   and record failed only because that run wrote `runs/signoff.csv` first.
 - At the top, sign-off's slack, electrical, clocks, crossings, gate
-  simulation and the constraint checks pass.
+  simulation, constraint checks, size, structure, placement, antenna,
+  parasitics, corners, power, grid and macros pass on its final layout.
 - The project's own checks: floorplan and scan targets, flat timing in every
   mode at both corners, insertion and skew, hold-buffer area, scan shift
   through all 48 chains, gate-level BIST, known outputs after reset in four
@@ -76,6 +77,9 @@ Open, each in `signoff/pending` with its figure:
 - Equivalence and RTL comparison at the top, where the sign-off command
   compares the lanes' scan inputs that the top's chains rewire (a tool
   limit; a trace of all 48 chains stands in).
+- The top's static IR drop: 2.20% on VDD and 1.88% on VSS against its share
+  of 1.0%, because the north-south current runs on TopMetal1 alone
+  (`runs/top_ir.rst`).
 - Four scan hops between top flops over 150 um.
 - The lane's utilization after placement (55.2%) above the 53% outline.
 - The top's whole sign-off run (DRC, LVS, levels) on the final layouts.
