@@ -29,3 +29,7 @@ by script. Neither was tried in this session; the miss stands in
 
 The lane's own drop is 0.036% of 1.2 V at 49.4 mW (``lane_signoff.rst``), so
 the levels' sum is dominated by the top.
+
+In the same run, routing, levels and goals had not reported after 30 minutes
+when the session ended, and drc, lvs and mutants were not part of it; they
+are not counted as passed.
