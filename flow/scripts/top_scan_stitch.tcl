@@ -10,10 +10,11 @@
 # first stage.
 
 # hooks run inside a proc, and the procs below share these
-global block flops follower latch_master tie_master
+global block flops follower latch_master tie_master dbu scan_order_script
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set scan_order_script [file join [file dirname [file normalize [info script]]] scan_order.py]
 set lanes_count 4
 set chains_per_lane 12
 set chain_count [expr {$lanes_count * $chains_per_lane}]
@@ -94,47 +95,278 @@ dict for {first second} $follower {
   dict set flops $second [lreplace [dict get $flops $second] 2 2 [center $second_inst]]
 }
 
-# Segments are cut by location, halving the flops across their longer side
-# until there are as many compact groups of equal length as chains.
+# A flop that lies far from every other flop of its domain leaves a long hop
+# in any order (the lanes' idle flags, each drawn toward its own lane's status
+# pin, were 157 to 193 um apart). Over a spanning tree of each domain's units
+# by distance, the smaller side of every edge over pull_limit, if it holds a
+# few units only, is moved along that edge to pull_target from the other
+# side, before the segments are cut. Its logic follows it in legalization and
+# repair.
+set pull_limit [expr {round(100.0 * $dbu)}]
+set pull_target [expr {round(40.0 * $dbu)}]
+set pull_group 4
+
+proc spanning_edges {names} {
+  # Prim's tree over Manhattan distance: a list of {length from to}
+  set edges {}
+  set count [llength $names]
+  if {$count < 2} {
+    return {}
+  }
+  set places {}
+  foreach name $names {
+    lappend places [lindex [dict get $::flops $name] 2]
+  }
+  set in_tree [lrepeat $count 0]
+  set best [lrepeat $count -1]
+  set parent [lrepeat $count -1]
+  set current 0
+  lset in_tree 0 1
+  for {set added 1} {$added < $count} {incr added} {
+    set here [lindex $places $current]
+    set next -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $in_tree $i]} {
+        continue
+      }
+      set d [distance $here [lindex $places $i]]
+      if {[lindex $best $i] < 0 || $d < [lindex $best $i]} {
+        lset best $i $d
+        lset parent $i $current
+      }
+      if {$next < 0 || [lindex $best $i] < [lindex $best $next]} {
+        set next $i
+      }
+    }
+    lset in_tree $next 1
+    lappend edges [list [lindex $best $next] [lindex $names [lindex $parent $next]] [lindex $names $next]]
+    set current $next
+  }
+  return $edges
+}
+
+proc side_of {edges from cut} {
+  # the units reached from $from without the edge $cut
+  set adjacent {}
+  foreach edge $edges {
+    if {$edge eq $cut} {
+      continue
+    }
+    lassign $edge length a b
+    dict lappend adjacent $a $b
+    dict lappend adjacent $b $a
+  }
+  set seen [dict create $from 1]
+  set queue [list $from]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue name]
+    if {![dict exists $adjacent $name]} {
+      continue
+    }
+    foreach other [dict get $adjacent $name] {
+      if {![dict exists $seen $other]} {
+        dict set seen $other 1
+        lappend queue $other
+      }
+    }
+  }
+  return [dict keys $seen]
+}
+
+proc move_unit {name dx dy} {
+  set members [list $name]
+  if {[dict exists $::follower $name]} {
+    lappend members [dict get $::follower $name]
+  }
+  foreach member $members {
+    lassign [dict get $::flops $member] inst
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    dict set ::flops $member [lreplace [dict get $::flops $member] 2 2 [center $inst]]
+  }
+}
+
+set pulled {}
+foreach domain {core ring} {
+  set names {}
+  foreach name $units {
+    if {[lindex [dict get $flops $name] 1] eq $domain} {
+      lappend names $name
+    }
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set edges [spanning_edges $names]
+    set moved 0
+    foreach edge [lsort -integer -decreasing -index 0 $edges] {
+      lassign $edge length a b
+      if {$length <= $pull_limit} {
+        break
+      }
+      set side_a [side_of $edges $a $edge]
+      set side_b [side_of $edges $b $edge]
+      if {[llength $side_a] <= [llength $side_b]} {
+        set group $side_a
+        set from $a
+        set to $b
+      } else {
+        set group $side_b
+        set from $b
+        set to $a
+      }
+      if {[llength $group] > $pull_group} {
+        continue
+      }
+      lassign [lindex [dict get $flops $from] 2] fx fy
+      lassign [lindex [dict get $flops $to] 2] tx ty
+      set scale [expr {1.0 - double($pull_target) / $length}]
+      set dx [expr {round(($tx - $fx) * $scale)}]
+      set dy [expr {round(($ty - $fy) * $scale)}]
+      foreach name $group {
+        move_unit $name $dx $dy
+        lappend pulled [format "%s %.1f um" $name [expr {double(abs($dx) + abs($dy)) / $dbu}]]
+      }
+      set moved 1
+      # the tree changes with each move
+      break
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set left 0
+  foreach edge [spanning_edges $names] {
+    if {[lindex $edge 0] > $pull_limit} {
+      incr left
+    }
+  }
+  puts "top scan: $domain flops, [llength $names] units, $left spanning edges over [expr {$pull_limit / $dbu}] um left"
+}
+puts "top scan: [llength $pulled] flops pulled toward their nearest neighbours"
+foreach line $pulled {
+  puts "  $line"
+}
+
+# a synchronizer pair counts twice
 proc unit_size {name} {
   return [expr {[dict exists $::follower $name] ? 2 : 1}]
 }
 
-proc cut {names count} {
-  if {$count == 1} {
-    return [list $names]
-  }
-  set xs {}
-  set ys {}
-  set total 0
-  set keyed {}
+# Segments follow one path through each cluster of flops (units joined by
+# hops of up to pull_limit), cut into pieces of equal length, so that a
+# segment never spans the gap between two clusters. A cut by location alone
+# left segments in two parts joined by hops of 180 to 230 um.
+proc clusters {names limit} {
+  set parent {}
   foreach name $names {
-    lassign [lindex [dict get $::flops $name] 2] x y
-    lappend xs $x
-    lappend ys $y
-    lappend keyed [list $x $y $name]
-    incr total [unit_size $name]
+    dict set parent $name $name
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set first_count [expr {$count / 2}]
-  set goal [expr {round(double($total) * $first_count / $count)}]
-  set first {}
-  set second {}
-  set taken 0
-  foreach key [lsort -integer -index $axis $keyed] {
-    set name [lindex $key 2]
-    if {$taken + [unit_size $name] <= $goal} {
-      lappend first $name
-      incr taken [unit_size $name]
-    } else {
-      lappend second $name
+  set count [llength $names]
+  for {set i 0} {$i < $count} {incr i} {
+    set a [lindex $names $i]
+    set place_a [lindex [dict get $::flops $a] 2]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [lindex $names $j]
+      if {[distance $place_a [lindex [dict get $::flops $b] 2]] > $limit} {
+        continue
+      }
+      set root_a $a
+      while {[dict get $parent $root_a] ne $root_a} {
+        set root_a [dict get $parent $root_a]
+      }
+      set root_b $b
+      while {[dict get $parent $root_b] ne $root_b} {
+        set root_b [dict get $parent $root_b]
+      }
+      if {$root_a ne $root_b} {
+        dict set parent $root_a $root_b
+      }
     }
   }
-  return [concat [cut $first $first_count] [cut $second [expr {$count - $first_count}]]]
+  set members {}
+  foreach name $names {
+    set root $name
+    while {[dict get $parent $root] ne $root} {
+      set root [dict get $parent $root]
+    }
+    dict lappend members $root $name
+  }
+  return [dict values $members]
 }
 
-set groups [cut $units $chain_count]
+# one path through a cluster, from the lane's path planner run as one chain
+proc tour {names} {
+  set flop_file [file join $::env(RESULTS_DIR) scan_cluster.txt]
+  set path_file [file join $::env(RESULTS_DIR) scan_cluster_path.txt]
+  set out [open $flop_file w]
+  foreach name $names {
+    lassign [lindex [dict get $::flops $name] 2] x y
+    puts $out [format "%s %.3f %.3f" $name [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  }
+  close $out
+  puts [exec python3 $::scan_order_script $flop_file $path_file 1]
+  set in [open $path_file]
+  set path [split [string trim [read $in]] " "]
+  close $in
+  if {[llength $path] != [llength $names]} {
+    utl::error FLW 925 "top scan: the path planner returned [llength $path] of [llength $names] flops"
+  }
+  return $path
+}
+
+# chains shared among the clusters by their flops, largest remainder first,
+# at least one each
+set cluster_list [clusters $units $pull_limit]
+set cluster_sizes {}
+set total_size 0
+foreach cluster $cluster_list {
+  set size 0
+  foreach name $cluster {
+    incr size [unit_size $name]
+  }
+  lappend cluster_sizes $size
+  incr total_size $size
+}
+set shares {}
+set given 0
+for {set c 0} {$c < [llength $cluster_list]} {incr c} {
+  set exact [expr {double($chain_count) * [lindex $cluster_sizes $c] / $total_size}]
+  set share [expr {max(1, int($exact))}]
+  lappend shares $share
+  lappend remainders [list [expr {$exact - $share}] $c]
+  incr given $share
+}
+foreach entry [lsort -real -decreasing -index 0 $remainders] {
+  if {$given >= $chain_count} {
+    break
+  }
+  set c [lindex $entry 1]
+  lset shares $c [expr {[lindex $shares $c] + 1}]
+  incr given
+}
+if {$given != $chain_count} {
+  utl::error FLW 924 "top scan: [llength $cluster_list] clusters for $chain_count chains"
+}
+
+set groups {}
+for {set c 0} {$c < [llength $cluster_list]} {incr c} {
+  set path [tour [lindex $cluster_list $c]]
+  set share [lindex $shares $c]
+  set size [lindex $cluster_sizes $c]
+  set taken 0
+  set piece 1
+  set group {}
+  foreach name $path {
+    if {$taken >= round(double($size) * $piece / $share) && $piece < $share} {
+      lappend groups $group
+      set group {}
+      incr piece
+    }
+    lappend group $name
+    incr taken [unit_size $name]
+  }
+  lappend groups $group
+  puts "top scan: cluster of [llength [lindex $cluster_list $c]] units, $share chains"
+}
 
 # each lane takes the twelve groups nearest its scan pins, and the groups go to
 # its chains in the order of the pins from south to north

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] top_bridges.tcl]
+
 # Five taps a rail on the outermost TopMetal2 straps, VDD three north and two
 # south, VSS two north and three south, at even spacing along each edge.
 set block [ord::get_db_block]

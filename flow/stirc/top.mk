@@ -67,11 +67,12 @@ $(eval $(call top_stage,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb \
   $(TOP_SCRIPTS)/top_lanes.tcl,do-2_2_floorplan_macro))
 $(eval $(call top_stage,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.odb,do-2_3_floorplan_tapcell))
 $(eval $(call top_stage,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb \
-  $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_SCRIPTS)/top_taps.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+  $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_SCRIPTS)/top_bridges.tcl $(TOP_SCRIPTS)/top_taps.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call top_stage,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,do-3_1_place_gp_skip_io))
 $(eval $(call top_stage,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb \
   $(TOP_SCRIPTS)/top_pins.tcl,do-3_2_place_iop))
-$(eval $(call top_stage,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_SCRIPTS)/top_scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call top_stage,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_SCRIPTS)/top_scan_stitch.tcl \
+  $(TOP_SCRIPTS)/scan_order.py,do-3_3_place_gp))
 $(eval $(call top_stage,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call top_stage,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb $(TOP_SCRIPTS)/top_place_repair.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call top_stage,4_cts,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_SCRIPTS)/top_layers.tcl \
