@@ -25,8 +25,8 @@ def gsm_symbols(rng, tsc):
     return bits
 
 
-def channel(rng, amplitude):
-    profile = np.array([1.0, 0.7, 0.4, 0.2])
+def channel(rng, amplitude, profile=(1.0, 0.7, 0.4, 0.2)):
+    profile = np.array(profile)
     taps = rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))
     return amplitude * taps * profile / np.sqrt(2)
 
@@ -85,6 +85,8 @@ def make_burst(rng, index, tsc_table):
 
 STRESS_SEED = 20261221
 STRESS_POOL = 700
+STRESS_TRIES = 200
+SINGLE_PATH = (1.0, 0.0, 0.0, 0.0)
 
 
 def path_differences(stream, c, offset):
@@ -144,11 +146,11 @@ def whitened_peaks(result):
     return values
 
 
-def stress_burst(rng, tsc_table, amplitude, noise, sir_db, delay, load):
+def stress_burst(rng, tsc_table, amplitude, noise, sir_db, delay, load, profile=(1.0, 0.7, 0.4, 0.2)):
     carrier = int(rng.integers(0, 128))
     tsc = tsc_table[carrier]
     bits = gsm_symbols(rng, tsc)
-    samples = received(bits, channel(rng, amplitude), delay)
+    samples = received(bits, channel(rng, amplitude, profile), delay)
     if sir_db is not None:
         other_tsc = (tsc + 1 + int(rng.integers(0, 7))) % 8
         other_bits = gsm_symbols(rng, other_tsc)
@@ -158,7 +160,7 @@ def stress_burst(rng, tsc_table, amplitude, noise, sir_db, delay, load):
     beats = pack(samples)
     result = model.lane(beats, tsc, load)
     traced, final = path_differences(result["stream"], result["solution"]["c"], result["offset"])
-    lengths = [model.bitlen(abs(part)) for value in whitened_peaks(result) for part in value]
+    lengths = sorted((model.bitlen(abs(part)) for value in whitened_peaks(result) for part in value), reverse=True)
     return {
         "carrier": carrier,
         "beats": beats,
@@ -167,8 +169,9 @@ def stress_burst(rng, tsc_table, amplitude, noise, sir_db, delay, load):
         "offset": result["offset"],
         "shift": result["solution"]["shift"],
         "norm": result["solution"]["norm"],
-        "peak": max(lengths),
-        "unique": lengths.count(max(lengths)) == 1,
+        "peak": lengths[0],
+        "unique": lengths[1] < lengths[0],
+        "next": lengths[1],
         "saturated": sum(int(abs(d) >= 128) for _, d in traced),
         "edge": {state for state, d in traced if d == -128},
         "text": f"amplitude {amplitude:7.1f} noise {noise:5.2f} sir {'none' if sir_db is None else f'{sir_db:+5.1f}'} "
@@ -224,6 +227,17 @@ def stress_set(tsc_table):
                 peaks.add(burst["peak"])
             edges |= burst["edge"]
             chosen.append(burst)
+
+    # a single path whose 31-bit peak is at least three bits above every other part, so
+    # that the top bit alone sets the shift
+    for _ in range(STRESS_TRIES):
+        burst = stress_burst(rng, tsc_table, float(rng.uniform(3500.0, 4000.0)), 0.01, None, int(rng.integers(-3, 4)), 16,
+                             SINGLE_PATH)
+        if burst["peak"] == 31 and burst["next"] <= 28:
+            chosen.append(burst)
+            break
+    else:
+        raise SystemExit("no single-path burst with a clear 31-bit peak")
     return chosen
 
 
