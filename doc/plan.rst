@@ -309,6 +309,21 @@ grid is fed from five TopMetal2 taps per rail on the north and south edges,
 taken as five in all for each rail (VDD three north and two south, VSS two
 north and three south).
 
+============================ ============ ============ ========
+straps                       width (um)   pitch (um)   layer
+============================ ============ ============ ========
+lane supply pins, VSS + VDD  5, 5 apart   60           TopMetal1
+top, over its own logic      as the lane  60           TopMetal1
+top, across the lanes        25           80           TopMetal2
+============================ ============ ============ ========
+
+The top's TopMetal1 straps take their offset, width and spacing from the
+lane's own pins, so that they lie on them. The grid generator stops them short
+of each lane, so each lane strap is carried across the channel below it, and
+lane0's into the south strip, by a bridge that overlaps both pin ends. The
+north-south current of the die then runs on TopMetal1 without a via at every
+channel.
+
 Static IR drop is within 2% per rail at 1.25 times full-load power. Drop is
 linear in current, so this is 1.6% at full load, which the sign-off workload
 gives with all four lanes on back-to-back bursts. The levels' drops add: 0.6%
@@ -319,7 +334,12 @@ Test
 ----
 
 Scan uses the kit's scan flops, swapped in after the floorplan and stitched
-by location after a first global placement. A lane has twelve chains between
+by location after a first global placement. The top's segments are cut from
+one planned path through each cluster of its flops (flops joined by hops of
+100 um or less), with chains shared among the clusters by their flop counts,
+so that no segment spans the gap between two clusters. A flop more than
+100 um from every other flop of its domain is first moved next to its nearest
+neighbour. A lane has twelve chains between
 its ``scan_in`` and ``scan_out`` pins. Each of the top's 48 chains starts with
 a short segment of the top's own flops and continues through a lockup latch
 into one lane chain, so that every chain is within 5% of the longest and
@@ -357,8 +377,11 @@ count is also above the ceiling of 36,000 cells, though within the 1.5 times
 that synthesis may hold.
 
 The lane outline follows from the cell area with scan flops (about 0.76 mm2)
-and the memories at 53% utilization: a core of 3,538.6 x 559.4 um and a die of
-3,553.9 x 574.6 um. Its width is set so that the die stays 1.6:1 with the
+and the memories at 53% utilization. Placement buffers, the clock tree and
+hold repair add to the cells after synthesis (from 52.9% at synthesis to 56.6%
+routed on the first full pass), so the standard cells are counted with 4.5%
+more area. This gives a core of 3,598.1 x 570.8 um and a die of 3,613.4 x
+585.9 um, at 51.1% with the synthesized cells. Its width is set so that the die stays 1.6:1 with the
 lanes stacked in one column, 20 um channels, a 160 um south strip and
 390 um of west and east columns.
 

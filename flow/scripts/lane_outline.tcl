@@ -30,8 +30,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# Placement buffers, the clock tree and hold repair raised the lane from 52.9%
+# at synthesis to 55.2% placed and 56.6% routed. The standard cells are
+# counted with 4.5% more area, so that the outline sits about a point and a
+# half below the target at synthesis and as far above it once routed.
+set growth 1.045
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
 
 # W = 1.6 * (4 H + 3 * 20 + 160) - 390 and W * H = core area
 set slope 6.4

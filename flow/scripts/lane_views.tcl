@@ -35,5 +35,20 @@ file rename -force $::env(LANE_VIEWS)/stirc_lane_$::env(LANE_CORNER).lib.new \
   $::env(LANE_VIEWS)/stirc_lane_$::env(LANE_CORNER).lib
 
 if {$::env(LANE_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/stirc_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/stirc_lane.lef.new
+
+  # The abstract puts an input's gate area on the layer where the lane's own
+  # wiring reaches the gate (often Metal5), so the top's antenna repair took a
+  # 350 um Metal4 wire into u_lane1/smp_data[43] as harmless, and sign-off
+  # found a ratio of 395 there. The gate area is written without a layer, so
+  # that the top counts it on every layer.
+  set in [open $::env(LANE_VIEWS)/stirc_lane.lef.new]
+  set text [read $in]
+  close $in
+  set count [regsub -all -line {^(\s*ANTENNAGATEAREA \S+) LAYER \S+ ;} $text {\1 ;} text]
+  set out [open $::env(LANE_VIEWS)/stirc_lane.lef w]
+  puts -nonewline $out $text
+  close $out
+  file delete $::env(LANE_VIEWS)/stirc_lane.lef.new
+  puts "lane abstract: $count gate areas taken off their layer"
 }
