@@ -9,6 +9,7 @@ estimate_parasitics -global_routing
 set ::env(CLOCK_RETUNE_SKEW) 0.15
 source $::env(ROUTER_CLOCK_RETUNE_TCL)
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] top_lane_clock.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
