@@ -63,5 +63,8 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_post_global_route.tcl
 
+# supply grid repair on the routed database, ahead of the fill cells
+export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/top_grid_eco.tcl
+
 # later stages
 export HOLD_SLACK_MARGIN = 0.1

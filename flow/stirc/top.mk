@@ -80,7 +80,7 @@ $(eval $(call top_stage,4_cts,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_SCRIPTS)/top
 $(eval $(call top_stage,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_layers.tcl \
   $(TOP_SCRIPTS)/top_global_route.tcl $(TOP_SCRIPTS)/top_post_global_route.tcl $(TOP_SCRIPTS)/top_lane_clock.tcl,do-5_1_grt))
 $(eval $(call top_stage,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
-$(eval $(call top_stage,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call top_stage,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/top_grid_eco.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call top_stage,6_final,$(TOP_RESULTS)/5_3_fillcell.odb $(wildcard $(TOP_VIEWS)/stirc_lane.gds),do-finish do-gds))
 
 # scan chains as stitched, for chip integration: ScanDEF, one chain from each
