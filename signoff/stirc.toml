@@ -1,6 +1,9 @@
 include = "signoff/stirc.limits.toml"
 design = "designs/stirc.json"
 
+# the merged top holds four lanes: DRC and LVS run far longer than at a lane
+patience = 3
+
 [vars]
 lane_views = "build/stirc_lane/views"
 layout = "build/stirc/flow/results/ihp-sg13g2/stirc/base"
