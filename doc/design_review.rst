@@ -31,16 +31,17 @@ R7      A core reset in mid-burst turns a sample beat    high     A burst withou
 R8      A synchronizer on TRST swallows the first TCK    high     The TAP controller and instruction register are  bench run rst_tap
         edges after release.                                      reset and released directly by jtag_trst_n.
 R9      Scan shift checks time ring-to-core scan hops    medium   Ring flops sit at one end of a chain; each hop   sign-off constrained, exceptions and slack at
-        between asynchronous clocks in func, jtag and             is bounded at its lockup latch by set_max_delay  the top on the stitched layout (final run F01)
+        between asynchronous clocks in func, jtag and             is bounded at its lockup latch by set_max_delay  the top on the stitched layout (run T13)
         bist.                                                     with a hold false path.
-R10     Top registers balanced to the lane pins carry    high     The top's tree takes each lane clock pin as a    flat timing F01: insertion 3.41 ns, skew 0.26
+R10     Top registers balanced to the lane pins carry    high     The top's tree takes each lane clock pin as a    flat timing F02: insertion 3.24 ns, skew 0.37
         2.8 ns of skew against the lane flops.                    sink with the lane's internal latency.           ns, boundary paths pass at both corners
-R11     The skew split left too little for the derate    medium   Skew is taken without the derate; 0.4 ns lane,   flat timing F01: skew 0.26 ns slow, 0.13 ns
-        on the unshared tree.                                     0.3 ns top, 0.1 ns spare.                        fast; sign-off slack with the derate passes
+R11     The skew split left too little for the derate    medium   Skew is taken without the derate; 0.4 ns lane,   flat timing F02: skew 0.37 ns slow, 0.15 ns
+        on the unshared tree.                                     0.3 ns top, 0.1 ns spare.                        fast, top share 0.15 ns; sign-off slack
+                                                                                                                   with the derate passes
 R12     The die estimate was 1.58:1.                     medium   The die is derived again from the synthesized    floorplan check on the top: 1.600, channels
                                                                   area.                                            20 um, pin sides pass
-R13     The SRAM input hold figures were low.            low      Figures corrected; an early memory clock eases   sign-off hold at both corners (lane +0.056 ns,
-                                                                  hold.                                            top +0.075 ns); hold buffers 0.94% and 2.13%
+R13     The SRAM input hold figures were low.            low      Figures corrected; an early memory clock eases   sign-off hold at both corners (lane +0.007 ns,
+                                                                  hold.                                            top +0.074 ns); hold buffers 0.93% and 2.16%
 C1      A core reset during the table load leaves        high     One loaded bit per entry, cleared by core reset; bench run table_reset
         cleared entries marked valid once the master              a table-valid write is refused with status 0x82
         finishes the load and sets table-valid.                   until every entry has been written since reset.

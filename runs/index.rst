@@ -16,6 +16,9 @@ R05   lane    routed       +0.262      0         +0.116    40       0     836,23
 T04   top     placement    +1.242      0         +0.072    --       --    120,324      top_place.rst
 T12   top     routed       +0.735      0         +0.109    37       0     132,589      top_route.rst, top_signoff.rst
 F01   both    routed       +0.262      0         +0.047    --       0     968,224      final.rst
+R06   lane    routed       +0.424      0         +0.099    35       0     839,697      second_pass.rst
+T13   top     routed       +1.341      0         +0.092    263      0     131,127      second_pass.rst
+F02   both    routed       +0.423      0         +0.076    --       0     970,824      second_pass.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
 Area is standard-cell area without the memories (284,370 um2 a lane); F01
@@ -23,4 +26,4 @@ is one lane and the top. Hold is the worst at either corner. Overflow counts the
 over the capacity held back for detailed routing, each with free tracks. The run
 records of the clock tree, scan and sign-off are ``lane_cts.rst``,
 ``lane_scan.rst``, ``lane_signoff.rst``, ``top_signoff.rst``,
-``flat_timing.rst`` and ``gate_sims.rst``.
+``flat_timing.rst``, ``gate_sims.rst`` and ``second_pass.rst``.

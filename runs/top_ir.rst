@@ -33,3 +33,8 @@ the levels' sum is dominated by the top.
 In the same run, routing, levels and goals had not reported after 30 minutes
 when the session ended, and drc, lvs and mutants were not part of it; they
 are not counted as passed.
+
+The cause turned out to be narrower than this: the top's TopMetal1 straps
+lay 7.5 um off the lanes' straps and stopped short of each lane, so nothing
+continued them across the channels. The second pass aligned them, bridged
+every channel and widened the TopMetal2 straps (``second_pass.rst``).
