@@ -280,9 +280,13 @@ skew across the block         0.8 ns       0.4 ns in a lane, 0.3 ns at the top, 
 
 The top's tree takes each lane clock pin as a sink with the lane's internal
 latency from its timing view, so that the top's registers are balanced to the
-lane flops (near 4.6 ns) and not to the lane pins. Skew is the spread of clock
-arrival over every flop and SRAM clock pin at one corner, without the derate,
-which the timing checks carry. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are
+lane flops (near 4.6 ns) and not to the lane pins. The view gives the
+lane's latest flop, so the tree balances the top's registers to that. The
+top's share of skew is taken against the middle of each lane's flops, and a
+lane whose middle arrives more than 0.22 ns ahead of the latest top register
+gets buffers ahead of its clock pin after the tree is retuned on the global
+routes. Skew is the spread of clock arrival over every flop and SRAM clock
+pin at one corner, without the derate, which the timing checks carry. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are
 joined and count as sinks.
 
 SRAM read path
