@@ -277,4 +277,5 @@ FORCE:
 
 include flow/checks.mk
 include tests/gate/gate.mk
+include tests/unit/unit.mk
 include ci.mk
