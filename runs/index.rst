@@ -26,4 +26,5 @@ is one lane and the top. Hold is the worst at either corner. Overflow counts the
 over the capacity held back for detailed routing, each with free tracks. The run
 records of the clock tree, scan and sign-off are ``lane_cts.rst``,
 ``lane_scan.rst``, ``lane_signoff.rst``, ``top_signoff.rst``,
-``flat_timing.rst``, ``gate_sims.rst`` and ``second_pass.rst``.
+``flat_timing.rst``, ``gate_sims.rst``, ``second_pass.rst`` and
+``unit_benches.rst``.

@@ -97,7 +97,8 @@ and equivalence checks, the early sign-off of both levels and the BIST fault
 test, and ends with a line of counts. `make signoff` rebuilds both levels to
 GDS, runs the sign-off command on each, and runs the project's own checks
 (flat timing, insertion and skew, hold-buffer area, gate-level simulations,
-the floorplan check).
+the floorplan check). `make unit` runs the unit benches: 13 runs pass, and
+three fail as listed misses of the benches (`runs/unit_benches.rst`).
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts
 with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, and Python 3 with
