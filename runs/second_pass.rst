@@ -206,6 +206,7 @@ passed, open: equiv, rtl, levels, goals::
     OPEN  rtl          5 of 6 items passed        (the same pins)
     OPEN  levels       0 of 1 items passed        (the lane's run says OPEN)
     OPEN  goals        1 of 3 items passed        (goals of two MACs, see signoff/pending)
+    figures: synth_cells=5093 placed_cells=8097 power_mw=200.6 ir_drop_pct=0.207
 
 The drop fell from 0.48% to 0.21% on VDD against the trial grid, because the
 filled gaps also join the south strip's VDD straps to the bridges into lane0.

@@ -43,7 +43,7 @@ nearest 18,000 cells).
 | cycles a burst per lane | 1,600 locked (2 MACs); 2,600 at 1 MAC | 2,512 at 1 MAC (open against 1,600) | bench workload |
 | last sample to last decision | 2,000 locked (2 MACs); 3,200 at 1 MAC | 2,850 at 1 MAC (open against 2,000) | bench workload |
 | lane cells | 36,000 (synthesis may hold 1.5 times) | 45,871 synthesized (1 MAC); sign-off's size check passes | sizing.rst |
-| top cells | 20,000 | 5,097 synthesized | top_place.rst |
+| top cells | 20,000 | 5,093 synthesized, 8,097 placed (sign-off size check) | second_pass.rst |
 | mutants caught | 26 of 30, 14 of 20 | top 28 and 17; lane 24 (open) and 19 | CI, second_pass.rst |
 | coverage | 90% lines and branches | lane 98.3% / 97.6%, top 98.4% / 96.3% | CI |
 
