@@ -85,6 +85,10 @@ Open, each in `signoff/pending` with its figure:
   limit; a trace of all 48 chains stands in).
 - The top's levels check, which stays open while the lane is open.
 
+Not checked: the kit's extra DRC rules, which sign-off leaves out above
+10,000 cells as a release does (a lane run with them had not finished after
+70 minutes), and the density rules, since the layouts carry no metal fill.
+
 ## Using the repository
 
 The test command, which continuous integration runs on a clean clone:
