@@ -219,3 +219,10 @@ With the lane's own bench added to the lane's sign-off benches, a run of
 the one-stage-short reset synchronizer through ``stirc_lane_tb`` run bist,
 and still 24 of 30 in all: the solver's index test that the whole run had
 set aside was kept as a survivor this time.
+
+Not checked: both whole runs left out the kit's extra DRC rules (sign-off's
+default above 10,000 cells, as at a release) and the density rules (no metal
+fill is drawn). A separate DRC run of the lane with the extra rules
+(``build/so_lane_drc_extra``, started at 14:05) had not reported after 70
+minutes, its rules on one core; its partial reports held no marker, and it is
+not counted as a pass.
