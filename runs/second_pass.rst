@@ -226,3 +226,9 @@ fill is drawn). A separate DRC run of the lane with the extra rules
 (``build/so_lane_drc_extra``, started at 14:05) had not reported after 70
 minutes, its rules on one core; its partial reports held no marker, and it is
 not counted as a pass.
+
+The lane view's clock-tree tables are read by one shared script
+(``flow/scripts/lane_view_tables.tcl``) for the lane clock step and the
+clock report. The top rebuilt from global routing with it gave the same
+netlist (checksum 2f179ca5f1af), the same six lane clock buffers and the
+same clock report as the layout of commit 4e0f5b1.

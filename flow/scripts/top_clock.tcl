@@ -23,35 +23,10 @@ if {[string match 5_* $::env(TOP_STAGE)] || [string match 6_* $::env(TOP_STAGE)]
 
 # the lane's latency: its max_clock_tree_path table for a rising clock, at the
 # slew of the clock at each lane pin
+source [file join [file dirname [info script]] lane_view_tables.tcl]
 set view [open $::env(TOP_LANE_LIB)]
-set text [read $view]
+set latest_table [lane_tree_table [read $view] max]
 close $view
-if {![regexp {max_clock_tree_path\s*;[^\}]*?cell_rise\s*\(\s*(\w*)\s*\)\s*\{\s*values\s*\(([^;]*)\)\s*;} $text -> template table]} {
-  utl::error FLW 941 "top clock: no max_clock_tree_path in $::env(TOP_LANE_LIB)"
-}
-set latencies [regexp -all -inline {[-0-9.]+} $table]
-set slews {0.0}
-if {[llength $latencies] > 1} {
-  set at [string first "lu_table_template($template)" $text]
-  regexp {index_1\s*\(\s*"([^"]*)"} [string range $text $at end] -> index
-  set slews [split [string map {" " ""} $index] ,]
-}
-
-proc lane_latency {slew} {
-  global slews latencies
-  if {[llength $latencies] == 1 || $slew <= [lindex $slews 0]} {
-    return [lindex $latencies 0]
-  }
-  for {set i 1} {$i < [llength $slews]} {incr i} {
-    if {$slew <= [lindex $slews $i] || $i == [llength $slews] - 1} {
-      set x0 [lindex $slews [expr {$i - 1}]]
-      set x1 [lindex $slews $i]
-      set y0 [lindex $latencies [expr {$i - 1}]]
-      set y1 [lindex $latencies $i]
-      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-    }
-  }
-}
 
 set arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -63,7 +38,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set lane_latency 0.0
 foreach pin [get_pins u_lane*/clk] {
-  set latency [lane_latency [get_property $pin slew_max_rise]]
+  set latency [lane_tree_value $latest_table [get_property $pin slew_max_rise]]
   set lane_latency [expr {max($lane_latency, $latency)}]
   lappend arrivals [list [expr {[get_property $pin arrival_max_rise] + $latency}] "[get_full_name $pin] + lane"]
 }

@@ -78,7 +78,8 @@ $(eval $(call top_stage,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb $(TOP_
 $(eval $(call top_stage,4_cts,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_SCRIPTS)/top_layers.tcl \
   $(TOP_SCRIPTS)/top_post_cts.tcl,do-4_1_cts do-4_cts))
 $(eval $(call top_stage,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_layers.tcl \
-  $(TOP_SCRIPTS)/top_global_route.tcl $(TOP_SCRIPTS)/top_post_global_route.tcl $(TOP_SCRIPTS)/top_lane_clock.tcl,do-5_1_grt))
+  $(TOP_SCRIPTS)/top_global_route.tcl $(TOP_SCRIPTS)/top_post_global_route.tcl $(TOP_SCRIPTS)/top_lane_clock.tcl \
+  $(TOP_SCRIPTS)/lane_view_tables.tcl,do-5_1_grt))
 $(eval $(call top_stage,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
 $(eval $(call top_stage,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/top_grid_eco.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call top_stage,6_final,$(TOP_RESULTS)/5_3_fillcell.odb $(wildcard $(TOP_VIEWS)/stirc_lane.gds),do-finish do-gds))
@@ -111,7 +112,7 @@ $(TOP_BUILD)/%.def: $(TOP_RESULTS)/%.odb $(TOP_SCRIPTS)/top_report.tcl $(TOP_SDC
 	  $(call route_script,$(TOP_SCRIPTS)/top_report.tcl,$(TOP_BUILD)/$*.report.log)
 
 # insertion and skew of the core clock, one corner a session
-$(TOP_BUILD)/%.clock.rpt: $(TOP_RESULTS)/%.odb $(TOP_SCRIPTS)/top_clock.tcl
+$(TOP_BUILD)/%.clock.rpt: $(TOP_RESULTS)/%.odb $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/lane_view_tables.tcl
 	for corner in slow fast; do \
 	  TOP_DB=$< TOP_STAGE=$* TOP_CORNER=$$corner TOP_SDC=$(TOP_SDC) CONSTRAINTS_DIR=$(abspath constraints/stirc) \
 	    TOP_LIBS="$$(if [ $$corner = slow ]; then echo $(TOP_LIBS_SLOW); else echo $(TOP_LIBS_FAST); fi)" \
