@@ -1,24 +1,25 @@
 # the scan chains of a top database against their hand-off definitions
 #
-# Each element's shift input, and each lane's scan_in pin, must be driven by
-# the element before it through buffers, delay cells or pairs of inverters
-# alone, from the chain's scan_in port on. Ring flops come last in a chain.
+# Each lane's scan_in pin must still be driven by the top's scan_in port of its
+# chain, as in the RTL. From the lane's scan_out pin on, each element's shift
+# input, and at the end the top's scan_out port, must be driven by the element
+# before it through buffers, delay cells or pairs of inverters alone. Ring
+# flops come last in a chain.
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
 
+# the driver behind buffers and inverters: {instance-or-PIN pin inverted}
 proc source_of {net} {
   set inverted 0
   for {set step 0} {$step < 100} {incr step} {
-    if {[llength [$net getBTerms]] > 0} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          return [list [$bterm getName] $inverted]
-        }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list PIN [$bterm getName] $inverted]
       }
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return [list "" $inverted]
+      return [list "" "" $inverted]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -28,19 +29,51 @@ proc source_of {net} {
       set net [[$inst findITerm A] getNet]
       set inverted [expr {!$inverted}]
     } else {
-      return [list [$inst getName] $inverted]
+      return [list [$inst getName] [[$driver getMTerm] getName] $inverted]
     }
   }
-  return [list "" $inverted]
+  return [list "" "" $inverted]
+}
+
+proc expect {name what net source pin} {
+  global faults
+  if {$net eq "NULL"} {
+    puts "$name: $what is not connected"
+    incr faults
+    return 0
+  }
+  lassign [source_of $net] from from_pin inverted
+  if {$from ne $source || ($pin ne "" && $from_pin ne $pin) || $inverted} {
+    puts "$name: $what comes from '$from $from_pin' (inverted $inverted), not from $source $pin"
+    incr faults
+    return 0
+  }
+  return 1
 }
 
 set definitions [open $::env(TOP_CHAINS)]
 set text [read $definitions]
 close $definitions
 
-proc check_chain {name port elements lane lane_pin} {
+proc check_chain {name lane lane_pin elements port} {
   global block faults counts
-  set previous $port
+  set lane_inst [$block findInst $lane]
+  if {$lane_inst eq "NULL" || ![regexp {^scan_out\[(\d+)\]$} $lane_pin -> j] ||
+      ![regexp {^scan_out\[(\d+)\]$} $port -> k]} {
+    puts "$name: unexpected ends $lane $lane_pin -> $port"
+    incr faults
+    return
+  }
+
+  # into the lane as in the RTL
+  set lane_in [$lane_inst findITerm "scan_in\[$j\]"]
+  if {![expect $name "$lane/scan_in\[$j\]" [$lane_in getNet] PIN "scan_in\[$k\]"]} {
+    return
+  }
+
+  # the top's segment, from the lane's scan output
+  set previous $lane
+  set previous_pin $lane_pin
   set flops 0
   set ring_seen 0
   foreach element $elements {
@@ -52,10 +85,7 @@ proc check_chain {name port elements lane lane_pin} {
     }
     set master [[$inst getMaster] getName]
     set pin [expr {[string match sg13g2_dllrq* $master] ? "D" : "SCD"}]
-    lassign [source_of [[$inst findITerm $pin] getNet]] source inverted
-    if {$source ne $previous || $inverted} {
-      puts "$name: $element/$pin comes from '$source' (inverted $inverted), not from $previous"
-      incr faults
+    if {![expect $name "$element/$pin" [[$inst findITerm $pin] getNet] $previous $previous_pin]} {
       return
     }
     if {[string match sg13g2_sdfrbpq* $master]} {
@@ -68,12 +98,16 @@ proc check_chain {name port elements lane lane_pin} {
       set ring_seen [expr {$ring_seen || $ring}]
     }
     set previous $element
+    set previous_pin Q
   }
-  lassign [source_of [[[$block findInst $lane] findITerm $lane_pin] getNet]] source inverted
-  if {$source ne $previous || $inverted} {
-    puts "$name: $lane/$lane_pin comes from '$source', not from $previous"
+
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    puts "$name: no port $port"
     incr faults
+    return
   }
+  expect $name "port $port" [$bterm getNet] $previous $previous_pin
   lappend counts $flops
 }
 
@@ -83,15 +117,21 @@ set chains 0
 foreach line [split $text "\n"] {
   if {[regexp {^\s*- (\S+)} $line -> name]} {
     set elements {}
-  } elseif {[regexp {\+ START PIN (\S+)} $line -> port]} {
+    set start {}
+  } elseif {[regexp {\+ START (\S+) (\S+)} $line -> lane lane_pin]} {
+    set start [list $lane $lane_pin]
   } elseif {[regexp {^\s*(\S+) \( IN} $line -> element]} {
     lappend elements $element
-  } elseif {[regexp {\+ STOP (\S+) (\S+) ;} $line -> lane lane_pin]} {
-    check_chain $name $port $elements $lane $lane_pin
+  } elseif {[regexp {\+ STOP PIN (\S+) ;} $line -> port]} {
+    check_chain $name {*}$start $elements $port
     incr chains
   }
 }
 
+if {[llength $counts] == 0} {
+  puts "no chain checked"
+  exit 1
+}
 set total 0
 foreach count $counts {
   incr total $count

@@ -117,13 +117,13 @@ if {[info exists ::env(TOP_CHAINS)] && [file exists $::env(TOP_CHAINS)]} {
   foreach line [split [read $chains] "\n"] {
     if {[regexp {^\s+- (\S+)} $line -> chain]} {
       set previous ""
-    } elseif {[regexp {\+ START PIN (\S+)} $line -> port]} {
-      set previous [list PIN $port port]
+    } elseif {[regexp {\+ START (\S+) (\S+)} $line -> inst pin]} {
+      set previous [list $inst $pin lane]
     } elseif {[regexp {^\s+(\S+) \( IN (\S+) \) \( OUT (\S+) \)} $line -> inst in out]} {
       lappend hops [list $chain $previous [list $inst $in [expr {[string match scan_lockup* $inst] ? "latch" : "flop"}]] $out]
       set previous [list $inst $out [expr {[string match scan_lockup* $inst] ? "latch" : "flop"}]]
-    } elseif {[regexp {\+ STOP (\S+) (\S+) ;} $line -> inst pin]} {
-      lappend hops [list $chain $previous [list $inst $pin lane] ""]
+    } elseif {[regexp {\+ STOP PIN (\S+) ;} $line -> port]} {
+      lappend hops [list $chain $previous [list PIN $port port] ""]
     }
   }
   close $chains
@@ -134,7 +134,7 @@ if {[info exists ::env(TOP_CHAINS)] && [file exists $::env(TOP_CHAINS)]} {
     set a [place_of [lindex $from 0] [lindex $from 1]]
     set b [place_of [lindex $to 0] [lindex $to 1]]
     set length [expr {double(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / $dbu}]
-    set kind [expr {[lindex $from 2] eq "port" ? "from the port" :
+    set kind [expr {[lindex $to 2] eq "port" ? "to the port" :
       ([lindex $from 2] eq "latch" || [lindex $to 2] eq "latch" ? "at a lockup latch" : "flop to flop")}]
     if {![dict exists $longest $kind] || $length > [lindex [dict get $longest $kind] 0]} {
       dict set longest $kind [list $length [lindex $from 0] [lindex $to 0]]

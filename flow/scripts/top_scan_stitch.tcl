@@ -1,13 +1,13 @@
 # top scan chains, stitched by location after global placement
 #
-# Chain k runs from scan_in[k] through a segment of the top's scan flops and a
-# lockup latch beside the lane into scan_in[k % 12] of lane k / 12, whose
-# scan_out[k % 12] is the top's scan_out[k] in the RTL already. The segments
-# are compact groups of equal length, and each lane takes the twelve nearest
-# its scan pins. Ring flops come last in their chains, behind a lockup latch
-# on clk, and the latch into the lane then runs on the ring clock. A
-# synchronizer's second stage follows its first, so that no chain ends on a
-# first stage.
+# Chain k enters lane k / 12 at scan_in[k % 12] straight from the top's
+# scan_in[k], as the RTL connects them, so every lane input keeps its RTL
+# driver. The lane's scan_out[k % 12] feeds a lockup latch beside the lane and
+# then a segment of the top's scan flops, which ends at the top's scan_out[k].
+# The segments are compact groups of equal length, and each lane takes the
+# twelve nearest its scan pins. Ring flops come last in their chains, behind a
+# lockup latch on clk. A synchronizer's second stage follows its first, so that
+# no chain ends on a first stage.
 
 # hooks run inside a proc, and the procs below share these
 global block flops follower latch_master tie_master dbu scan_order_script
@@ -40,7 +40,6 @@ proc distance {a b} {
 
 # flops by domain; a ring flop's clock comes from the ring clock mux
 set flops {}
-set ring_clock ""
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
     continue
@@ -50,19 +49,18 @@ foreach inst [$block getInsts] {
     set domain core
   } else {
     set domain ring
-    set ring_clock $clock_net
   }
   dict set flops [$inst getName] [list $inst $domain [center $inst]]
 }
 set flop_count [dict size $flops]
 puts "top scan: $flop_count flops"
 
-# lane scan pins, with the place for each chain's lockup latch just west of the pin
+# lane scan outputs, with the place for each chain's lockup latch just west of the pin
 set pins {}
 for {set lane 0} {$lane < $lanes_count} {incr lane} {
   set lane_inst [$block findInst u_lane$lane]
   for {set j 0} {$j < $chains_per_lane} {incr j} {
-    set iterm [$lane_inst findITerm "scan_in\[$j\]"]
+    set iterm [$lane_inst findITerm "scan_out\[$j\]"]
     set box [$iterm getBBox]
     set x [expr {[$box xMin] - round(6.0 * $dbu)}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -419,64 +417,15 @@ if {[llength $chains] != $chain_count} {
   utl::error FLW 922 "top scan: [llength $chains] segments for $chain_count chains"
 }
 
-# A chain of ring flops alone would take them straight from its scan_in
-# port, whose delay counts from clk, which is the ring flops' clock only in the
-# scan modes. Such a chain swaps one ring flop for the nearest core flop of a
-# chain that has two or more.
-proc domain_count {names domain} {
-  set count 0
-  foreach name $names {
-    if {[lindex [dict get $::flops $name] 1] eq $domain} {
-      incr count
-    }
-  }
-  return $count
-}
-for {set k 0} {$k < $chain_count} {incr k} {
-  set names [lindex $chains $k]
-  if {[domain_count $names core] > 0} {
-    continue
-  }
-  set best ""
-  foreach ring_name $names {
-    if {[unit_size $ring_name] != 1} {
-      continue
-    }
-    set where [lindex [dict get $flops $ring_name] 2]
-    for {set other 0} {$other < $chain_count} {incr other} {
-      set others [lindex $chains $other]
-      if {$other == $k || [domain_count $others core] < 2} {
-        continue
-      }
-      foreach core_name $others {
-        if {[lindex [dict get $flops $core_name] 1] ne "core" || [unit_size $core_name] != 1} {
-          continue
-        }
-        set dist [distance $where [lindex [dict get $flops $core_name] 2]]
-        if {$best eq "" || $dist < [lindex $best 0]} {
-          set best [list $dist $ring_name $other $core_name]
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 923 "top scan: chain $k holds ring flops alone"
-  }
-  lassign $best dist ring_name other core_name
-  lset chains $k [lreplace $names [lsearch -exact $names $ring_name] [lsearch -exact $names $ring_name] $core_name]
-  set others [lindex $chains $other]
-  lset chains $other [lreplace $others [lsearch -exact $others $core_name] [lsearch -exact $others $core_name] $ring_name]
-}
-
 # order of a segment: core units, then ring units, each a nearest-neighbour walk
-# that ends nearest what follows it
-proc walk {names goal} {
+# that starts nearest what comes before it
+proc walk {names start} {
   if {[llength $names] == 0} {
     return {}
   }
   set left $names
-  set here $goal
-  set reversed {}
+  set here $start
+  set units {}
   while {[llength $left] > 0} {
     set best ""
     foreach name $left {
@@ -486,33 +435,32 @@ proc walk {names goal} {
         set best_dist $dist
       }
     }
-    lappend reversed $best
+    lappend units $best
     set left [lsearch -all -inline -exact -not $left $best]
     set here [lindex [dict get $::flops $best] 2]
   }
-  set units [lreverse $reversed]
 
   # Reversing stretches of the walk where that shortens it, by the sum of
-  # squared hops, takes out most of the long jumps that it leaves.
-  set places {}
+  # squared hops, takes out most of the long jumps that it leaves. The start
+  # stays in place and the end is free.
+  set places [list $start]
   foreach name $units {
     lappend places [lindex [dict get $::flops $name] 2]
   }
-  lappend places $goal
   set count [llength $units]
   set better 1
   while {$better} {
     set better 0
-    for {set i 0} {$i < $count - 1} {incr i} {
-      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-        set before [expr {[hop2 [lindex $places $j] [lindex $places [expr {$j + 1}]]]}]
-        set after [expr {[hop2 [lindex $places $i] [lindex $places [expr {$j + 1}]]]}]
-        if {$i > 0} {
-          set before [expr {$before + [hop2 [lindex $places [expr {$i - 1}]] [lindex $places $i]]}]
-          set after [expr {$after + [hop2 [lindex $places [expr {$i - 1}]] [lindex $places $j]]}]
+    for {set i 1} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
+        set before [hop2 [lindex $places [expr {$i - 1}]] [lindex $places $i]]
+        set after [hop2 [lindex $places [expr {$i - 1}]] [lindex $places $j]]
+        if {$j < $count} {
+          set before [expr {$before + [hop2 [lindex $places $j] [lindex $places [expr {$j + 1}]]]}]
+          set after [expr {$after + [hop2 [lindex $places $i] [lindex $places [expr {$j + 1}]]]}]
         }
         if {$after < $before} {
-          set units [concat [lrange $units 0 [expr {$i - 1}]] [lreverse [lrange $units $i $j]] [lrange $units [expr {$j + 1}] end]]
+          set units [concat [lrange $units 0 [expr {$i - 2}]] [lreverse [lrange $units [expr {$i - 1}] [expr {$j - 1}]]] [lrange $units $j end]]
           set places [concat [lrange $places 0 [expr {$i - 1}]] [lreverse [lrange $places $i $j]] [lrange $places [expr {$j + 1}] end]]
           set better 1
         }
@@ -530,7 +478,7 @@ proc walk {names goal} {
   return $order
 }
 
-# a segment's whole order: core units, then ring units, ending at the latch
+# a segment's whole order: core units, then ring units, from the latch on
 proc segment_order {names latch_site} {
   set ring_names {}
   set core_names {}
@@ -541,12 +489,12 @@ proc segment_order {names latch_site} {
       lappend core_names $name
     }
   }
-  set ring_order [walk $ring_names $latch_site]
-  set core_goal $latch_site
-  if {[llength $ring_order] > 0} {
-    set core_goal [lindex [dict get $::flops [lindex $ring_order 0]] 2]
+  set core_order [walk $core_names $latch_site]
+  set ring_start $latch_site
+  if {[llength $core_order] > 0} {
+    set ring_start [lindex [dict get $::flops [lindex $core_order end]] 2]
   }
-  return [list [walk $core_names $core_goal] $ring_order]
+  return [list $core_order [walk $ring_names $ring_start]]
 }
 
 # longest hop between two flops of a segment, in database units; the hop from
@@ -659,20 +607,24 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lassign [lindex $pins $k] lane_pin latch_site
   lassign [lindex $orders $k] core_order ring_order
 
-  # the chain starts behind the scan_in port's input buffer
-  set chain_in [$lane_pin getNet]
+  # the lane's scan output feeds the latch, and the segment's last Q takes
+  # the scan_out port's output buffer in its place
+  set lane_net [$lane_pin getNet]
+  set lane_output [odb::dbNet_create $block scan_lane_out_$k]
   $lane_pin disconnect
-  set data $chain_in
-  set elements {}
+  $lane_pin connect $lane_output
+  set latch [lockup_latch scan_lockup_$k $core_clock $lane_output $latch_site]
+  set data [[$latch findITerm Q] getNet]
+  set elements [list [list $latch D Q]]
   set previous ""
   foreach name [concat $core_order $ring_order] {
     set inst [lindex [dict get $flops $name] 0]
     if {$previous ne "" && [lindex [dict get $flops $previous] 1] eq "core" &&
         [lindex [dict get $flops $name] 1] eq "ring"} {
       set site [lindex [dict get $flops $previous] 2]
-      set latch [lockup_latch scan_lockup_ring_$k $core_clock $data $site]
-      set data [[$latch findITerm Q] getNet]
-      lappend elements [list $latch D Q]
+      set ring_latch [lockup_latch scan_lockup_ring_$k $core_clock $data $site]
+      set data [[$ring_latch findITerm Q] getNet]
+      lappend elements [list $ring_latch D Q]
     }
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
@@ -681,25 +633,27 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lappend elements [list $inst SCD Q]
     set previous $name
   }
-  set last_clock $core_clock
-  if {$previous ne "" && [lindex [dict get $flops $previous] 1] eq "ring"} {
-    set last_clock $ring_clock
+  foreach iterm [$lane_net getITerms] {
+    $iterm disconnect
+    $iterm connect $data
   }
-  set latch [lockup_latch scan_lockup_$k $last_clock $data $latch_site]
-  lappend elements [list $latch D Q]
-  $lane_pin connect [[$latch findITerm Q] getNet]
+  foreach bterm [$lane_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $data
+  }
+  odb::dbNet_destroy $lane_net
   lappend lengths [expr {[llength $ring_order] + [llength $core_order]}]
 
   set lane [expr {$k / $chains_per_lane}]
   set j [expr {$k % $chains_per_lane}]
   puts $report "  - chain_$k"
-  puts $report "    + START PIN scan_in\[$k\]"
+  puts $report "    + START u_lane$lane scan_out\[$j\]"
   puts $report "    + ORDERED"
   foreach element $elements {
     lassign $element inst in out
     puts $report "      [$inst getName] ( IN $in ) ( OUT $out )"
   }
-  puts $report "    + STOP u_lane$lane scan_in\[$j\] ;"
+  puts $report "    + STOP PIN scan_out\[$k\] ;"
 }
 puts $report "END SCANCHAINS"
 close $report
