@@ -298,8 +298,10 @@ uncertainty (0.226 ns), skew and wire to the capture register beside the
 pins. The memories' address and control setup is at most 0.98 ns, so their
 clocks may arrive early. Hold at the memories' inputs is large at the slow
 corner (1.08 to 1.25 ns on data and mask, up to 1.38 ns on address) and is
-repaired at both corners. The estimate is 6% of cell area in hold buffers,
-against 10% allowed.
+repaired at both corners. Hold buffers were estimated at 6% of the cell area
+planned for 18,000 cells (about 0.47 mm2). They serve the memory inputs, whose
+number does not grow with the logic, so against the synthesized lane, 1.6 times
+that area (Sizing), they come to under 4%, against 10% allowed.
 
 Power grid
 ----------
@@ -332,7 +334,8 @@ Static IR drop is within 2% per rail at 1.25 times full-load power. Drop is
 linear in current, so this is 1.6% at full load, which the sign-off workload
 gives with all four lanes on back-to-back bursts. The levels' drops add: 0.6%
 for a lane from its TopMetal1 pins and 1.0% for the top from the taps to the
-lane pins.
+lane pins. The strap widths were chosen on the layout of the synthesized design
+(Sizing), with each lane drawing 49.4 mW in the workload.
 
 Test
 ----
@@ -378,16 +381,30 @@ Every count lies far above the estimate of 18,000 cells, because the kit has
 no full-adder cell and the lane's arithmetic is wide. The count nearest 18,000
 is that of one MAC, so ``MAC_COUNT`` is 1 and the budgets of one MAC apply. The
 count is also above the ceiling of 36,000 cells, though within the 1.5 times
-that synthesis may hold.
+that synthesis may hold. The frozen RTL gives 45,890 cells at one MAC (sign-off's
+size check), so a lane is about 46,000 cells.
+
+The top's own logic is synthesized with the lanes as black boxes. It holds 5,093
+cells, 1,122 flops and 89,373 um2 (sign-off's size check counts 4,830 cells
+without buffers and ties), against the 10,000 cells first estimated. Placed with
+its buffers, clock tree and hold repair it holds 8,097 cells and 131,127 um2.
 
 The lane outline follows from the cell area with scan flops (about 0.76 mm2)
 and the memories at 53% utilization. Placement buffers, the clock tree and
 hold repair add to the cells after synthesis (from 52.9% at synthesis to 56.6%
 routed on the first full pass), so the standard cells are counted with 4.5%
 more area. This gives a core of 3,598.1 x 570.8 um and a die of 3,613.4 x
-585.9 um, at 51.1% with the synthesized cells. Its width is set so that the die stays 1.6:1 with the
-lanes stacked in one column, 20 um channels, a 160 um south strip and
-390 um of west and east columns.
+585.9 um, at 51.1% with the synthesized cells. Its width is set so that the
+die stays 1.6:1 with the lanes stacked in one column, 20 um channels, a 160 um
+south strip and at least 390 um of west and east columns.
 
-Four lanes of 5,759 flops and the top's 1,116 are 24,152 flops, so 48 chains
-of about 480 lane flops and 23 top flops each stay below 600.
+The die follows from the lane. Four lanes, three channels and the strip are
+2,563.6 um high, which the row grid and the pin margins make 2,566.6 um, and
+1.6 times that is 4,106.4 um, so the columns hold 454.6 um of core width
+together. The top's placed cells fill 7.3% of the core outside the lanes, so
+the columns and the strip are set by the lanes' outline, the pins and the
+buses, and not by the top's own cells.
+
+Four lanes of 5,759 flops and the top's 1,073 scan flops (the TAP's 49 flops
+are not scanned) are 24,109 flops, so 48 chains of about 480 lane flops and 22
+top flops each stay below 600.
