@@ -8,6 +8,15 @@ SIM_EXE ?= poppy
 # the four-state gate and RTL simulations: {files} and {top} are filled in by the scripts
 FOUR_STATE_SIM ?= $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps -nospecify -f {files} --top {top}
 export FOUR_STATE_SIM
+
+# two-state gate simulation: Verilator's options follow
+TWO_STATE_SIM ?= $(SIM_EXE) verilate
+export TWO_STATE_SIM
+
+# cell models without delays from a Liberty file: {lib} and {out} are filled in by the scripts
+CELL_MODELS ?= $(SYNTH_EXE) models --lib {lib} -o {out}
+export CELL_MODELS
+
 EQUIV_EXE ?= eqcheck
 
 SYNTH_THREADS ?= 4
