@@ -1,34 +1,42 @@
 # simulation checks on the routed netlists and the RTL top
 #
-# Each runs on whatever netlists the flow left last; GATE_LANE_NETLIST,
-# GATE_TOP_NETLIST, GATE_LANE_CHAINS and GATE_TOP_CHAINS take others. The
-# four-state simulator's command comes from tools/tools.mk as FOUR_STATE_SIM,
-# and every check fails without it.
+# Each runs on whatever netlists the flow left last; GATE_LANE_NETLIST and
+# GATE_TOP_NETLIST take others. The simulators' and synthesis' commands come
+# from tools/tools.mk, and every check fails without them. The checks read
+# the committed test definitions in tests/defs, or those in GATE_DEFS.
 
-GATE_CHECKS := gate-bist gate-bist-fault gate-scan gate-known gate-known-netlist
+GATE_CHECKS := gate-bist gate-bist-fault gate-bist-bench gate-bist-two-state gate-scan gate-known gate-known-netlist \
+  test-defs-check
 
-.PHONY: gate $(GATE_CHECKS) gate-bist-two-state
+.PHONY: gate $(GATE_CHECKS) test-defs
 
 export GATE_SIMULATOR = $(FOUR_STATE_SIM)
+export GATE_TWO_STATE_SIM = $(TWO_STATE_SIM)
+export GATE_CELL_MODELS = $(CELL_MODELS)
 export GATE_BUILD = $(abspath $(OUT))/gate
 
 gate: $(GATE_CHECKS)
 
-# March C- through the TAP, both levels' netlists, within 50,000 cycles
+# March C- through the TAP as the BIST definition gives it, both levels' netlists
 gate-bist:
 	python3 tests/gate/bist.py
 
 # a stuck-at cell in lane 2's prefiltered memory, planted in a copy of its
-# model, must set exactly that memory's flag
-gate-bist-fault:
-	python3 tests/gate/bist.py --name bist_fault --plant 2:32:0x5A:7:0 --expect-fault
+# model, must set exactly that memory's flag; GATE_FAULT takes another
+GATE_FAULT ?= u_lane2.u_mem_pref.g_256x32.u_macro:0x5A:7:0
 
-# the BIST run again in Verilator, two states from a random start; its build
-# takes about 7 minutes, so it is not part of gate
+gate-bist-fault:
+	python3 tests/gate/bist.py --name bist_fault --plant $(GATE_FAULT) --expect-fault
+
+# the testbench's own BIST run, with bursts through the lanes after it
+gate-bist-bench:
+	python3 tests/gate/bist.py --name bist_bench --bench
+
+# the BIST run again in two states from a random start, with cells from Liberty
 gate-bist-two-state:
 	python3 tests/gate/bist.py --name bist_two_state --two-state
 
-# shift mode at 25 MHz through all 48 chains
+# shift mode at 25 MHz through all 48 chains, in the order of the chain definitions
 gate-scan:
 	python3 tests/gate/scan.py
 
@@ -39,3 +47,11 @@ gate-known:
 
 gate-known-netlist:
 	python3 tests/gate/known.py --name known_netlist --netlists
+
+# chain, BIST and test pin definitions from the routed netlists; the BIST
+# definition takes its cycle count from the last gate-bist run
+test-defs:
+	python3 tests/gate/test_defs.py --out $(GATE_BUILD)/defs
+
+test-defs-check: gate-bist
+	python3 tests/gate/test_defs.py --out $(GATE_BUILD)/defs --check

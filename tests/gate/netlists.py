@@ -1,4 +1,4 @@
-"""Routed netlists, models and the four-state simulator for the gate-level checks."""
+"""Routed netlists, models and the simulators for the gate-level checks."""
 
 import hashlib
 import os
@@ -24,8 +24,6 @@ LANE_RESULTS = ROOT / "build" / "stirc_lane" / "flow" / "results" / "ihp-sg13g2"
 TOP_RESULTS = ROOT / "build" / "stirc" / "flow" / "results" / "ihp-sg13g2" / "stirc" / "base"
 LANE_NETLIST = pathlib.Path(os.environ.get("GATE_LANE_NETLIST", LANE_RESULTS / "6_final.v"))
 TOP_NETLIST = pathlib.Path(os.environ.get("GATE_TOP_NETLIST", TOP_RESULTS / "6_final.v"))
-LANE_CHAINS = pathlib.Path(os.environ.get("GATE_LANE_CHAINS", LANE_RESULTS / "scan_chains.txt"))
-TOP_CHAINS = pathlib.Path(os.environ.get("GATE_TOP_CHAINS", TOP_RESULTS / "scan_chains.def"))
 
 
 def fail(text):
@@ -71,26 +69,39 @@ def cell_models():
     return [CELLS / "sg13g2_udp.v", CELLS / "sg13g2_stdcell.v"]
 
 
+def command(variable, **fields):
+    """The words of a tool command that gate.mk passes in the environment, with its fields filled in."""
+    text = os.environ.get(variable, "")
+    missing = [name for name in fields if "{" + name + "}" not in text]
+    if not text or missing:
+        fail(f"no command in {variable} (set in tools/tools.mk)"
+             + (f", or it lacks {', '.join('{' + name + '}' for name in missing)}" if missing else ""))
+    return [word.format(**{name: str(value) for name, value in fields.items()}) for word in shlex.split(text)]
+
+
 def liberty_models(folder):
-    """Two-state cell models written from the kit's Liberty functions, for Verilator."""
+    """Two-state cell models written by synthesis from the kit's Liberty functions."""
     models = folder / "cells_from_liberty.v"
     folder.mkdir(parents=True, exist_ok=True)
-    # the clock gate's internal latch has no function, and no netlist uses the cell
-    script = f"read_liberty -ignore_miss_func {LIBERTY}; write_verilog -noattr {models}"
-    written = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-    if written.returncode:
-        fail(f"no cell models from {LIBERTY.name}: {written.stderr[-500:]}")
+    words = command("GATE_CELL_MODELS", lib=LIBERTY, out=models)
+    written = subprocess.run(words, capture_output=True, text=True)
+    (folder / "cell_models.log").write_text(" ".join(words) + "\n" + written.stdout + written.stderr)
+    if written.returncode or not models.exists():
+        fail(f"no cell models from {LIBERTY.name}; see {folder / 'cell_models.log'}")
     return models
 
 
 def verilate(folder, sources, top, plusargs, timeout):
-    """Builds and runs top in Verilator, two states, from a random start."""
-    build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint",
-             "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL",
-             "--x-initial", "unique", "--x-assign", "unique", "--top-module", top,
+    """Builds and runs top in the two-state simulator, from a random start."""
+    build = [*command("GATE_TWO_STATE_SIM"), "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+             "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "--top-module", top,
+             f"+incdir+{ROOT / 'tests' / 'gate'}", f"+incdir+{folder}",
              "--Mdir", str(folder / "obj"), "-o", "sim", "-CFLAGS", "-O1", *map(str, sources)]
     started = time.time()
     with open(folder / "build.log", "w") as log:
+        log.write(" ".join(build) + "\n")
+        log.flush()
         built = subprocess.run(build, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode:
         fail(f"the two-state simulation did not build; see {folder / 'build.log'}")
@@ -113,14 +124,11 @@ def sram_models():
 
 def simulate(folder, sources, top, plusargs, timeout):
     """Runs top in the four-state simulator that GATE_SIMULATOR names, from a file list."""
-    command = os.environ.get("GATE_SIMULATOR", "")
-    if "{files}" not in command or "{top}" not in command:
-        fail("no four-state simulator: GATE_SIMULATOR (FOUR_STATE_SIM in tools/tools.mk) "
-             "must hold its command with {files} and {top}")
     folder.mkdir(parents=True, exist_ok=True)
     files = folder / "files.f"
-    files.write_text("".join(f"{line}\n" for line in ["+define+FUNCTIONAL", *map(str, sources)]))
-    words = [word.format(files=files, top=top) for word in shlex.split(command)] + plusargs
+    words = command("GATE_SIMULATOR", files=files, top=top) + plusargs
+    lines = ["+define+FUNCTIONAL", f"+incdir+{ROOT / 'tests' / 'gate'}", f"+incdir+{folder}", *map(str, sources)]
+    files.write_text("".join(f"{line}\n" for line in lines))
     log = folder / "run.log"
     started = time.time()
     try:

@@ -5,54 +5,49 @@ import argparse
 import re
 import sys
 
+import defs
 import netlists
 
 LANES = 4
 LANE_CHAINS = 12
+ORDER_WINDOW = 16
 
 
-def lane_lengths(path):
-    lengths = []
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if not fields:
-            continue
-        if not (fields[0] == f"scan_in[{len(lengths)}]" and fields[-1] == f"scan_out[{len(lengths)}]"):
-            netlists.fail(f"{path}: chain {len(lengths)} does not run from scan_in to scan_out")
-        lengths.append(len(fields) - 2)
-    if len(lengths) != LANE_CHAINS:
-        netlists.fail(f"{path} holds {len(lengths)} chains, expected {LANE_CHAINS}")
-    return lengths
+def chain_definitions():
+    """Both levels' chains, with each lane block held against the lane's own definition."""
+    lane_design, lane_chains = defs.read_chains(defs.folder() / defs.CHAIN_FILES["stirc_lane"])
+    top_design, top_chains = defs.read_chains(defs.folder() / defs.CHAIN_FILES["stirc"])
+    if (lane_design, top_design) != ("stirc_lane", "stirc"):
+        raise defs.DefinitionError(f"chain definitions of {lane_design} and {top_design}")
+    if len(lane_chains) != LANE_CHAINS or len(top_chains) != LANES * LANE_CHAINS:
+        raise defs.DefinitionError(f"{len(lane_chains)} lane chains and {len(top_chains)} top chains")
+    for index, chain in enumerate(top_chains):
+        if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            raise defs.DefinitionError(f"top chain {index} runs from {chain['scan_in']} to {chain['scan_out']}")
+        for element in chain["elements"]:
+            if element[0] == "block" and element[3] != lane_chains[element[2]]["length"]:
+                raise defs.DefinitionError(f"top chain {index} takes {element[1]} chain {element[2]} as {element[3]} "
+                                           f"flops, the lane's definition as {lane_chains[element[2]]['length']}")
+    return lane_chains, top_chains
 
 
-def top_segments(path, netlist):
-    """Flops and latches of each top segment, and the lane chain it enters.
-
-    Lockup latches pass data while the clock is low, so they add no shift cycle.
-    """
-    masters = {name.lstrip("\\"): master for master, name in
-               re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(", netlist.read_text(), re.M)}
-    segments = []
-    for block in re.findall(r"- chain_\d+(.*?);", path.read_text(), re.S):
-        start = re.search(r"START PIN scan_in\[(\d+)\]", block)
-        stop = re.search(r"STOP u_lane(\d+) scan_in\[(\d+)\]", block)
-        if not start or not stop:
-            netlists.fail(f"{path}: a chain without START PIN or STOP lane pin")
-        flops = latches = 0
-        for name in re.findall(r"^\s+(\S+) \( IN \w+ \) \( OUT \w+ \)", block, re.M):
-            master = masters.get(name.replace("\\", ""))
-            if master is None:
-                netlists.fail(f"{path}: {name} is not in {netlist.name}")
-            if master.startswith("sg13g2_sdfrbpq_"):
-                flops += 1
-            elif master.startswith("sg13g2_dllrq_"):
-                latches += 1
+def order_probes(path, lane_chains, top_chains):
+    """A task of the bench that compares every flop and latch with the bit that shift should have left in it."""
+    lines = ["task automatic check_order(int p);"]
+    for index, chain in enumerate(top_chains):
+        position = 0
+        for element in chain["elements"]:
+            if element[0] == "block":
+                for inner in lane_chains[element[2]]["elements"]:
+                    position += inner[0] == "flop"
+                    lines.append(f"  probe({index}, {position}, dut.{element[1]}.{defs.escaped(inner[1])}.Q, p);")
             else:
-                netlists.fail(f"{path}: {name} is a {master}, neither a scan flop nor a lockup latch")
-        segments.append((int(start[1]), int(stop[1]), int(stop[2]), flops, latches))
-    if [segment[0] for segment in segments] != list(range(LANES * LANE_CHAINS)):
-        netlists.fail(f"{path}: chains do not start at scan_in[0] to scan_in[{LANES * LANE_CHAINS - 1}] in order")
-    return segments
+                # a lockup latch is open while clk is low, when the bench looks, so it shows its flop's bit
+                position += element[0] == "flop"
+                lines.append(f"  probe({index}, {position}, dut.{defs.escaped(element[1])}.Q, p);")
+    lines.append("endtask")
+    path.write_text("\n".join(lines) + "\n")
+    return len(lines) - 2
 
 
 def main():
@@ -66,42 +61,46 @@ def main():
 
     folder = netlists.BUILD / args.name
     print(f"commit {netlists.commit()}")
-    lane, top, lane_chains, top_chains = netlists.snapshot(folder / "netlists", [
-        ("stirc_lane.v", netlists.LANE_NETLIST), ("stirc.v", netlists.TOP_NETLIST),
-        ("lane_chains.txt", netlists.LANE_CHAINS), ("top_chains.def", netlists.TOP_CHAINS)])
+    lane, top = netlists.snapshot(folder / "netlists", [("stirc_lane.v", netlists.LANE_NETLIST),
+                                                        ("stirc.v", netlists.TOP_NETLIST)])
+    try:
+        lane_chains, top_chains = chain_definitions()
+        pins = defs.mode_plusargs("shift", ["clk", "rst_n", "ring_clk", "ring_rst_n", "jtag_tck", "jtag_trst_n",
+                                            "jtag_tms", "jtag_tdi", "scan_mode", "scan_en", "scan_in", "scan_out",
+                                            "jtag_tdo_en"])
+    except defs.DefinitionError as error:
+        netlists.fail(str(error))
+    print(f"chain definitions: {defs.folder()}")
 
-    for chains, netlist in ((netlists.LANE_CHAINS, netlists.LANE_NETLIST), (netlists.TOP_CHAINS, netlists.TOP_NETLIST)):
-        if chains.stat().st_mtime > netlist.stat().st_mtime:
-            print(f"note: {chains.name} is newer than {netlist.name}, so the flow may be running again")
-
-    lane_flops = lane_lengths(lane_chains)
-    segments = top_segments(top_chains, top)
-    lengths = []
-    print("chain  lane.pin  top flops  latches  lane flops  length")
-    for chain, lane_index, pin, flops, latches in segments:
-        if lane_index != chain // LANE_CHAINS or pin != chain % LANE_CHAINS:
-            netlists.fail(f"chain {chain} enters lane {lane_index} pin {pin}, but the top's scan_out[{chain}] "
-                          f"is lane {chain // LANE_CHAINS} scan_out[{chain % LANE_CHAINS}]")
-        length = flops + lane_flops[pin]
-        lengths.append(length)
-        print(f"{chain:5d}  {lane_index}.{pin:<7d} {flops:9d}  {latches:7d}  {lane_flops[pin]:10d}  {length:6d}")
+    lengths = [chain["length"] for chain in top_chains]
+    print("chain  lane.chain  top flops  latches  lane flops  length")
+    for index, chain in enumerate(top_chains):
+        blocks = [element for element in chain["elements"] if element[0] == "block"]
+        lane_flops = sum(element[3] for element in blocks)
+        where = ",".join(f"{element[1][-1]}.{element[2]}" for element in blocks) or "-"
+        print(f"{index:5d}  {where:<10s}  {chain['length'] - lane_flops:9d}  {chain['latches']:7d}  "
+              f"{lane_flops:10d}  {chain['length']:6d}")
 
     if args.lengthen is not None:
         lengths[args.lengthen] += 1
         print(f"bad input: chain {args.lengthen} expected {lengths[args.lengthen]} flops long")
     if args.cut is not None:
-        first = re.search(rf"- chain_{args.cut}\s.*?ORDERED\s+(\S+) \( IN SCD \)", top_chains.read_text(), re.S)
-        netlists.tie_pin(top, first[1].replace("\\", ""), "SCD", "1'b0")
+        first = next(element[1] for element in top_chains[args.cut]["elements"] if element[0] == "flop")
+        netlists.tie_pin(top, first, "SCD", "1'b0")
 
     (folder / "lengths.hex").write_text("".join(f"{length:04x}\n" for length in lengths))
+    probes = order_probes(folder / "scan_order.svh", lane_chains, top_chains)
+    print(f"{probes} flops and latches compared at each of the last {ORDER_WINDOW} shifts")
     sources = [*netlists.cell_models(), *netlists.sram_models(), lane, top, netlists.ROOT / "tests" / "gate" / "scan_tb.sv"]
-    status, text = netlists.simulate(folder, sources, "scan_tb", [f"+lengths={folder / 'lengths.hex'}"], timeout=1800)
+    plusargs = [f"+lengths={folder / 'lengths.hex'}", f"+order_window={ORDER_WINDOW}", *pins]
+    status, text = netlists.simulate(folder, sources, "scan_tb", plusargs, timeout=1800)
     for line in text.splitlines():
-        if line.startswith(("SCAN", "FIGURE")):
+        if line.startswith(("SCAN", "FIGURE", "PINS")):
             print(line)
-    if status or not re.search(r"^SCAN PASS", text, re.M) or re.search(r"SCAN (FAIL|MISS)", text):
+    if status or not re.search(r"^SCAN PASS", text, re.M) or re.search(r"SCAN (FAIL|MISS)|PINS FAIL", text):
         netlists.fail(f"scan shift; see {folder / 'run.log'}")
-    print(f"PASS: {len(lengths)} chains shift unchanged, {min(lengths)} to {max(lengths)} flops")
+    print(f"PASS: {len(lengths)} chains shift unchanged, {min(lengths)} to {max(lengths)} flops, "
+          f"every flop and latch in its defined place")
 
 
 if __name__ == "__main__":

@@ -4,11 +4,19 @@ module scan_tb;
 
   localparam int CHAINS = 48;
   localparam int DEPTH = 4096;
-  localparam real PERIOD_NS = 40.0;
 
-  // shift mode at 25 MHz, the TAP in reset, both functional resets released
+  // shift mode, with the test pins as the pin list gives them
 
   logic clk = 1'b0;
+  logic ring_clk;
+  logic jtag_tck = 1'b0;
+  logic rst_n;
+  logic ring_rst_n;
+  logic jtag_trst_n;
+  logic jtag_tms;
+  logic jtag_tdi;
+  logic scan_en;
+  logic scan_mode;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic smp_ready;
@@ -20,15 +28,42 @@ module scan_tb;
   logic [7:0] ring_out_data;
   logic jtag_tdo;
   logic jtag_tdo_en;
+  logic tdo_en_expected;
+
+  `include "pins.svh"
+
+  real clk_ns;
+  real tck_ns;
 
   initial begin
-    #3.1;
-    forever #(PERIOD_NS / 2.0) clk = ~clk;
+    clk_ns = pin_clock("clk");
+    tck_ns = pin_clock("jtag_tck");
+    rst_n = pin_level("rst_n");
+    ring_clk = pin_level("ring_clk");
+    ring_rst_n = pin_level("ring_rst_n");
+    jtag_trst_n = pin_level("jtag_trst_n");
+    jtag_tms = pin_level("jtag_tms");
+    jtag_tdi = pin_level("jtag_tdi");
+    scan_en = pin_level("scan_en");
+    scan_mode = pin_level("scan_mode");
+    tdo_en_expected = pin_level("jtag_tdo_en");
+    pin_role("scan_in", "data");
+    pin_role("scan_out", "data");
+    fork
+      begin
+        #3.1;
+        forever #(clk_ns / 2.0) clk = ~clk;
+      end
+      begin
+        #37.3;
+        forever #(tck_ns / 2.0) jtag_tck = ~jtag_tck;
+      end
+    join_none
   end
 
   stirc dut (
     .clk(clk),
-    .rst_n(1'b1),
+    .rst_n(rst_n),
     .smp_valid(1'b0),
     .smp_ready(smp_ready),
     .smp_data(96'h0),
@@ -38,20 +73,20 @@ module scan_tb;
     .dec_data(dec_data),
     .dec_first(dec_first),
     .dec_last(dec_last),
-    .ring_clk(1'b0),
-    .ring_rst_n(1'b1),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
     .ring_in_valid(1'b0),
     .ring_in_data(8'h0),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .jtag_tck(1'b0),
-    .jtag_tms(1'b1),
-    .jtag_tdi(1'b0),
+    .jtag_tck(jtag_tck),
+    .jtag_tms(jtag_tms),
+    .jtag_tdi(jtag_tdi),
     .jtag_tdo(jtag_tdo),
     .jtag_tdo_en(jtag_tdo_en),
-    .jtag_trst_n(1'b0),
-    .scan_en(1'b1),
-    .scan_mode(1'b1),
+    .jtag_trst_n(jtag_trst_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -64,7 +99,25 @@ module scan_tb;
   int compared [CHAINS];
   int mismatches [CHAINS];
   int first_miss [CHAINS];
+  int order_checked [CHAINS];
+  int order_misses [CHAINS];
+  int tdo_en_misses = 0;
   logic [31:0] random_state = 32'h1D87_2C43;
+
+  // each flop and latch against the bit that its place in the chain definitions gives it
+  function automatic void probe(int chain, int position, logic value, int p);
+    if (p < position)
+      return;
+    order_checked[chain] = order_checked[chain] + 1;
+    if (value !== history[p - position + 1][chain]) begin
+      if (order_misses[chain] == 0)
+        $display("SCAN MISS chain %0d: place %0d holds %b after shift %0d, expected %b",
+                 chain, position, value, p, history[p - position + 1][chain]);
+      order_misses[chain] = order_misses[chain] + 1;
+    end
+  endfunction
+
+  `include "scan_order.svh"
 
   function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
@@ -81,12 +134,15 @@ module scan_tb;
     int window;
     int shortest;
     int found;
+    int order_window;
     if (!$value$plusargs("lengths=%s", path)) begin
       $display("SCAN FAIL: no +lengths=FILE");
       $finish;
     end
     if (!$value$plusargs("window=%d", window))
       window = 512;
+    if (!$value$plusargs("order_window=%d", order_window))
+      order_window = 16;
     $readmemh(path, lengths);
     longest = 0;
     shortest = DEPTH;
@@ -98,6 +154,8 @@ module scan_tb;
       longest = lengths[k] > longest ? lengths[k] : longest;
       shortest = lengths[k] < shortest ? lengths[k] : shortest;
       compared[k] = 0;
+      order_checked[k] = 0;
+      order_misses[k] = 0;
       mismatches[k] = 0;
       first_miss[k] = -1;
     end
@@ -117,8 +175,15 @@ module scan_tb;
       @(posedge clk);
       @(negedge clk);
       seen[p] = scan_out;
+      if (jtag_tdo_en !== tdo_en_expected)
+        tdo_en_misses = tdo_en_misses + 1;
       history[p + 1] = {random_word(), random_word()};
       scan_in = history[p + 1];
+      // the lockup latches open at this edge, so their outputs settle a little later
+      if (p > shifts - order_window) begin
+        #1.0;
+        check_order(p);
+      end
       for (int k = 0; k < CHAINS; k++) begin
         if (p >= lengths[k]) begin
           compared[k] = compared[k] + 1;
@@ -133,9 +198,13 @@ module scan_tb;
 
     errors = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      $display("chain %0d: length %0d, %0d bits compared, %0d mismatches", k, lengths[k], compared[k], mismatches[k]);
-      if (mismatches[k] != 0 || compared[k] < window) begin
+      $display("chain %0d: length %0d, %0d bits compared, %0d mismatches, %0d places checked, %0d out of order",
+               k, lengths[k], compared[k], mismatches[k], order_checked[k], order_misses[k]);
+      if (order_misses[k] != 0 || order_checked[k] < lengths[k] * order_window)
+        $display("SCAN MISS chain %0d: %0d of %0d places out of order", k, order_misses[k], order_checked[k]);
+      if (mismatches[k] != 0 || compared[k] < window || order_misses[k] != 0 || order_checked[k] < lengths[k] * order_window)
         errors = errors + 1;
+      if (mismatches[k] != 0 || compared[k] < window) begin
         found = 0;
         for (int length = 1; length <= shifts - window && found == 0; length++) begin
           found = length;
@@ -147,6 +216,10 @@ module scan_tb;
                  k, first_miss[k], window, found);
       end
     end
+    if (tdo_en_misses != 0) begin
+      errors = errors + 1;
+      $display("SCAN MISS jtag_tdo_en differs from %b at %0d shifts", tdo_en_expected, tdo_en_misses);
+    end
     $display("FIGURE scan_shifts %0d", shifts);
     if (errors == 0)
       $display("SCAN PASS: %0d chains, %0d to %0d flops", CHAINS, shortest, longest);
@@ -156,7 +229,7 @@ module scan_tb;
   end
 
   initial begin
-    #(PERIOD_NS * DEPTH * 3);
+    #(40.0 * DEPTH * 3);
     $display("SCAN FAIL: watchdog");
     $finish;
   end
