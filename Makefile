@@ -276,6 +276,7 @@ clean-lane:
 FORCE:
 
 include flow/checks.mk
+include flow/views.mk
 include flow/doc.mk
 include tests/gate/gate.mk
 include tests/unit/unit.mk
