@@ -8,7 +8,7 @@
 # the setup uncertainty.
 
 set tolerance 0.025
-set kinds {setup hold output_max output_min}
+set kinds {setup hold output_max output_min tree_max tree_min}
 set directory [lindex $argv 0]
 set corners [lrange $argv 1 end]
 set failed 0

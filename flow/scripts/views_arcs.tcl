@@ -102,15 +102,24 @@ while {[regexp -start $position -indices {(pin\s*\(\s*"([^"]+)"\s*\))|(timing\s*
   }
   set group [string range $text $position $at]
   set position $at
-  if {![regexp {related_pin\s*:\s*"([^"]+)"} $group -> related] || ![regexp {timing_type\s*:\s*(\w+)} $group -> type]} {
-    continue
+  if {![regexp {timing_type\s*:\s*(\w+)} $group -> type]} {
+    fail "view: $pin has an arc without a type"
   }
+  set related $pin
+  regexp {related_pin\s*:\s*"([^"]+)"} $group -> related
   set early [regexp {sdf_cond} $group]
   switch -- $type {
     setup_rising {set kind setup}
     hold_rising {set kind hold}
     rising_edge - falling_edge {set kind [expr {$early ? "output_min" : "output_max"}]}
-    min_pulse_width - minimum_period - max_clock_tree_path - min_clock_tree_path {continue}
+    min_clock_tree_path - max_clock_tree_path {
+      # the sense tells registers on the clock's edge from those behind an inverter
+      set kind [expr {$type eq "min_clock_tree_path" ? "tree_min" : "tree_max"}]
+      if {![regexp {timing_sense\s*:\s*(positive|negative)_unate} $group -> type]} {
+        fail "view: a clock tree arc of $pin without its sense"
+      }
+    }
+    min_pulse_width - minimum_period {continue}
     default {fail "view: $pin has an arc of type $type, which is not measured"}
   }
   foreach {table edge} {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall} {
@@ -171,9 +180,32 @@ foreach arc $arcs {
   set clock [clock_of $related]
   if {$kind in {setup hold}} {
     set_input_delay 0 -clock $clock -add_delay [get_ports $port]
-  } else {
+  } elseif {[string match output* $kind]} {
     set_output_delay 0 -clock $clock -add_delay [get_ports $port]
   }
+}
+
+# earliest and latest clock arrival at any register, memories and lane
+# flops included, by edge at the clock port and at the register
+proc tree_latency {clock sense edge bound} {
+  global tree_latencies
+  if {![info exists tree_latencies($clock)]} {
+    with_output_to_variable text {report_clock_latency -clock $clock -include_internal_latency -digits 4}
+    set found {}
+    set section ""
+    foreach line [split $text \n] {
+      regexp {^(rise|fall) -> (rise|fall)$} $line section
+      if {$section ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> early late]} {
+        dict set found $section [list $early $late]
+      }
+    }
+    set tree_latencies($clock) $found
+  }
+  set source [expr {$sense eq "positive" ? $edge : ($edge eq "rise" ? "fall" : "rise")}]
+  if {![dict exists $tree_latencies($clock) "$source -> $edge"]} {
+    fail "no clock latency $source -> $edge of [get_name $clock]"
+  }
+  lindex [dict get $tree_latencies($clock) "$source -> $edge"] [expr {$bound eq "max"}]
 }
 
 # flat measurement of each arc
@@ -181,11 +213,12 @@ set report [open $::env(FLAT_REPORT).new w]
 puts $report "corner $::env(FLAT_CORNER)"
 set missing 0
 set checks [lsearch -all -inline -index 2 -regexp $arcs {^(setup|hold)$}]
-set delays [lsearch -all -inline -index 2 -glob $arcs output*]
+set delays [lsearch -all -inline -index 2 -regexp $arcs {^(output|tree)_}]
 foreach arc [concat $checks [list derates] $delays] {
   # The view's setup and hold hold the derated paths inside, while its delay
-  # arcs carry none, so that the level above derates them as it does its own
-  # cells. Outputs are therefore measured without the mode's derates.
+  # and clock tree arcs carry none, so that the level above derates them as
+  # it does its own cells. These are therefore measured without the mode's
+  # derates.
   if {$arc eq "derates"} {
     unset_timing_derate
     continue
@@ -194,6 +227,11 @@ foreach arc [concat $checks [list derates] $delays] {
   set clock [clock_of $related]
   set waveform [$clock waveform]
   set period [get_property $clock period]
+  if {[string match tree_* $kind]} {
+    set flat [tree_latency $clock $type $edge [string range $kind 5 end]]
+    puts $report [format "%s %s %s %s %.4f %.4f %s" $port $related $kind $edge $view $flat [get_name $clock]]
+    continue
+  }
   switch -- $kind {
     setup {set paths [find_timing_paths -${edge}_from [get_ports $port] -to $clock -path_delay max -group_path_count 1]}
     hold {set paths [find_timing_paths -${edge}_from [get_ports $port] -to $clock -path_delay min -group_path_count 1]}
