@@ -18,19 +18,25 @@ reads the final DEF and GDS as they stand.
 Hand-off
 --------
 
-==================================== ==================================================
-item                                 file
-==================================== ==================================================
-layout, lanes merged                 ``build/stirc/flow/results/ihp-sg13g2/stirc/base/6_final.gds``
-lane layout                          ``build/stirc_lane/views/stirc_lane.gds``
-netlists                             ``6_final.v`` beside each layout
-parasitics                           ``6_final.spef`` beside each layout
-constraints, one file a mode         ``constraints/stirc/{func,jtag,bist,shift,capture}.sdc``
-scan chains of the top (ScanDEF)     ``build/stirc/stirc_chains.def``
-scan chains of the lane              ``build/stirc_lane/scan_chains.txt``
-pins and taps                        ``doc/pins.inc``, every pin shape in ``doc/pins.csv``
-BIST definition                      Interface (Test access port, Memory BIST)
-==================================== ==================================================
+``make views`` writes the views of each level into ``build/views/stirc`` and
+``build/views/stirc_lane``, and reads each back.
+
+================================ ======================================================
+item                             file
+================================ ======================================================
+layout, lanes merged             ``stirc.gds``
+layout, lanes as outlines        ``stirc_without_lanes.gds``, with ``stirc_lane.gds``
+abstract                         ``stirc.lef``
+timing views                     ``stirc_slow.lib``, ``stirc_typ.lib``, ``stirc_fast.lib``
+netlists                         ``stirc.v``, with supplies ``stirc.pg.v``
+parasitics                       ``stirc_slow.spef``, ``stirc_fast.spef``
+constraints, one file a mode     ``stirc_func.sdc``, ``_jtag``, ``_bist``, ``_shift``,
+                                 ``_capture``
+scan chains of the top (ScanDEF) ``build/stirc/stirc_chains.def``
+scan chains of the lane          ``build/stirc_lane/scan_chains.txt``
+pins and taps                    ``doc/pins.inc``, every pin shape in ``doc/pins.csv``
+BIST definition                  Interface (Test access port, Memory BIST)
+================================ ======================================================
 
 Outline and pins
 ----------------
@@ -60,9 +66,8 @@ Routing layers and keep-outs
 ----------------------------
 
 No layer is left free above the block, so chip-level wiring must go around the
-die. The whole die is to be taken as a routing blockage on Metal1 to
-TopMetal2, entered only to reach the pin shapes at the edges and the supply
-taps.
+die. The abstract blocks the whole die on Metal1 to TopMetal2, and the pin
+shapes at the edges and the supply taps are its only openings.
 
 ============ ============================================= ===========================================
 layer        lanes                                         top
@@ -338,9 +343,6 @@ Not checked
   IR and DRC results above are without it.
 - A chip grid on the taps: the IR figures assume an ideal source on each tap
   shape, and the current of each tap is not reported.
-- An abstract (LEF) and a timing model (Liberty) of the top are not written,
-  so chip-level antenna checks on the block's inputs and timing of the block
-  as a macro are not checked. Port figures come from the top's own sign-off.
 - The flat timing uses one parasitics file for both corners and counts no
   crosstalk (run record "Flat timing across the hierarchy").
 - Power rests on a zero-delay simulation, so glitch power is left out.
