@@ -13,7 +13,9 @@ second pass, on which both whole sign-off runs were made (top of commit
 4e0f5b1, lane of commit c5670ca, run record "Second pass: power grid,
 outline, scan and clock"). The pin
 and density tables are written by ``make doc-tables`` (``flow/doc.mk``), which
-reads the final DEF and GDS as they stand.
+reads the final DEF and GDS as they stand. Each script stops with an error on
+a file that it can't read in full, and writes no table then (tried on a pin
+in another orientation, a wrong pin count and a file that is not GDS).
 
 Hand-off
 --------
