@@ -371,7 +371,12 @@ module ring_regs_tb;
     access(OP_READ, 8'd5, 8'h00);
     access(OP_WRITE, 8'd5, 8'h06);
     access(OP_READ, 8'd5, 8'h00);
+
+    // The next core reset begins while this read is still in the node, so it
+    // answers 0x81 with no data.
     access(OP_READ, 8'h84, 8'h00);
+    expect_data[cycle - 2] = 8'h00;
+    expect_data[cycle - 1] = 8'h81;
     gap(2);
 
     // the same with the core release 3 ns before the edge that takes byte 0
