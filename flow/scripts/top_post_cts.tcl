@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] top_lane_trunk.tcl]
+
 # port budgets against the built tree, then repair with them
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -51,10 +51,11 @@ export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 
 # clock tree
-# The lanes' clock pins are sinks with the latency of their views, so the
-# top's registers are balanced to the lane flops. The fanout limit of 8 binds
-# the leaves, and the top's share of the skew is 0.3 ns.
-export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_layers.tcl
+# The tree is built for the top's own registers, and the lanes' clock pins get
+# a trunk of their own after it (top_lane_trunk.tcl), which also feeds the
+# registers' tree so that they meet the lanes' flops. The fanout limit of 8
+# binds the leaves, and the top's share of the skew is 0.3 ns.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl

@@ -76,6 +76,7 @@ $(eval $(call top_stage,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_SCRI
 $(eval $(call top_stage,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call top_stage,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb $(TOP_SCRIPTS)/top_place_repair.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call top_stage,4_cts,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_SCRIPTS)/top_layers.tcl \
+  $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_lane_trunk.tcl $(TOP_SCRIPTS)/lane_view_tables.tcl \
   $(TOP_SCRIPTS)/top_post_cts.tcl,do-4_1_cts do-4_cts))
 $(eval $(call top_stage,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_layers.tcl \
   $(TOP_SCRIPTS)/top_global_route.tcl $(TOP_SCRIPTS)/top_post_global_route.tcl $(TOP_SCRIPTS)/top_lane_clock.tcl \
@@ -84,8 +85,9 @@ $(eval $(call top_stage,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
 $(eval $(call top_stage,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/top_grid_eco.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call top_stage,6_final,$(TOP_RESULTS)/5_3_fillcell.odb $(wildcard $(TOP_VIEWS)/stirc_lane.gds),do-finish do-gds))
 
-# scan chains as stitched, for chip integration: ScanDEF, one chain from each
-# scan_in port through the top's segment and its lockup latches to a lane pin
+# scan chains as stitched, for chip integration: ScanDEF, one top segment for
+# each chain, from its lane's scan_out pin through the lockup latches to the
+# top's scan_out port
 $(TOP_BUILD)/stirc_chains.def: $(TOP_RESULTS)/3_3_place_gp.odb
 	cp $(TOP_RESULTS)/scan_chains.def $@
 
