@@ -2,6 +2,11 @@
 #
 # Included after the lane's and the top's parts of the Makefile, whose result
 # folders it reads. Every router session takes VIEWS_THREADS threads.
+#
+# The databases are read as they stand and never built from here, because a
+# layout script changed in the working tree would otherwise set off a layout
+# run: `make route-lane gds-top` builds them. A level's views are redone when
+# the content of its final database or layout changes.
 
 VIEWS_BUILD := $(abspath $(OUT))/views
 VIEWS_THREADS ?= 4
@@ -35,6 +40,14 @@ VIEWS_MODES_stirc := func jtag bist shift capture
 
 views: views-stirc_lane views-stirc views-check
 
+VIEWS_RESULTS_stirc_lane := $(LANE_RESULTS)
+VIEWS_RESULTS_stirc := $(TOP_RESULTS)
+
+$(VIEWS_BUILD)/%/database.sum: FORCE
+	@for file in $(VIEWS_RESULTS_$*)/6_final.odb $(VIEWS_RESULTS_$*)/6_final.gds; do \
+	  test -r $$file || { echo "views: cannot read $$file"; exit 1; }; done
+	$(call content_stamp,$(VIEWS_RESULTS_$*)/6_final.odb $(VIEWS_RESULTS_$*)/6_final.gds,)
+
 # $(call level_views,LEVEL,RESULTS): abstract, netlists, parasitics, timing
 # views and constraints of one level
 #
@@ -43,12 +56,12 @@ views: views-stirc_lane views-stirc views-check
 # of its own from the main mode's constraints without the ports' driving cell.
 define level_views
 $(VIEWS_BUILD)/$(1)/$(1).v $(VIEWS_BUILD)/$(1)/$(1).pg.v $(VIEWS_BUILD)/$(1)/$(1).lef &: \
-    $(2)/6_final.odb flow/scripts/views_block.tcl
+    $(VIEWS_BUILD)/$(1)/database.sum flow/scripts/views_block.tcl
 	@mkdir -p $(VIEWS_BUILD)/$(1)
 	VIEW_DB=$(2)/6_final.odb VIEW_DIR=$(VIEWS_BUILD)/$(1) \
 	  $$(call route_script,flow/scripts/views_block.tcl,$(VIEWS_BUILD)/$(1)/block.log) > /dev/null
 
-$(VIEWS_BUILD)/$(1)/$(1)_slow.spef: $(2)/6_final.odb flow/scripts/views_extract.tcl
+$(VIEWS_BUILD)/$(1)/$(1)_slow.spef: $(VIEWS_BUILD)/$(1)/database.sum flow/scripts/views_extract.tcl
 	@mkdir -p $(VIEWS_BUILD)/$(1)
 	VIEW_DB=$(2)/6_final.odb VIEW_RULES=$(VIEWS_RULES) VIEW_SPEF=$$@ \
 	  $$(call route_script,flow/scripts/views_extract.tcl,$(VIEWS_BUILD)/$(1)/extract.log) > /dev/null
@@ -57,14 +70,14 @@ $(VIEWS_BUILD)/$(1)/$(1)_fast.spef: $(VIEWS_BUILD)/$(1)/$(1)_slow.spef
 	cp $$< $$@
 
 $(foreach c,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(1)/$(1)_$(c).lib): $(VIEWS_BUILD)/$(1)/$(1)_%.lib: \
-    $(2)/6_final.odb $(VIEWS_BUILD)/$(1)/$(1)_slow.spef flow/scripts/views_timing.tcl $(wildcard constraints/$(1)/*.sdc)
+    $(VIEWS_BUILD)/$(1)/database.sum $(VIEWS_BUILD)/$(1)/$(1)_slow.spef flow/scripts/views_timing.tcl $(wildcard constraints/$(1)/*.sdc)
 	VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$(call views_libs_$(1),$$*)" VIEW_SPEF=$(VIEWS_BUILD)/$(1)/$(1)_slow.spef \
 	  VIEW_SDC=$(abspath constraints/$(1)/func.sdc) TIMING_VIEW=1 VIEW_LIBRARY=$(1)_$$* VIEW_LIB=$$@ \
 	  $$(call route_script,flow/scripts/views_timing.tcl,$(VIEWS_BUILD)/$(1)/timing_$$*.log) > /dev/null
 
 # one file a mode, flat, as the mode's constraints apply to this layout
 $(foreach m,$(VIEWS_MODES_$(1)),$(VIEWS_BUILD)/$(1)/$(1)_$(m).sdc): $(VIEWS_BUILD)/$(1)/$(1)_%.sdc: \
-    $(2)/6_final.odb $(VIEWS_BUILD)/$(1)/$(1)_slow.spef flow/scripts/views_sdc.tcl $(wildcard constraints/$(1)/*.sdc) \
+    $(VIEWS_BUILD)/$(1)/database.sum $(VIEWS_BUILD)/$(1)/$(1)_slow.spef flow/scripts/views_sdc.tcl $(wildcard constraints/$(1)/*.sdc) \
     $(call views_libs_$(1),slow)
 	VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$(call views_libs_$(1),slow)" VIEW_SPEF=$(VIEWS_BUILD)/$(1)/$(1)_slow.spef \
 	  VIEW_MODE_SDC=$(abspath constraints/$(1)/$$*.sdc) VIEW_SDC=$$@ \
@@ -98,11 +111,11 @@ $(foreach c,$(VIEWS_CORNERS),$(eval $(VIEWS_TOP)/stirc_$(c).lib: $(VIEWS_LANE)/s
 
 # layouts: the lane, the top with the lanes merged as the flow writes it, and
 # the top with each lane as an empty cell that holds only its outline and pins
-$(VIEWS_LANE)/stirc_lane.gds: $(LANE_RESULTS)/6_final.odb
+$(VIEWS_LANE)/stirc_lane.gds: $(VIEWS_LANE)/database.sum
 	@mkdir -p $(dir $@)
 	cp $(LANE_RESULTS)/6_final.gds $@
 
-$(VIEWS_TOP)/stirc.gds: $(TOP_RESULTS)/6_final.odb
+$(VIEWS_TOP)/stirc.gds: $(VIEWS_TOP)/database.sum
 	@mkdir -p $(dir $@)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
