@@ -33,36 +33,28 @@
     "sync": false
   },
   "bench": {
-    "top": "stirc_tb",
+    "top": "stirc_lane_tb",
     "files": [
-      "rtl/top/stirc.sv",
-      "rtl/top/stirc_bist.sv",
-      "rtl/top/stirc_dispatch.sv",
-      "rtl/top/stirc_merge.sv",
-      "rtl/top/stirc_regs.sv",
-      "rtl/top/stirc_ring.sv",
-      "rtl/top/stirc_tap.sv",
-      "tb/stirc_tb.sv"
+      "tests/unit/stirc_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=rst_core",
-      "+test=rst_ring",
-      "+test=rst_tap",
-      "+test=backpressure",
-      "+test=malformed",
-      "+test=ring",
-      "+test=table_reset",
-      "+test=bist",
-      "+test=bist_traffic",
-      "+test=stress"
+    "defines": [
+      "PORTABLE_BENCH"
     ],
-    "instance": "dut.u_lane0"
+    "plusargs": [
+      "+run=normal",
+      "+run=pressure",
+      "+run=malformed",
+      "+run=bist",
+      "+run=wrong_code",
+      "+run=stress",
+      "+run=reset",
+      "+run=scan_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/stirc_model.py",

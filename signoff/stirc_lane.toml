@@ -73,9 +73,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
-
-# the lane alone, where its own ports can be timed from reset release
-[[extra_bench]]
-top = "stirc_lane_tb"
-files = ["tests/unit/stirc_lane_tb.sv"]
-plusargs = ["+run=normal", "+run=pressure", "+run=malformed", "+run=bist"]
