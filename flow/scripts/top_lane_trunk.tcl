@@ -22,7 +22,7 @@ proc trunk_buffer {name x y input} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -147,6 +147,6 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-    -buffer_name lane_trunk_top_delay_$round -net_name lane_trunk_top_delay_$round
+    -buffer_name lane_trunk_top_delay_$round -net_name lane_trunk_top_delay_${round}_clk
 }
 puts "lane trunk: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] lane_trunk_*]] buffers"
