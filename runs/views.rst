@@ -1,0 +1,206 @@
+Hand-off views
+==============
+
+``make views`` (``flow/views.mk``) writes the views of the lane and of the top
+from their final routed databases and the committed constraints, into
+``build/views/stirc_lane`` and ``build/views/stirc``. The databases are read as
+they stand. A level's views are redone when the content of its final database
+or GDS changes, and the make target never starts a layout run. Every view
+comes from a router session of its own with four threads, and each timing
+view is written in a session of its own for its corner.
+
+======================= ========================================= ==============================================
+view                    lane                                      top
+======================= ========================================= ==============================================
+GDS                     ``stirc_lane.gds``                        ``stirc.gds`` (lanes merged),
+                                                                  ``stirc_without_lanes.gds``
+LEF abstract            ``stirc_lane.lef``                        ``stirc.lef``
+Liberty                 ``stirc_lane_{slow,typ,fast}.lib``        ``stirc_{slow,typ,fast}.lib``
+netlist                 ``stirc_lane.v``, ``stirc_lane.pg.v``     ``stirc.v``, ``stirc.pg.v``
+SPEF                    ``stirc_lane_{slow,fast}.spef``           ``stirc_{slow,fast}.spef``
+SDC, one file a mode    func, bist, shift, capture                func, jtag, bist, shift, capture
+======================= ========================================= ==============================================
+
+The merged GDS is the one that the flow writes for the top, which already
+holds the lane's layout. In ``stirc_without_lanes.gds`` each lane is an
+instance of an empty ``stirc_lane`` cell that keeps only the lane's outline
+(prBoundary) and its pin shapes and labels, so that the lane's GDS can be
+merged into it by name. The abstracts come from ``write_abstract_lef
+-bloat_occupied_layers``, with each input's gate area written without a layer
+as the lane's abstract for the top already was. The timing views are written
+from the func constraints without the ports' driving cell. The SDC files are
+written by the router from each mode's committed constraints on the routed
+level, so they name the register clock pin that the port budgets count from
+(``-reference_pin``) and need none of the helper procedures that the
+committed files source. Their exceptions keep no reasons, which stand in the
+committed files.
+
+Parasitics
+----------
+
+The platform's extraction rules hold one RC corner, which the flow and the
+sign-off extraction also start from, so the slow and the fast SPEF of a level
+come from the same extraction. The kit also ships minimum, nominal and
+maximum rule files for the same extractor. On the lane they gave 2.6 to 2.9
+times the capacitance of the platform's rules, so they were not used.
+
+============================= ====================
+lane extraction, rules        total capacitance
+============================= ====================
+platform (used)               442 pF
+kit, nominal                  1,152 pF
+kit, maximum                  1,285 pF
+============================= ====================
+
+All three timing views of a level use this extraction. The lane's views are
+then the same as those that the top was built with (``make views-lane``), to
+within 0.01 ps of rounding.
+
+Read-back
+---------
+
+Each level's views are read back in the router with both netlists. The
+abstract is read beside the kit's LEF and must have supply pins and
+obstructions, each Liberty view and each netlist must have the abstract's
+pins, the SPEF files must annotate every loaded driver, and each mode's SDC
+is read on the netlist. A warning of the timer fails the read-back. The lane's
+lines:
+
+.. code-block:: text
+
+   readback lef: 192 signal pins, 2 supply pins, 6 obstructions, 3613.44 x 585.9 um
+   readback lib slow: 192 pins as in the abstract
+   readback netlist stirc_lane.v: 298960 instances, 192 ports as in the abstract
+   readback spef slow: every loaded driver annotated (12 tie cells or drivers without load)
+   readback sdc func: 1 clocks, 138 inputs
+   views gds: merged top holds 4 lanes, each 774748 instances and 503831 shapes
+   views gds: top alone holds 4 empty lanes of 747 pin and outline shapes, 81 cells against 335 merged
+
+The read-back failed once on an abstract with one pin taken out (``stirc_slow.lib
+and stirc.lef differ in their pins``), and the GDS script failed on the lane's
+GDS given as the top's.
+
+The top's timing view against flat timing
+-----------------------------------------
+
+``make views-check`` measures every arc of the top's view on the flat design
+at the same corner and compares the two (``flow/scripts/views_arcs.tcl``,
+``flow/scripts/check_top_liberty.tcl``). The flat design is the top's hand-off
+netlist with the lane's linked into each ``u_lane*``, with both levels'
+SPEF, as flat timing links it. It is timed with the func constraints without
+the driving cell, with zero port delays against the related clock and no
+clock uncertainty. An arc of the view is read at zero slew, the first point
+of every table, because the flat ports have no driver. A delay arc is read
+at the port load of the constraints (20 fF) plus the pin's own capacitance,
+since the table's load counts that capacitance and starts at it.
+
+============================== =================================================================
+arc of the view                flat measurement
+============================== =================================================================
+setup, hold                    period minus setup slack, minus hold slack, with the 5% derates
+clock to output, early, late   arrival at the port after the launching edge, without derates
+clock tree, early, late        earliest and latest clock latency at any register (lanes and
+                               memories included), by edge at the port and at the register,
+                               without derates
+============================== =================================================================
+
+The view holds the derated paths inside its setup and hold arcs, and leaves
+its delay and clock tree arcs without derates, so that the level above derates them
+with its own cells. The view also holds none of the exceptions at its ports.
+The bounds on ``rst_n`` and ``ring_rst_n`` (``set_max_delay
+-ignore_clock_latency``) and the untimed scan outputs of the operating modes
+are left to the constraints of the level above, and the view keeps their plain
+arcs, so the flat design is measured without those exceptions.
+
+Every arc must lie within 25 ps of flat timing. That is half of the
+specification's 50 ps hold uncertainty, the smallest margin that it keeps at
+a port, so that the view's error can never use more than half of it. At the
+operating period it is a ninth of the setup uncertainty.
+
+Run: ``make views-check`` at commit 1cd732c, on the lane's database of 12:04
+and the top's database of 16:12, which holds the lanes' clock trunk of commit
+148dce5 and was built with further changes to the top's supply taps in the
+working tree. Worst difference, view minus flat, in ns:
+
+Each corner has 838 arcs: 222 setup, 220 hold, 190 late and 190 early clock
+to output, and 8 late and 8 early clock tree arcs.
+
+====== ======== ======== ============ ============ ========== ==========
+corner setup    hold     output late  output early tree late  tree early
+====== ======== ======== ============ ============ ========== ==========
+slow   +0.0008  +0.0001  +0.0064      -0.0059      +0.0009    +0.0000
+typ    +0.0016  -0.0001  +0.0016      -0.0033      +0.0010    +0.0001
+fast   +0.0013  +0.0001  -0.0017      -0.0024      +0.0009    +0.0009
+====== ======== ======== ============ ============ ========== ==========
+
+The check passes. The largest differences are on outputs, where the load
+falls between two points of the table and the view interpolates. The top's
+arcs at the slow corner carry its clock insertion: inputs such as
+``smp_data[4]`` must be held 2.70 ns after ``clk`` at the port, and the
+latest clock to output is 6.23 ns (``scan_out[36]``).
+
+The same check on the slow view with the late clock-to-output table of
+``dec_valid`` lowered by 0.1 ns failed, as it must:
+
+.. code-block:: text
+
+   FAIL slow output_max dec_valid rise: view 3.8636, flat 3.9634 ns
+   slow  output_max   190   -0.0998    0.0250  dec_valid rise (clk)
+   top views against flat timing: FAIL
+
+How the comparison was set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first runs were on the top's database of 15:49, at the slow corner. The
+flat design was first measured with the mode's derates on every arc, the
+mode's exceptions, and the port load alone. Outputs then missed by about 5%
+of their delay, the derate, and 194 arcs had no flat path, because func mode
+leaves the scan outputs untimed and bounds the resets by set_max_delay.
+Measured without derates on the delay arcs, outputs of the ring still missed
+by up to 0.33 ns, and the resets, timed against the bound, by up to 3.6 ns.
+Without the port exceptions every arc had a path, and with the pin's own
+capacitance in the load the ring outputs met as well.
+
+=========================================== ======================================= ========
+flat measurement, slow                      difference seen                         no path
+=========================================== ======================================= ========
+mode's derates and exceptions, port load    -0.276 ns, ``dec_first`` late output    194
+delay arcs without derates                  -3.633 ns, ``rst_n`` setup;             192
+                                            -0.334 ns, ``ring_out_data[0]``
+port exceptions off                         -0.334 ns, ``ring_out_data[0]``         0
+pin capacitance in the load                 +0.009 ns at most (``dec_data[2]``)     0
+=========================================== ======================================= ========
+
+Read-back of the top
+--------------------
+
+On the top's databases of 16:05 and 16:12 the read-back of ``stirc.v``
+fails, so ``make views`` stops there:
+
+.. code-block:: text
+
+   [WARNING LPN-0158] 11 net(s) bear the name of a cell, such as lane_trunk_down. Checkers of netlists and layouts may refuse that.
+   views: stirc: the timer warned on reading stirc.v and its views
+
+The lanes' clock trunk names each of its buffers and the net that it drives
+alike (``lane_trunk_root``, ``lane_trunk_down`` and the rest). On the database
+of 15:49, before the trunk, every view of both levels read back without a
+warning and the check above passed at all three corners, within 9 ps.
+
+Not checked
+-----------
+
+- The lane's own timing views against flat timing of the lane. They are the
+  views that the top was built with, and the flat check of the top reads them
+  only through its clock tree arcs.
+- Arcs away from zero slew and from the 20 fF port load, and the views'
+  minimum period and pulse width arcs.
+- Other modes in the timing views, which come from func mode only. The test
+  modes stand in the SDC files.
+- The timing of the written SDC files against the committed constraints.
+  They are only read back without a warning.
+- DRC and LVS of ``stirc_without_lanes.gds``, LVS of the netlists with
+  supplies, and the abstracts' antenna values.
+- Separate RC corners, for which the platform has no rules.
+
+``make views`` takes 1 min 9 s from an empty folder, in up to 1.2 GB.
