@@ -89,7 +89,8 @@ VIEWS_FILES_$(1) := $(addprefix $(VIEWS_BUILD)/$(1)/$(1),.v .pg.v .lef _slow.spe
 # every view read back: the abstract and timing views beside the kit's, the
 # netlists linked, the parasitics on every net and each mode's constraints
 # on the netlist, with no warning of the timer
-$(VIEWS_BUILD)/$(1)/readback.pass: $$(VIEWS_FILES_$(1)) flow/scripts/views_readback.tcl
+$(VIEWS_BUILD)/$(1)/readback.pass: $$(VIEWS_FILES_$(1)) $(VIEWS_LEFS_$(1)) $(call views_libs_$(1),slow) \
+    flow/scripts/views_readback.tcl
 	rm -f $$@
 	for netlist in $(1).v $(1).pg.v; do \
 	  VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_BUILD)/$(1) VIEW_NETLIST=$(VIEWS_BUILD)/$(1)/$$$$netlist \
