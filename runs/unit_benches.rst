@@ -2,54 +2,88 @@ Unit benches
 ============
 
 ``make unit`` builds each unit bench in Verilator against the RTL it tests
-and runs it (commit fd36321, 94 s with four build jobs).
-A run passes when the simulator exits normally and the bench's last line is
-its pass line; anything else, a missing build or vectors and a time-out
-included, is a fail. The runner was seen to fail once on four broken copies
-(a bench check made too tight, a bench that never ends, a renamed port, a
-generator that stops): each was reported FAIL.
+and runs it. A run passes when the simulator exits normally and the bench's
+last line is its pass line; anything else, a missing build or vectors and a
+time-out included, is a fail. The runner was seen to fail once on four broken
+copies (a bench check made too tight, a bench that never ends, a renamed port,
+a generator that stops): each was reported FAIL.
 
-================== =============== ======
-bench              run             result
-================== =============== ======
-bist_tb            default         pass
-dispatch_merge_tb  default         pass
-lane_cholesky_tb   default         pass
-lane_estimate_tb   default         pass
-lane_mac_tb        MAC_COUNT 1     pass
-lane_mac_tb        MAC_COUNT 2     pass
-lane_mac_tb        MAC_COUNT 3     pass
-lane_viterbi_tb    default         pass
-ring_regs_tb       default         fail
-stirc_lane_tb      normal          pass
-stirc_lane_tb      pressure        pass
-stirc_lane_tb      malformed       pass
-stirc_lane_tb      bist            pass
-stirc_lane_tb      wrong_code      fail
-stirc_lane_tb      bist_mid_burst  fail
-tap_tb             default         pass
-================== =============== ======
+At commit a5c5628 all 16 runs pass (52 s, with the ring and lane benches
+rebuilt). At commit fd36321 three runs had failed (94 s with four build
+jobs), and each was settled as a fault of the bench against the interface
+specification, with no change to the RTL.
 
-The three fails stay in the run list as misses of the benches, not of the
-design:
+================== =============== ======= =======
+bench              run             fd36321 a5c5628
+================== =============== ======= =======
+bist_tb            default         pass    pass
+dispatch_merge_tb  default         pass    pass
+lane_cholesky_tb   default         pass    pass
+lane_estimate_tb   default         pass    pass
+lane_mac_tb        MAC_COUNT 1     pass    pass
+lane_mac_tb        MAC_COUNT 2     pass    pass
+lane_mac_tb        MAC_COUNT 3     pass    pass
+lane_viterbi_tb    default         pass    pass
+ring_regs_tb       default         fail    pass
+stirc_lane_tb      normal          pass    pass
+stirc_lane_tb      pressure        pass    pass
+stirc_lane_tb      malformed       pass    pass
+stirc_lane_tb      bist            pass    pass
+stirc_lane_tb      wrong_code      fail    pass
+stirc_lane_tb      bist_mid_burst  fail    pass
+tap_tb             default         pass    pass
+================== =============== ======= =======
 
-- ``ring_regs_tb`` stops at cycle 832 (``out_data 00, expected 01``). Its
-  read of 0x84 is still in the node when the next section asserts the core
-  reset, and the node answers 0x81, as Interface (Ring) asks for an access
-  that a core reset cuts. The bench predates the ring fix of commit 5366f85
-  and still expects status 0x01; against the ring node before that commit it
-  passes.
-- ``stirc_lane_tb`` run wrong_code sends burst 3 with its training code
-  changed and checks it against the decisions of the right code. The lane
-  uses the changed code (header code 6, offset 3, where 7 and 2 were
-  expected), so all 16 words of that burst differ; every other burst is bit
-  exact.
-- ``stirc_lane_tb`` run bist_mid_burst switches the memories to their BIST
-  port in mid-burst, and the memory's ``bist_switch_quiet`` assertion fires,
-  as it is written to.
+ring_regs_tb
+------------
 
-Runs left out: the benches' fault switches (``+break``, ``+inject_word``,
-``+inject_survivor``), which spoil their own expectations on purpose, and
-``+bist_expect``, which needs a faulty memory model (the BIST fault test in
-CI covers that). ``make unit`` is not part of ``make ci``, since it ends
-nonzero on these three misses.
+The bench stopped at ring cycle 832 (``out_data 00, expected 01``). Its last
+read of LOADED in the section that starts an access in the first cycle after
+a core reset is still in the node when the next section asserts the core
+reset. Interface (Configuration ring) gives status 0x81 when a core reset
+begins during an access, and data 0x00 for a read whose status is not 0x01,
+so the node was right. The bench now expects 0x00 and 0x81 for that frame and
+checks 861 bytes.
+
+stirc_lane_tb wrong_code
+------------------------
+
+The run sends burst 3 with its header code changed from 7 to 6. Interface
+(Sample stream, Lane ports) says that the header beat's ``[10:8]`` carries the
+code and is used by the lane, while the top inserts the table's code. The lane
+follows that (it takes the code from the header beat), and all 16 words of the
+burst came out as the code 6 gives. The bench had compared them with the
+decisions of code 7. It now expects the decisions that the model gives for
+code 6 (offset 3, header code field 6), which
+``tests/unit/make_code_change.py`` writes to
+``tests/cases/code_change_decisions.hex``. Every burst is bit exact.
+
+stirc_lane_tb bist_mid_burst
+----------------------------
+
+The run switches the memories to their BIST ports while a burst is written.
+Specification (Test) and Interface (Memory BIST) allow the switch only on a
+drained core, with no memory access in the cycle before or after it, and the
+memory's ``bist_switch_quiet`` assertion is written to catch the forbidden
+case. The run now passes only when that assertion fires at the switch: it
+raises the simulator's stop count, reads the count of failed assertions after
+the switch (2, for the two burst memories), fails if no assertion fired or if
+one fires later, then resets the lane and checks two further bursts bit exact.
+The count is read through a call into Verilator, so this run needs it; the
+sign-off build defines ``PORTABLE_BENCH``, which leaves the call out.
+
+The run was seen to fail twice on purpose, each time with ``ERROR the switch
+to the BIST ports in mid-burst was not flagged by an assertion``: once built
+with assertions off (``--no-assert``) and once from a copy that waits instead
+of switching.
+
+Not run
+-------
+
+The benches' fault switches (``+break``, ``+inject_word``,
+``+inject_survivor``) spoil their own expectations on purpose, and
+``+bist_expect`` needs a faulty memory model (the BIST fault test in CI
+covers that). The lane runs ``stress``, ``reset`` and ``scan_reset`` are not
+in ``make unit``'s run list. They run in the lane's sign-off bench, and with
+the run list and their plusargs given on the command line the unit runner
+passed all three. ``make unit`` is not part of ``make ci``.

@@ -1,0 +1,127 @@
+Lane mutants
+============
+
+The lane's mutant score was 24 of 30 against the 26 needed, and 23 of 30 by
+its design bench alone, which is what counts at a release. The design bench
+was the top's bench, which reaches the lane only through the top's
+dispatcher, reset synchronizer and register ring. The lane's own bench
+(``tests/unit/stirc_lane_tb.sv``) drives the lane's pins directly and stood as
+an extra bench. It is now the lane's design bench, with four more runs, and
+the extra bench is gone. The RTL is unchanged.
+
+Each run below is ``signoff run signoff/stirc_lane.toml --only
+design,bench,coverage,mutants -j 6``.
+
+===================== ============================= ============================
+                      before (9a976f5)              after (11423cf)
+===================== ============================= ============================
+design bench          top bench through u_lane0,    lane bench, 8 runs
+                      11 runs
+extra bench           lane bench, 4 runs            none
+mutants, all          24 of 30 (23 by the design    26 of 30
+                      bench alone)
+mutants, control      19 of 20                      19 of 20
+survivors             1, 3, 5, 12, 17, 18           1, 3, 17, 18
+                      (13 without the extra bench)
+coverage, lines       98.3%                         98.27%
+coverage, branches    97.6%                         97.59%
+bench check           36 s                          22 s
+mutants check         255 s                         204 s
+===================== ============================= ============================
+
+The lines of the last run, with its two mutant items from ``report.json``::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        11 of 11 items passed, 22 s
+    PASS  coverage     3 of 3 items passed, 23 s
+    FAIL  mutants      2 of 3 items passed, 204 s
+            fail pending/*: nothing fails under the pending row stirc_lane:mutants: remove the row
+    mutants all      86.667 % (at least 85), 26 of 30 caught
+    mutants control  95 % (at least 70), 19 of 20 caught
+
+Runs of the lane bench
+----------------------
+
+============== ==============================================================
+run            what it adds
+============== ==============================================================
+normal         16 bursts back to back, throughput and latency figures
+pressure       the same under random and long decision back-pressure
+malformed      short, long, empty and unterminated bursts, drop count
+bist           March C-, then one read against the wrong background
+wrong_code     burst 3 with another code in its header
+stress         the 45 stress vectors with their diagonal loading
+reset          five resets in traffic, released through the synchronizer
+scan_reset     the same in scan mode, each reset shorter than a cycle
+============== ==============================================================
+
+Every run checks that ``smp_ready`` and ``sts_idle`` rise together on the
+third edge after the first release (the first in scan mode). The reset runs
+cut samples going in, decisions held with ``dec_ready`` low, both stages at
+work and the handover from stage A to stage B. At each assertion
+``smp_ready`` and ``dec_valid`` must be low at once and stay low, after the
+release they must rise on the expected edge, and a header waiting at the pins
+must go in on the first ready cycle. Every later burst must be bit exact. All
+eight runs take 1.4 s of simulation together.
+
+How the three were caught
+-------------------------
+
+- 13, the reset synchronizer's first stage stuck at 1: the lane leaves reset
+  one edge early, which the release check of every run sees. The top's bench
+  cannot, because the lanes' ``smp_ready`` is hidden behind the table-valid
+  bit.
+- 5, ``u_control.launched`` never reset: ``launched`` is high for one cycle
+  after stage A hands a burst over, and it keeps ``sts_idle`` low. The lane's
+  reset lasts at least two edges through the synchronizer, so the lost reset
+  shows only in scan mode, where the pin reaches the flops directly. The
+  scan_reset run asserts and releases the reset within that cycle and expects
+  ``sts_idle`` high on the next edge, which the mutant holds low.
+- 12, ``u_bist.mem_bist_wen`` stuck at 1: every BIST read then also writes
+  the background, and the memory model returns the written word, so a read
+  against the wrong background sets no flag. The bist run expects all four
+  flags from such a read, then none from a read of the same word against the
+  right background.
+
+Survivors
+---------
+
+- 1, ``product_im`` of the MAC unit never reset: its operands are reset, and
+  the covariance chain and accumulator that take it load only on enables that
+  are reset low. Even a reset shorter than a cycle in scan mode leaves those
+  enables low at the next edge, where ``product_im`` reloads from zeroed
+  operands, so no port can see it.
+- 3, ``g <= LAST_PRODUCT`` stuck at 1: at ``MAC_COUNT`` 1 the load counter
+  never passes the last product while a load is valid.
+- 17, ``first_pending`` stuck at 0: the solver's order of operations does not
+  depend on the data, so every burst takes the same path through it, and on
+  that path the term never decides a stall. No run changes with it, the 45
+  stress vectors included.
+- 18, the inverted index test in the solver's ``half_next``: both branches
+  give the same value, because ``half`` is 0 in the only phase that reads it.
+  An earlier whole run had set it aside; these runs keep it as a survivor.
+
+Control survivor 102 (the inverted ``quotient_pending`` match in the solver's
+stall) survives in both runs.
+
+Failed and unchecked
+--------------------
+
+The first run with the lane bench failed the design check on two calls out of
+SystemVerilog (``$c32`` and ``$c``), which the unit run bist_mid_burst uses to
+read the simulator's count of failed assertions. The bench's sign-off build
+now defines ``PORTABLE_BENCH``, which leaves them out, and the design check
+passes (14 of 14). The mutants check still fails on the pending row of the
+lane's mutant score, which has to be removed now that the score is met.
+
+The lane's figures now come from its own bench: ``bench_burst_cycles`` 2,508
+(the longest header interval of one lane, against 2,512 from the top's
+workload) and ``bench_latency_cycles`` 2,846 (against 2,850). The lane bench
+has no TAP, so ``bench_bist_cycles``, ``bench_bist_hold_cycles`` and
+``bench_header_gap_cycles`` no longer come from the lane's run. The record
+check was not run.
+
+``signoff run signoff/stirc_lane.toml --only gatesim -j 6`` passed the eight
+runs on the synthesized and the final netlists (16 of 16, 94 s). The whole
+lane sign-off was not run again, and the top's bench and sign-off are
+unchanged.
