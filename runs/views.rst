@@ -63,8 +63,8 @@ Each level's views are read back in the router with both netlists. The
 abstract is read beside the kit's LEF and must have supply pins and
 obstructions, each Liberty view and each netlist must have the abstract's
 pins, the SPEF files must annotate every loaded driver, and each mode's SDC
-is read on the netlist. A warning of the timer fails the read-back. The lane's
-lines:
+is read on the netlist. A warning of the timer fails the read-back. Lines of
+the run named below, of the lane and then of the top:
 
 .. code-block:: text
 
@@ -73,6 +73,9 @@ lines:
    readback netlist stirc_lane.v: 298960 instances, 192 ports as in the abstract
    readback spef slow: every loaded driver annotated (12 tie cells or drivers without load)
    readback sdc func: 1 clocks, 138 inputs
+   readback lef: 261 signal pins, 2 supply pins, 7 obstructions, 4106.4 x 2566.62 um
+   readback netlist stirc.pg.v: 134352 instances, 261 ports as in the abstract
+   readback sdc capture: 3 clocks, 166 inputs
    views gds: merged top holds 4 lanes, each 774748 instances and 503831 shapes
    views gds: top alone holds 4 empty lanes of 747 pin and outline shapes, 81 cells against 335 merged
 
@@ -105,8 +108,8 @@ clock tree, early, late        earliest and latest clock latency at any register
 ============================== =================================================================
 
 The view holds the derated paths inside its setup and hold arcs, and leaves
-its delay and clock tree arcs without derates, so that the level above derates them
-with its own cells. The view also holds none of the exceptions at its ports.
+its delay and clock tree arcs without derates, so that the level above
+derates them with its own cells. The view also holds none of the exceptions at its ports.
 The bounds on ``rst_n`` and ``ring_rst_n`` (``set_max_delay
 -ignore_clock_latency``) and the untimed scan outputs of the operating modes
 are left to the constraints of the level above, and the view keeps their plain
@@ -117,13 +120,12 @@ specification's 50 ps hold uncertainty, the smallest margin that it keeps at
 a port, so that the view's error can never use more than half of it. At the
 operating period it is a ninth of the setup uncertainty.
 
-Run: ``make views-check`` at commit 1cd732c, on the lane's database of 12:04
-and the top's database of 16:12, which holds the lanes' clock trunk of commit
-148dce5 and was built with further changes to the top's supply taps in the
-working tree. Worst difference, view minus flat, in ns:
-
-Each corner has 838 arcs: 222 setup, 220 hold, 190 late and 190 early clock
-to output, and 8 late and 8 early clock tree arcs.
+Run: ``make views`` at commit 44d7e99, on the lane's database of 12:04 and
+the top's database of 16:15, which holds the lanes' clock trunk (commits
+148dce5 and 0a55c00). Every view of both levels read back and the check
+passed. Each corner has 838 arcs: 222 setup, 220 hold, 190 late and 190 early
+clock to output, and 8 late and 8 early clock tree arcs. Worst difference,
+view minus flat, in ns:
 
 ====== ======== ======== ============ ============ ========== ==========
 corner setup    hold     output late  output early tree late  tree early
@@ -139,8 +141,8 @@ arcs at the slow corner carry its clock insertion: inputs such as
 ``smp_data[4]`` must be held 2.70 ns after ``clk`` at the port, and the
 latest clock to output is 6.23 ns (``scan_out[36]``).
 
-The same check on the slow view with the late clock-to-output table of
-``dec_valid`` lowered by 0.1 ns failed, as it must:
+The same check on the slow view of the database of 16:12, with the late
+clock-to-output table of ``dec_valid`` lowered by 0.1 ns, failed as it must:
 
 .. code-block:: text
 
@@ -175,17 +177,19 @@ Read-back of the top
 --------------------
 
 On the top's databases of 16:05 and 16:12 the read-back of ``stirc.v``
-fails, so ``make views`` stops there:
+failed, and ``make views`` stopped there:
 
 .. code-block:: text
 
    [WARNING LPN-0158] 11 net(s) bear the name of a cell, such as lane_trunk_down. Checkers of netlists and layouts may refuse that.
    views: stirc: the timer warned on reading stirc.v and its views
 
-The lanes' clock trunk names each of its buffers and the net that it drives
-alike (``lane_trunk_root``, ``lane_trunk_down`` and the rest). On the database
-of 15:49, before the trunk, every view of both levels read back without a
-warning and the check above passed at all three corners, within 9 ps.
+The lanes' clock trunk of commit 148dce5 gave each of its buffers and the net
+that it drives one name (``lane_trunk_root``, ``lane_trunk_down`` and the
+rest). Commit 0a55c00 names the nets apart, and the top's database of 16:15
+read back without a warning. The timing check gave the same figures on the
+databases of 16:12 and 16:15, and passed within 9 ps on the database of 15:49,
+before the trunk.
 
 Not checked
 -----------
@@ -203,4 +207,5 @@ Not checked
   supplies, and the abstracts' antenna values.
 - Separate RC corners, for which the platform has no rules.
 
-``make views`` takes 1 min 9 s from an empty folder, in up to 1.2 GB.
+``make views`` takes 1 min 20 s from an empty folder, in up to 1.2 GB, at
+commit 4f4e15f on the same databases.
