@@ -53,7 +53,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, where a chain leaves a lane for the top's flops and where it passes from core flops to ring flops; each passes data on the falling edge of clk, the clock of the flop before it, and its reset is tied off"
+reason = "lockup latches of the scan chains, where a chain leaves a lane for the top's flops (on clk) and where it passes from ring flops to core flops (on the ring clock); each passes data on the falling edge of the clock of the flop before it, and its reset is tied off"
 
 # crossings between the core, ring and TAP domains
 
@@ -98,11 +98,6 @@ reason = "the BIST flags are set before done rises and hold until the next start
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "TRST resets and releases the TAP controller and instruction register directly, as IEEE 1149.1 expects, because a synchronizer would swallow the first TCK edges; TMS is held high while TRST rises, so the controller stays in Test-Logic-Reset"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-reason = "scan shift data from the lockup latches into the ring node's flops, which is read only in the scan modes, where every chain runs on clk; in the other modes the hop is bounded by the core-to-ring set_max_delay with a hold false path"
 
 [[crossing]]
 scheme = "other"

@@ -4,7 +4,7 @@
 # chain, as in the RTL. From the lane's scan_out pin on, each element's shift
 # input, and at the end the top's scan_out port, must be driven by the element
 # before it through buffers, delay cells or pairs of inverters alone. Ring
-# flops come last in a chain.
+# flops come first in a segment, and the chain ends on a core flop.
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
 
@@ -75,7 +75,8 @@ proc check_chain {name lane lane_pin elements port} {
   set previous $lane
   set previous_pin $lane_pin
   set flops 0
-  set ring_seen 0
+  set core_seen 0
+  set last_ring 0
   foreach element $elements {
     set inst [$block findInst $element]
     if {$inst eq "NULL"} {
@@ -91,11 +92,12 @@ proc check_chain {name lane lane_pin elements port} {
     if {[string match sg13g2_sdfrbpq* $master]} {
       incr flops
       set ring [regexp {^u_(ring|rst_ring)\.} $element]
-      if {$ring_seen && !$ring} {
-        puts "$name: core flop $element after ring flops"
+      if {$core_seen && $ring} {
+        puts "$name: ring flop $element after core flops"
         incr faults
       }
-      set ring_seen [expr {$ring_seen || $ring}]
+      set core_seen [expr {$core_seen || !$ring}]
+      set last_ring $ring
     }
     set previous $element
     set previous_pin Q
@@ -108,6 +110,10 @@ proc check_chain {name lane lane_pin elements port} {
     return
   }
   expect $name "port $port" [$bterm getNet] $previous $previous_pin
+  if {$last_ring} {
+    puts "$name: ends on ring flop $previous"
+    incr faults
+  }
   lappend counts $flops
 }
 

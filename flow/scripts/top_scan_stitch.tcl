@@ -5,9 +5,11 @@
 # driver. The lane's scan_out[k % 12] feeds a lockup latch beside the lane and
 # then a segment of the top's scan flops, which ends at the top's scan_out[k].
 # The segments are compact groups of equal length, and each lane takes the
-# twelve nearest its scan pins. Ring flops come last in their chains, behind a
-# lockup latch on clk. A synchronizer's second stage follows its first, so that
-# no chain ends on a first stage.
+# twelve nearest its scan pins. Ring flops come first in their segments, and a
+# second lockup latch, on the ring clock, leads from them to the core flops, so
+# that every chain ends on a core flop, which the scan_out port's timing on clk
+# takes as synchronous. A synchronizer's second stage follows its first, so
+# that no chain ends on a first stage.
 
 # hooks run inside a proc, and the procs below share these
 global block flops follower latch_master tie_master dbu scan_order_script
@@ -417,7 +419,56 @@ if {[llength $chains] != $chain_count} {
   utl::error FLW 922 "top scan: [llength $chains] segments for $chain_count chains"
 }
 
-# order of a segment: core units, then ring units, each a nearest-neighbour walk
+# A chain of ring flops alone would end on a ring flop at its scan_out port,
+# whose delay counts from clk, which is the ring flops' clock only in the scan
+# modes. Such a chain swaps one ring flop for the nearest core flop of a chain
+# that has two or more.
+proc domain_count {names domain} {
+  set count 0
+  foreach name $names {
+    if {[lindex [dict get $::flops $name] 1] eq $domain} {
+      incr count
+    }
+  }
+  return $count
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set names [lindex $chains $k]
+  if {[domain_count $names core] > 0} {
+    continue
+  }
+  set best ""
+  foreach ring_name $names {
+    if {[unit_size $ring_name] != 1} {
+      continue
+    }
+    set where [lindex [dict get $flops $ring_name] 2]
+    for {set other 0} {$other < $chain_count} {incr other} {
+      set others [lindex $chains $other]
+      if {$other == $k || [domain_count $others core] < 2} {
+        continue
+      }
+      foreach core_name $others {
+        if {[lindex [dict get $flops $core_name] 1] ne "core" || [unit_size $core_name] != 1} {
+          continue
+        }
+        set dist [distance $where [lindex [dict get $flops $core_name] 2]]
+        if {$best eq "" || $dist < [lindex $best 0]} {
+          set best [list $dist $ring_name $other $core_name]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 923 "top scan: chain $k holds ring flops alone"
+  }
+  lassign $best dist ring_name other core_name
+  lset chains $k [lreplace $names [lsearch -exact $names $ring_name] [lsearch -exact $names $ring_name] $core_name]
+  set others [lindex $chains $other]
+  lset chains $other [lreplace $others [lsearch -exact $others $core_name] [lsearch -exact $others $core_name] $ring_name]
+}
+
+# order of a segment: ring units, then core units, each a nearest-neighbour walk
 # that starts nearest what comes before it
 proc walk {names start} {
   if {[llength $names] == 0} {
@@ -478,7 +529,7 @@ proc walk {names start} {
   return $order
 }
 
-# a segment's whole order: core units, then ring units, from the latch on
+# a segment's whole order: ring units, then core units, from the latch on
 proc segment_order {names latch_site} {
   set ring_names {}
   set core_names {}
@@ -489,12 +540,12 @@ proc segment_order {names latch_site} {
       lappend core_names $name
     }
   }
-  set core_order [walk $core_names $latch_site]
-  set ring_start $latch_site
-  if {[llength $core_order] > 0} {
-    set ring_start [lindex [dict get $::flops [lindex $core_order end]] 2]
+  set ring_order [walk $ring_names $latch_site]
+  set core_start $latch_site
+  if {[llength $ring_order] > 0} {
+    set core_start [lindex [dict get $::flops [lindex $ring_order end]] 2]
   }
-  return [list $core_order [walk $ring_names $ring_start]]
+  return [list $ring_order [walk $core_names $core_start]]
 }
 
 # longest hop between two flops of a segment, in database units; the hop from
@@ -605,7 +656,7 @@ puts $report "SCANCHAINS $chain_count ;"
 set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
   lassign [lindex $pins $k] lane_pin latch_site
-  lassign [lindex $orders $k] core_order ring_order
+  lassign [lindex $orders $k] ring_order core_order
 
   # the lane's scan output feeds the latch, and the segment's last Q takes
   # the scan_out port's output buffer in its place
@@ -617,12 +668,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set data [[$latch findITerm Q] getNet]
   set elements [list [list $latch D Q]]
   set previous ""
-  foreach name [concat $core_order $ring_order] {
+  foreach name [concat $ring_order $core_order] {
     set inst [lindex [dict get $flops $name] 0]
-    if {$previous ne "" && [lindex [dict get $flops $previous] 1] eq "core" &&
-        [lindex [dict get $flops $name] 1] eq "ring"} {
+    if {$previous ne "" && [lindex [dict get $flops $previous] 1] eq "ring" &&
+        [lindex [dict get $flops $name] 1] eq "core"} {
       set site [lindex [dict get $flops $previous] 2]
-      set ring_latch [lockup_latch scan_lockup_ring_$k $core_clock $data $site]
+      set ring_clock [[[lindex [dict get $flops $previous] 0] findITerm CLK] getNet]
+      set ring_latch [lockup_latch scan_lockup_ring_$k $ring_clock $data $site]
       set data [[$ring_latch findITerm Q] getNet]
       lappend elements [list $ring_latch D Q]
     }
