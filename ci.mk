@@ -4,7 +4,7 @@
 # CI runs alone on the machine, so the mutant runs take most of its cores
 CI_JOBS ?= 12
 
-CI_STEPS = ci-function-lane ci-function-top ci-lane ci-floorplan-lane ci-early-lane ci-early-top ci-bist-fault
+CI_STEPS = ci-function-lane ci-function-top ci-lane ci-floorplan-lane ci-early-lane ci-early-top ci-bist-fault ci-unit
 
 .PHONY: ci $(CI_STEPS)
 
@@ -41,9 +41,14 @@ ci-early-top: $(TOP_SYNTH)/stirc.v
 ci-bist-fault:
 	python3 tests/bist_fault/run.py
 
-# the whole rebuild to GDS, the sign-off command at both levels and the
-# project's own checks; each step runs even when an earlier one fails
-SIGNOFF_STEPS = signoff-lane signoff-top checks-flat gate floorplan-top-final
+# the unit testbenches
+ci-unit: unit
+
+# the whole rebuild to GDS, the sign-off command at both levels, then as a
+# release, the project's own checks and the hand-off views; each step runs
+# even when an earlier one fails
+SIGNOFF_STEPS = signoff-lane signoff-top release-lane release-top checks-flat checks-lane \
+  check-chains-top floorplan-top-final gate views
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -62,6 +67,14 @@ signoff-lane: lane views-lane
 
 signoff-top: gds-top
 	signoff run signoff/stirc.toml -j $(CI_JOBS)
+
+# A release allows nothing open and leaves out extra benches; the top's
+# release reads the lane's report of the step above.
+release-lane: lane views-lane
+	signoff run signoff/stirc_lane.toml --release --out $(OUT)/release/stirc_lane -j $(CI_JOBS)
+
+release-top: gds-top
+	signoff run signoff/stirc.toml --release --out $(OUT)/release/stirc -j $(CI_JOBS)
 
 floorplan-top-final: $(TOP_RESULTS)/6_final.odb
 	CHECK_DB=$< CHECK_LEVEL=top CHECK_CONFIG=$(TOP_CONFIG) CHECK_UTILIZATION=53 \

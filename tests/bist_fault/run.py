@@ -11,6 +11,7 @@ import json
 import os
 import pathlib
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -81,7 +82,10 @@ def main():
 
     rtl, bench = design_files()
     sources = [SRAM / name for name in MACROS] + [build / CORE] + rtl + bench
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint",
+    # the two-state simulator, as the make include names it, takes Verilator's options
+    if not os.environ.get("TWO_STATE_SIM"):
+        sys.exit("TWO_STATE_SIM is not set; run this through make ci-bist-fault")
+    command = [*shlex.split(os.environ["TWO_STATE_SIM"]), "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL",
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", "stirc_tb",
                "--Mdir", str(build / "obj"), "-o", "bench", *map(str, sources)]

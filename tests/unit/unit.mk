@@ -8,13 +8,10 @@ UNIT_JOBS ?= 4
 UNIT_SECONDS ?= 60
 
 # bench.run
-# The lane runs wrong_code and bist_mid_burst fail on correct RTL.
-# The first expects the decisions of the right training code, and the second
-# switches the memories to BIST in mid-burst, which trips the memory assertion.
+UNIT_LANE_RUNS := normal pressure malformed bist wrong_code stress reset scan_reset bist_mid_burst
 UNIT_RUNS ?= bist_tb.default dispatch_merge_tb.default lane_cholesky_tb.default lane_estimate_tb.default \
   lane_mac_tb.mac1 lane_mac_tb.mac2 lane_mac_tb.mac3 lane_viterbi_tb.default ring_regs_tb.default \
-  stirc_lane_tb.normal stirc_lane_tb.pressure stirc_lane_tb.malformed stirc_lane_tb.bist \
-  stirc_lane_tb.wrong_code stirc_lane_tb.bist_mid_burst tap_tb.default
+  $(addprefix stirc_lane_tb.,$(UNIT_LANE_RUNS)) tap_tb.default
 
 .PHONY: unit
 
@@ -44,7 +41,7 @@ unit_vectors.lane_viterbi_tb := viterbi
 
 unit_plusargs.lane_cholesky_tb.default := +vectors=$(UNIT_BUILD)/vectors/cholesky
 unit_plusargs.lane_viterbi_tb.default := +cases=$(UNIT_BUILD)/vectors/viterbi
-$(foreach run,normal pressure malformed bist wrong_code bist_mid_burst,$(eval unit_plusargs.stirc_lane_tb.$(run) := +run=$(run)))
+$(foreach run,$(UNIT_LANE_RUNS),$(eval unit_plusargs.stirc_lane_tb.$(run) := +run=$(run)))
 
 # The estimator and MAC array benches read their vectors from the folder they
 # run in, and the lane bench reads tests/cases from the checkout.
