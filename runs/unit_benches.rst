@@ -83,7 +83,22 @@ Not run
 The benches' fault switches (``+break``, ``+inject_word``,
 ``+inject_survivor``) spoil their own expectations on purpose, and
 ``+bist_expect`` needs a faulty memory model (the BIST fault test in CI
-covers that). The lane runs ``stress``, ``reset`` and ``scan_reset`` are not
-in ``make unit``'s run list. They run in the lane's sign-off bench, and with
-the run list and their plusargs given on the command line the unit runner
-passed all three. ``make unit`` is not part of ``make ci``.
+covers that).
+
+Now in CI
+---------
+
+``make unit`` runs 19 runs, the lane's ``stress``, ``reset`` and
+``scan_reset`` among them, and is a step of ``make ci`` (about 2 minutes with
+its builds). At commit bbbd8c1 all 19 passed.
+
+Built with the team's simulator (``verilate``) in place of Verilator, 18 of
+the 19 passed and ``dispatch_merge_tb`` stopped at its first decision word
+(``dec_first at word 0``). The simulator's build names the cause, a clocked
+block of the bench that stores by ``=`` what another block reads on the same
+edge: the lane model's queues, which drive the merger's inputs through
+continuous assignments, change in the same time step as the merger samples
+them. This is a weakness of that bench, not of the design. A copy whose lane
+outputs were registered passed in Verilator but ran to the watchdog in the
+team's simulator, and was not kept. The unit benches stay on Verilator
+(``tools/README.rst``).
