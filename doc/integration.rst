@@ -8,14 +8,25 @@ signals on the die edge, and its supply enters through ten TopMetal2 taps.
 What is seen at the ports and registers is specified in Interface, and the
 floorplan, clocking and budgets are derived in Specification.
 
-Unless a section names another run, figures come from the layouts of the
-second pass, on which both whole sign-off runs were made (top of commit
-4e0f5b1, lane of commit c5670ca, run record "Second pass: power grid,
-outline, scan and clock"). The pin
-and density tables are written by ``make doc-tables`` (``flow/doc.mk``), which
-reads the final DEF and GDS as they stand. Each script stops with an error on
-a file that it can't read in full, and writes no table then (tried on a pin
-in another orientation, a wrong pin count and a file that is not GDS).
+Figures come from the final layouts, the top of commit 40c10b2 with the lanes
+of commit c5670ca, and each table or paragraph names the run that gave it:
+
+============== ====================================================== ======================================
+run            command                                                inputs
+============== ====================================================== ======================================
+top sign-off   ``signoff run signoff/stirc.toml --record -j 8``       top layout of commit 40c10b2
+lane sign-off  ``signoff run signoff/stirc_lane.toml --record -j 6``  lane layout of commit c5670ca, bench of
+                                                                      commit 11423cf
+flat checks    ``make checks-flat``                                   both final layouts, flat
+gate runs      ``make gate``                                          routed netlists of both final layouts
+tables         ``make doc-tables`` at commit 567ae06                  final DEF and GDS of both levels
+============== ====================================================== ======================================
+
+The pin and density tables are written by ``make doc-tables``
+(``flow/doc.mk``), which reads the final DEF and GDS as they stand. Each script
+stops with an error on a file that it can't read in full, and writes no table
+then (tried on a pin in another orientation, a wrong pin count and a file that
+is not GDS).
 
 Hand-off
 --------
@@ -60,9 +71,9 @@ starts. The north edge has no signal pins.
 
 .. include:: pins.inc
 
-The tables come from ``make doc-pins`` at commit 05f88c7. The pins and taps
-are placed before scan stitching, so they are those of commit 4e0f5b1, and a
-later rebuild of the top from its floorplan gave the same pin file.
+The tables come from ``make doc-tables`` on the top's layout of commit
+40c10b2. The signal pins have not moved since commit 4e0f5b1, and the supply
+taps are the edge stubs of commit 4352a22 (Power).
 
 Routing layers and keep-outs
 ----------------------------
@@ -87,8 +98,9 @@ The TopMetal2 straps are 25 um wide at an 80 um pitch for each rail, 15 um
 apart, and run east to west over the whole die: 32 VSS straps from x = 44.38
 to 4,069.38 um and 31 VDD straps from x = 54.38 to 4,079.38 um. The
 southernmost strap is VSS, 20.18 um from the south edge, and the northernmost
-is VSS, 41.44 um from the north edge. Chip-level TopMetal2 must keep at least
-the kit's 5 um space to these wide straps (rule TM2.bR).
+is VSS, 41.44 um from the north edge. These two edge straps are cut for 30 um
+round each VDD tap. Chip-level TopMetal2 must keep at least the kit's 5 um
+space to these wide straps (rule TM2.bR).
 
 The block draws no fill-exclusion (``nofill``) shapes, so fill may be drawn
 over the whole die except on TopMetal2 (Fill and density).
@@ -97,66 +109,70 @@ Power
 -----
 
 The grid is fed from the ten TopMetal2 taps of the second table above, five a
-rail, each 20 um along the strap and as wide as the strap (25 um). Sign-off's
-static IR check places an ideal source on each tap shape and draws the
-workload's current, with all four lanes on back-to-back bursts (200.6 mW at
-the typical corner, 48.0 mW a lane).
+rail. Each tap is a 20 um wide TopMetal2 stub that runs from its rail's
+outermost strap to the die edge, so every tap can be reached on TopMetal2 from
+the north or south without crossing the other rail. The VSS stubs join the VSS
+edge strap (20.18 um long on the south edge, 41.44 um on the north). The VDD
+stubs run to the first VDD strap inside it (60.18 um on the south edge,
+81.44 um on the north) and pass the VSS edge strap through a 30 um gap, which
+leaves the kit's 5 um space (rule TM2.bR) on each side.
+
+Sign-off's static IR check places an ideal source on each tap shape and draws
+the workload's current, with all four lanes on back-to-back bursts (213.5 mW
+at the typical corner, of which each lane counts with the 51.15 mW of its own
+run).
 
 ================================= ============ ============ ==========================
 figure                            VDD          VSS          run
 ================================= ============ ============ ==========================
-current a rail, full load         167 mA       167 mA       top sign-off, power
-current a tap, average            33 mA        33 mA        from the above
-current a tap at 1.25 times       42 mA        42 mA        from the above
-drop, top, taps to lane pins      2.48 mV,     2.12 mV,     top sign-off, ir
-                                  0.207%       0.177%
-drop, lane, from its pins         0.30 mV,     0.28 mV,     lane sign-off, ir
-                                  0.025%       0.024%
-drop of the block, full load      0.232%       0.200%       sum of the two levels
-drop of the block at 1.25 times   0.29%        0.25%        the above times 1.25
+current a rail, full load         178 mA       178 mA       top sign-off, power
+current a tap, average            36 mA        36 mA        from the above
+current a tap at 1.25 times       44 mA        44 mA        from the above
+drop, top, taps to lane pins      2.98 mV,     2.99 mV,     top sign-off, ir
+                                  0.248%       0.249%
+drop, lane, from its pins         0.30 mV,     0.30 mV,     lane sign-off, ir
+                                  0.025%       0.025%
+drop of the block, full load      0.273%       0.274%       sum of the two levels
+drop of the block at 1.25 times   0.34%        0.34%        the above times 1.25
 ================================= ============ ============ ==========================
 
-The runs are ``signoff run signoff/stirc.toml --record -j 8`` (layout of
-commit 4e0f5b1) and ``signoff run signoff/stirc_lane.toml --record -j 8``
-(layout of commit c5670ca). The check does not give the current through each
-tap, so the per-tap figures are the average. The two worst points lie at
-different places, so their sum is an upper bound.
+The check does not give the current through each tap, so the per-tap figures
+are the average. The two worst points lie at different places, so their sum
+is an upper bound.
 
 The requirement allows 2% on each rail at 1.25 times full load, 24 mV of
-1.2 V. The plan shares it between the lane (0.6% at full load) and the top
-(1.0%), which leaves nothing for the chip's grid. Measured, the block uses
-0.29% on VDD and 0.25% on VSS at 1.25 times, so 1.71% (20.5 mV) on VDD and
-1.75% (21.0 mV) on VSS are left for the chip's grid from the supply pads to
-the taps, provided the block's own drop stays as measured.
-
-Note that on TopMetal2 the VDD taps can't be reached from the die edge. On
-both edges the outermost strap is VSS, and the VDD taps lie on the next strap
-inside it, so a VDD feed from the north or south must cross a VSS strap on the
-same layer. The VDD straps reach within 27.0 um of the east edge and the VSS
-straps within 44.4 um of the west edge, where each rail could be joined on
-TopMetal2, but the IR figures above assume the taps as drawn.
+1.2 V. Specification (Power grid) shares it between the lane (0.6% at full
+load) and the top (1.0%), which leaves nothing for the chip's grid. Measured,
+the block uses 0.34% on each rail at 1.25 times, so 1.66% (19.9 mV) on each
+rail is left for the chip's grid from the supply pads to the taps, provided
+the block's own drop stays as measured.
 
 Clocks
 ------
 
-The core clock enters at ``clk`` and reaches every flop and memory clock pin
-of the block through one tree, whose trunk runs from the middle of the south
-edge and feeds each lane pin from the channel below it. For the stream
-budgets to hold as written, the down-converter's and the decoder's registers
-that face the block should see the clock edge when the block's port registers
-do (Timing at the ports), and any difference comes out of the port budgets.
-Figures are clock
-arrival from the ``clk`` pin without the derates, flat over the top and the
-four lanes (24,006 sinks), from ``make checks-flat`` on the layouts of commit
-4e0f5b1.
+The core clock enters at ``clk`` in the middle of the south edge and reaches
+every flop and memory clock pin of the block. The four lane clock pins have a
+trunk of their own, of ``sg13g2_buf_16`` stages at most 1.4 mm apart, which
+runs east along the south strip, up the east column to its middle, and from
+there to each channel and west along it to the lane pin, so every lane is the
+same number of stages from the port. The top's registers take their clock from
+lane 0's pin net, through delay buffers ahead of the root of their own tree,
+so that they meet the middle of the lanes' flops. For the stream budgets to
+hold as written, the down-converter's and the decoder's registers that face
+the block should see the clock edge when the block's port registers do (Timing
+at the ports), and any difference comes out of the port budgets.
+
+Figures are clock arrival from the ``clk`` pin without the derates, flat over
+the top and the four lanes (24,006 sinks), from ``make checks-flat``.
 
 ================================ ============ ============ ==========
 figure                           slow         fast         limit
 ================================ ============ ============ ==========
-insertion, earliest sink         2.870 ns     1.270 ns     --
-insertion, latest sink           3.236 ns     1.422 ns     5.1 ns
-skew over the block              0.367 ns     0.152 ns     0.8 ns
-latest lane clock pin            1.193 ns     0.562 ns     1.8 ns
+insertion, earliest sink         3.083 ns     1.372 ns     --
+insertion, latest sink           3.380 ns     1.494 ns     5.1 ns
+skew over the block              0.297 ns     0.122 ns     0.8 ns
+latest lane clock pin            1.336 ns     0.634 ns     1.8 ns
+skew over the top's registers    0.131 ns     0.055 ns     0.3 ns
 insertion inside a lane          2.044 ns     0.860 ns     2.8 ns
 ================================ ============ ============ ==========
 
@@ -173,20 +189,22 @@ Every input and output budget counts from the mean clock arrival at the
 registers that the ports of that clock reach, at each corner (sign-off's
 ``at_mean_arrival``, which the SDC applies as a reference pin). A chip-level
 register that launches into the block or captures from it meets the budget
-when its clock edge arrives with that mean. The minimum delay of every port is 0 ns, so hold assumes that external
-data change no earlier than the reference edge. Inputs are timed with a
-``sg13g2_buf_4`` driver and outputs with a 20 fF load.
+when its clock edge arrives with that mean. The minimum delay of every port
+is 0 ns, so hold assumes that external data change no earlier than the
+reference edge. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs
+with a 20 fF load.
 
-============ ======== ======== ======== ===========
-clock        slow     typical  fast     spread, slow
-============ ======== ======== ======== ===========
-clk          3.184 ns 2.038 ns 1.396 ns 0.062 ns
-ring_clk     1.010 ns 0.636 ns 0.424 ns 0.016 ns
-jtag_tck     0.469 ns 0.288 ns 0.188 ns 0.014 ns
-============ ======== ======== ======== ===========
+============ ======== ======== ======== =======================
+clock        slow     typical  fast     farthest register, slow
+============ ======== ======== ======== =======================
+clk          3.330 ns 2.137 ns 1.454 ns 0.048 ns
+ring_clk     0.931 ns 0.578 ns 0.377 ns 0.009 ns
+jtag_tck     0.562 ns 0.342 ns 0.214 ns 0.017 ns
+============ ======== ======== ======== =======================
 
 These mean arrivals, over 195, 59 and 10 port registers, come from the top's
-sign-off run (clocks check, func mode).
+sign-off run (clocks check, func mode). The last column is the largest
+distance of one port register's arrival from the mean.
 
 ================ =========================================== ========= ===================== ==================
 interface        ports                                       clock     func, jtag, bist      shift, capture
@@ -216,9 +234,13 @@ rising edge. ``scan_mode`` is static in every mode. The reset budgets are
 ``set_max_delay`` from the pin without clock latency, because each reset is
 asserted asynchronously and released through a synchronizer.
 
-On the layout of commit 4e0f5b1 the top's sign-off run finds the tightest
-port paths at the TDO output (setup +1.538 ns, slow) and at a sample input
-into the dispatcher's first register (hold +0.081 ns, fast).
+The top's sign-off run finds the tightest port paths at a sample input into
+the dispatcher's first register (``smp_valid``, setup +1.119 ns, slow), at the
+TDO output (setup +1.569 ns, slow) and at ``dec_ready`` into the merger's
+valid register (hold +0.249 ns, slow). Its worst hold at the fast corner,
++0.089 ns, lies between two of the top's registers, and the worst output hold
+there is +0.168 ns at ``dec_last``. Flat timing gives the ``dec_ready`` path
++0.098 ns at the fast corner (``make checks-flat``).
 
 Resets
 ------
@@ -277,20 +299,30 @@ run lasts, with no pin of their own.
 Scan
 ~~~~
 
-The block has 48 chains. Chain ``k`` enters at ``scan_in[k]``, passes chain
-``k % 12`` of lane ``k / 12`` (480 flops, 479 in chain 0), crosses a lockup
-latch beside the lane, continues through a segment of the top's flops and
-leaves at ``scan_out[k]``. Where a segment holds ring flops they come last,
-behind a second lockup latch. The lockup latches (``sg13g2_dllrq_1``) are
-transparent while ``clk`` is low, so they add no shift cycle. On the layout of
-commit 4e0f5b1 the chains hold 501 to 506 flops and no hop between flops is
-over 150 um. The TAP's 49 flops are not scanned.
+The block has 48 chains. Chain ``k`` enters at ``scan_in[k]`` straight into
+chain ``k % 12`` of lane ``k / 12`` (480 flops, 479 in chain 0). From the
+lane's ``scan_out`` it crosses a lockup latch beside the lane
+(``scan_lockup_k``, on ``clk``), continues through a segment of 22 to 26 of
+the top's flops and leaves at ``scan_out[k]``. Where a segment holds ring
+flops they come first, and a second lockup latch on the ring clock
+(``scan_lockup_ring_k``) leads from them to the core flops, so every chain
+ends on a core flop. Ten chains hold ring flops, so the block has 58 lockup
+latches (``sg13g2_dllrq_1``). A latch is transparent while its clock is low, so it adds
+no shift cycle, and in both scan modes the ring clock is ``clk``. The TAP's 49
+flops are not scanned.
+
+The chains hold 501 to 506 flops (``tests/defs/stirc_chains.def``, which
+``make gate`` checks against the routed netlists). In the flow's final report of the
+top (``build/stirc/6_final.timing.rpt``) the longest hop between two flops is
+93.7 um. Hops from a lockup latch reach 4.5 mm and hops into a ``scan_out``
+port 5.1 mm, and both are timed in the shift mode, which the top's sign-off
+run passes.
 
 Shift runs at 25 MHz on ``clk`` with ``scan_mode`` and ``scan_en`` high and
 ``jtag_trst_n`` low. In both scan modes the reset synchronizers are bypassed,
 so ``rst_n`` and ``ring_rst_n`` reach the flops directly and must be held
 high while shifting. A shift of all 48 chains through the routed netlists
-passes (``make gate``, commit 0628acd).
+passes, with every flop and latch in its defined place (``make gate``).
 
 BIST
 ~~~~
@@ -312,10 +344,10 @@ the TAP (Interface, Test access port):
 On an idle core a run holds ``smp_ready`` low for 2,581 ``clk`` cycles, of
 which the six March elements take 2,560. From the first Shift-IR edge of
 BIST_START to the TCK edge that samples the done bit the testbench counts
-3,006 ``clk`` cycles, on the RTL and on the routed netlists, against 50,000
-(``make gate``, commit 0628acd). Bursts in flight when the start arrives are
-finished first, which adds up to about one burst's latency (2,850 cycles from
-its last sample) to the count.
+3,006 ``clk`` cycles against 50,000, on the RTL (top sign-off, bench) and on
+the routed netlists (``make gate``). Bursts in flight when the start arrives
+are finished first, which adds up to about one burst's latency (2,850 cycles
+from its last sample) to the count.
 
 Fill and density
 ----------------
@@ -324,9 +356,7 @@ The block carries filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``)
 alone, and no fill shapes on any layer. Density is measured on the drawn
 shapes, with the kit's limits beside it (rules AFil.g to AFil.g3, GFil.g,
 Mn.j, Mn.k, MFil.h, MFil.k, TM1.c, TM1.d, TM2.c and TM2.d), by ``make
-doc-density`` at commit 05f88c7. The lane is that of commit c5670ca, and the top is the one
-rebuilt from its scan-stitch stage (netlist checksum c2efff622116), whose
-outline, pins and grid are those of commit 4e0f5b1.
+doc-tables`` on the lane of commit c5670ca and the top of commit 40c10b2.
 
 .. include:: density.inc
 
@@ -347,12 +377,6 @@ Not checked
   shape, and the current of each tap is not reported.
 - The flat timing uses one parasitics file for both corners and counts no
   crosstalk (run record "Flat timing across the hierarchy").
-- Power rests on a zero-delay simulation, so glitch power is left out.
-- The top rebuilt from its scan-stitch stage has not been signed off.
-
-After that rebuild, these figures are to be refreshed from its own runs:
-chain lengths, lockup latches and hop lengths, clock insertion and skew,
-the mean arrivals at the port registers, port slacks, the top's IR drop and
-power, and the BIST and scan results on its netlist. The outline, pins, taps
-and grid do not change. ``make doc-tables`` writes both tables again, and the
-density of the signal layers (Metal2 to TopMetal1) moves with each rebuild.
+- Power rests on a zero-delay simulation, so glitch power is left out. Each
+  lane counts in the top's figure with the power of the lane's own bench run,
+  not with its activity in the top's workload.
