@@ -347,14 +347,17 @@ one planned path through each cluster of its flops (flops joined by hops of
 so that no segment spans the gap between two clusters. A flop more than
 100 um from every other flop of its domain is first moved next to its nearest
 neighbour. A lane has twelve chains between
-its ``scan_in`` and ``scan_out`` pins. Each of the top's 48 chains starts with
-a short segment of the top's own flops and continues through a lockup latch
-into one lane chain, so that every chain is within 5% of the longest and
-none is over 600 flops. This bounds the lane at about 6,900 flops. Ring
-flops sit together at one end of their chains, and each hop between a ring
-flop and a core flop is bounded at its lockup latch by ``set_max_delay`` with
-a hold false path. The TAP is not scanned and is held in reset in the scan
-modes. No chain ends on a synchronizer's first stage.
+its ``scan_in`` and ``scan_out`` pins. Each of the top's 48 chains enters one
+lane chain straight from its ``scan_in`` port, as the RTL connects them, and
+continues from the lane's ``scan_out`` through a lockup latch into a short
+segment of the top's own flops, which ends at the top's ``scan_out`` port.
+Every chain is then within 5% of the longest and none is over 600 flops,
+which bounds the lane at about 6,900 flops. Ring flops sit together at the
+start of their segment, and a second lockup latch, on the ring clock, leads
+from them to the core flops, so that every chain ends on a core flop. Each
+hop between a ring flop and a core flop is bounded at its lockup latch by
+``set_max_delay`` with a hold false path. The TAP is not scanned and is held
+in reset in the scan modes. No chain ends on a synchronizer's first stage.
 
 BIST runs March C- over all sixteen memories in parallel through their BIST
 ports, after the core is drained, as Interface says. Each memory's
