@@ -161,9 +161,9 @@ was not run.
 The team's tools
 ----------------
 
-The gate-level checks now build cell models with synthesis (``models``) in
-place of Yosys's ``read_liberty``, and the two-state runs with the
-simulator's ``verilate`` in place of Verilator (``gate_tools.rst``). The BIST
+The gate-level checks now build cell models with synthesis in place of
+Yosys's ``read_liberty``, and the two-state runs with the team's simulator in
+place of Verilator (``gate_tools.rst``). The BIST
 fault test builds with the simulator too. The unit benches stay on Verilator,
 since the simulator's build failed one of them on a race in that bench
 (``tools/README.rst``).

@@ -27,14 +27,12 @@ models from the typical Liberty file, and Verilator built it. Synthesis'
 own model writer and the simulator's Verilator-compatible build now stand in
 for both, through ``TWO_STATE_SIM`` and ``CELL_MODELS`` in ``tools/tools.mk``.
 Neither failed. The model writer leaves out the two clock gates and the
-signal-hold cell, which no routed netlist uses::
-
-    Warning: [UTIL-014] these cells get no model: sg13g2_lgcp_1, sg13g2_sighold, sg13g2_slgcp_1
-
+signal-hold cell (``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``, ``sg13g2_sighold``),
+which no routed netlist uses; its warning stands in ``tools/README.rst``.
 Its 81 models are the cells that Yosys wrote, less ``sg13g2_sighold``. The
-two-state build took 8 s, so the run joined ``make gate``. The unit benches
-(``tests/unit/unit.mk``) and the BIST fault test (``tests/bist_fault``) still
-call Verilator directly. They lie outside this change.
+two-state build took 8 s, so the run joined ``make gate``. The BIST fault test
+(``tests/bist_fault``) now builds with the same simulator. The unit benches
+(``tests/unit/unit.mk``) stay on Verilator (``unit_benches.rst``).
 
 =========================== ================================ ==========================================
 step                        before                           after

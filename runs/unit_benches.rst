@@ -92,7 +92,7 @@ Now in CI
 ``scan_reset`` among them, and is a step of ``make ci`` (about 2 minutes with
 its builds). At commit bbbd8c1 all 19 passed.
 
-Built with the team's simulator (``verilate``) in place of Verilator, 18 of
+Built with the team's simulator in place of Verilator, 18 of
 the 19 passed and ``dispatch_merge_tb`` stopped at its first decision word
 (``dec_first at word 0``). The simulator's build names the cause, a clocked
 block of the bench that stores by ``=`` what another block reads on the same
