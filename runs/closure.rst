@@ -18,7 +18,7 @@ top equivalence and RTL  48 of 552 lane inputs differ     6 of 6 items each (T14
                          ('tool:' rows)
 top levels               lane OPEN                        lane PASS, levels passes
 unit benches             13 of 16 runs pass               19 of 19 (``make unit``)
-lane DRC, extra rules    unfinished after 70 minutes      see below
+lane DRC, extra rules    unfinished after 70 minutes      no marker, 2 h 45 min
 team tools in gate runs  Yosys models, Verilator builds   synthesis models, the simulator's
                                                           two-state builds
 top clock tree           insertion 4.030 ns, top share    3.380 ns, 1.336 ns (F03)
@@ -151,12 +151,18 @@ Lane DRC with the extra rules
 The lane's final GDS was run once through the sign-off command's DRC with the
 kit's extra rules switched on (a copy of ``signoff/stirc_lane.toml`` outside
 the repository with ``extra_rules = true`` and ``patience = 8``, ``--only drc
--j 4``), started at 15:45 beside the closure runs. The main deck (front end,
-back end, wells) and five of the six parts of the extra rules finished with
-no marker; the longest of these took 7,069 s (1 h 58 min). The sixth part
-(``extra4``) had not finished after 130 minutes (at 18:00), so the run has
-no verdict and is not counted as a pass. The top's DRC with the extra rules
-was not run.
+-j 4``), started at 15:45 beside the closure runs. It finished after 9,874 s
+(2 h 45 min) with no marker. The slowest part of the extra rules took 9,563 s
+on one core::
+
+    PASS  drc          3 of 3 items passed, 9874 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+                  RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The top's DRC with the extra rules was not run: at over four times the lane's
+core area it would take many hours, and the sign-off runs leave those rules
+out above 10,000 cells, as a release does.
 
 The team's tools
 ----------------
