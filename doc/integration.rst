@@ -369,8 +369,9 @@ given for the top only.
 Not checked
 -----------
 
-- The kit's extra DRC rules: sign-off leaves them out above 10,000 cells, and
-  a lane run with them had not finished after 70 minutes.
+- The kit's extra DRC rules at the top: sign-off leaves them out above 10,000
+  cells. A lane run with them on the final layout found no marker (2 h 45 min,
+  run record "Closure").
 - The density rules and any effect of fill: no fill is drawn, so the timing,
   IR and DRC results above are without it.
 - A chip grid on the taps: the IR figures assume an ideal source on each tap

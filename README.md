@@ -76,9 +76,9 @@ Open: nothing is on the pending list.
 Not checked: the kit's extra DRC rules at the top, which sign-off leaves out
 above 10,000 cells as a release does (at the lane they were run once on the
 final layout and found no marker, in 2 h 45 min; `runs/closure.rst`). The
-density rules are
-not checked, since the layouts carry no metal fill; `doc/integration.rst`
-gives each layer's density and the fill that integration must add.
+density rules are not checked, since the layouts carry no metal fill;
+`doc/integration.rst` gives each layer's density and the fill that
+integration must add.
 
 ## Using the repository
 
