@@ -1,0 +1,122 @@
+Release 1.0
+===========
+
+Release 1.0 is commit bfecaeb. It was built from a clean clone of that commit
+with an empty ``build/`` by ``make signoff``, which rebuilt both levels to
+GDS, ran the sign-off command on each level whole and then as a release, ran
+the project's own checks and built the hand-off views. The clone lay outside
+the project's workspace, where the sign-off command finds no lock folder to
+compare with, so its lock check does not apply in these runs; it passes in the
+record runs of the same commit (``closure.rst``). The rebuilt lane netlist and
+DEF are identical to those of the record runs (netlist sha256 cfa06e171611,
+DEF 857672d91a65).
+
+Verdicts
+--------
+
+Each level was run whole (``signoff run signoff/NAME.toml -j 12``) and then
+as a release (``--release --out build/release/NAME``), which allows nothing
+open and runs the design bench alone.
+
+============ ============== ============== ================================================
+level        whole run      release        figures (release run)
+============ ============== ============== ================================================
+stirc_lane   SIGNOFF PASS   SIGNOFF PASS   setup +0.362 ns, hold +0.007 ns, 51.1 mW, IR
+             (29 checks)    (29 checks)    0.025%, mutants 26 of 30 and 19 of 20
+stirc        SIGNOFF PASS   SIGNOFF PASS   setup +1.119 ns, hold +0.089 ns, 213.5 mW, IR
+             (30 checks)    (30 checks)    0.249%, mutants 28 of 30 and 17 of 20
+============ ============== ============== ================================================
+
+From the top's release run::
+
+    signoff run signoff/stirc.toml --release --out build/release/stirc -j 12
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  slack        120 of 120 items passed, 88 s
+    PASS  crossings    17 of 17 items passed, 89 s
+    PASS  rtl          6 of 6 items passed, 106 s
+    PASS  ir           2 of 2 items passed, 504 s
+    PASS  lvs          10 of 10 items passed, 762 s
+    PASS  mutants      2 of 2 items passed, 980 s
+    PASS  drc          3 of 3 items passed, 1430 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stirc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+From the lane's::
+
+    signoff run signoff/stirc_lane.toml --release --out build/release/stirc_lane -j 12
+    PASS  bench        11 of 11 items passed, 47 s
+    PASS  mutants      2 of 2 items passed, 504 s
+    PASS  drc          3 of 3 items passed, 960 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS stirc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The rebuilt top is identical to the record runs' as well (DEF sha256
+4f137e8cedeb, netlist 01d1c04aeb84), and the record check holds every main
+figure of both runs to ``signoff.csv``.
+
+The project's own checks
+------------------------
+
+``make signoff`` ended ``10 passed, 0 failed``. Its own steps:
+
+=================== ======================================================================
+step                result
+=================== ======================================================================
+checks-flat         flat timing PASS in all five modes at both corners: setup +0.423 ns,
+                    hold +0.098 ns (func, fast); insertion 3.380 / 1.494 ns, skew 0.297 /
+                    0.122 ns, top share 1.336 ns, top skew 0.131 ns (slow / fast); hold
+                    buffers lane 0.99%, top 1.98% of cell area
+checks-lane         every flop a scan flop, 12 chains of 479 to 480, longest hop 107.7 um,
+                    floorplan and placement rules: 0 failed
+check-chains-top    48 chains, 22 to 26 top flops each, 1,073 in all, 0 faults
+floorplan-top-final lanes in one column, channels 20.0 um, pin sides, routing layers:
+                    0 failed
+gate                BIST passes on the routed netlists in 3,006 cycles (limit 50,000), a
+                    planted fault flags exactly its memory, 48 chains shift with every flop
+                    and latch in its defined place (501 to 506 flops), control outputs known
+                    after reset in four states, the 4 committed test definitions equal
+                    those written from the netlists
+views               every view of both levels read back; top views against flat timing PASS
+=================== ======================================================================
+
+Flat timing, slack in ns::
+
+    mode     corner    setup     hold in_setup  in_hold out_setup out_hold
+    func     slow     0.423    0.251    2.348    0.998    1.506    1.018
+    func     fast     1.817    0.098    5.199    0.409    2.723    0.358
+    shift    fast     1.817    0.098   36.926    0.409   17.990    0.358
+    flat timing: PASS
+
+Hand-off views
+--------------
+
+``make views`` wrote GDS (the top with the lanes merged, and without them),
+LEF, Liberty at three corners, netlists with and without supply pins, slow
+and fast SPEF and one SDC for each mode for both levels, under
+``build/views/``. The top's Liberty against flat timing, worst difference of
+838 arcs a corner against a limit of 25 ps (``views.rst``)::
+
+    corner arc        count view-flat     limit  worst pin
+    slow  output_max   190   +0.0083    0.0250  scan_out[47] fall (clk)
+    typ   output_max   190   +0.0087    0.0250  scan_out[47] fall (clk)
+    fast  output_max   190   +0.0084    0.0250  scan_out[47] fall (clk)
+    top views against flat timing: PASS
+
+The test definitions in ``tests/defs/`` (chains of both levels, BIST, test
+pins) equal those written from the release's netlists, and the gate-level
+simulations read them.
+
+Not checked
+-----------
+
+- The kit's extra DRC rules at the top, which a release leaves out above
+  10,000 cells; at the lane they were run once on the same layout and found
+  no marker (``closure.rst``).
+- The density rules, since the layouts carry no metal fill
+  (Integration notes, Fill and density).
+- The project's flat timing reads the flow's one extraction at both corners,
+  and the views' slow and fast SPEF come from that same extraction; the kit's
+  own minimum and maximum rule files were not used (``views.rst``). Sign-off
+  extracts afresh and scales the capacitance for each corner.

@@ -14,15 +14,18 @@ each coded bit with a 3-bit reliability.
 The RTL is frozen at commit 3f1c76c (`runs/freeze.rst`). Both levels are
 signed off: the sign-off command's whole runs on the final layouts end in
 SIGNOFF PASS at the lane and at the top, with nothing on the pending list,
-and the project's own checks pass on the same layouts. Release 1.0 and its
-run are recorded in `runs/release.rst`.
+and the project's own checks pass on the same layouts. Release 1.0 is commit
+bfecaeb: a clean clone of it, rebuilt by `make signoff`, gave SIGNOFF PASS at
+both levels, whole and as a release, with every own check and the hand-off
+views (`runs/release.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
 on the layouts built from commit bfecaeb (top T15, whose layout is that of
 40c10b2; the lane R06, whose layout is that of c5670ca) unless the record
-names another. MAC_COUNT is 1, as the size rule gives from the first
+names another. The release run rebuilt the same layouts and repeated the
+sign-off and flat figures. MAC_COUNT is 1, as the size rule gives from the first
 synthesis (the count nearest 18,000 cells).
 
 | target | limit | measured | run |
