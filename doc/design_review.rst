@@ -43,7 +43,7 @@ R11     The skew split left too little for the derate    medium   Skew is taken 
 R12     The die estimate was 1.58:1.                     medium   The die is derived again from the synthesized    floorplan check on the top: 1.600, channels
                                                                   area.                                            20 um, pin sides pass
 R13     The SRAM input hold figures were low.            low      Figures corrected; an early memory clock eases   sign-off hold at both corners (lane +0.007 ns,
-                                                                  hold.                                            top +0.074 ns); hold buffers 0.93% and 2.16%
+                                                                  hold.                                            top +0.089 ns); hold buffers 0.99% and 1.98%
 C1      A core reset during the table load leaves        high     One loaded bit per entry, cleared by core reset; bench run table_reset
         cleared entries marked valid once the master              a table-valid write is refused with status 0x82
         finishes the load and sets table-valid.                   until every entry has been written since reset.

@@ -31,5 +31,6 @@ records of the clock tree, scan and sign-off are ``lane_cts.rst``,
 ``lane_scan.rst``, ``lane_signoff.rst``, ``top_signoff.rst``,
 ``flat_timing.rst``, ``gate_sims.rst``, ``second_pass.rst``,
 ``unit_benches.rst``, ``mutants.rst``, ``gate_tools.rst``, ``views.rst``,
-``closure.rst`` and ``release.rst``. T14 is the top rebuilt on the restitched chains, whose clock
-tree took the lane pins round the west column; T15 is the final top.
+``closure.rst`` and ``release.rst``. T14 is the top rebuilt on the restitched
+chains, whose clock tree took the lane pins round the west column; T15 is the
+final top.
