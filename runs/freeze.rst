@@ -17,3 +17,11 @@ netlists of both levels (sign-off's gate-level check at the top, 22 of 22
 runs), coverage is 98.3% of lines and 97.6% of branches at the lane and 98.4%
 and 96.3% at the top, and the mutant check catches 28 of 30 at the top and
 22 of 30 at the lane (open, ``signoff/pending``).
+
+After the freeze
+----------------
+
+The RTL has not changed since 3f1c76c. Closure and release 1.0 changed
+benches, constraints, the flow scripts and the sign-off configuration only
+(``closure.rst``, ``release.rst``): the lane's own bench became its design
+bench, and its mutant check now catches 26 of 30 and 19 of 20.
