@@ -22,6 +22,6 @@ After the freeze
 ----------------
 
 The RTL has not changed since 3f1c76c. Closure and release 1.0 changed
-benches, constraints, the flow scripts and the sign-off configuration only
+benches, the flow scripts and the sign-off configuration only
 (``closure.rst``, ``release.rst``): the lane's own bench became its design
 bench, and its mutant check now catches 26 of 30 and 19 of 20.
