@@ -97,7 +97,7 @@ rebuilds both levels to GDS, runs the sign-off command on each, whole and
 as a release, runs the project's own checks (flat timing, insertion and
 skew, hold-buffer area, floorplan and chain checks, gate-level simulations)
 and builds the hand-off views. `make views` builds the views alone from
-the final databases: GDS, LEF, Liberty at three corners, netlists, SPEF and
+the final databases, which `make lane gds-top` builds first: GDS, LEF, Liberty at three corners, netlists, SPEF and
 one SDC for each mode, under `build/views/` (`runs/views.rst`).
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts
