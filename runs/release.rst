@@ -27,10 +27,9 @@ stirc        SIGNOFF PASS   SIGNOFF PASS   setup +1.119 ns, hold +0.089 ns, 213.
              (30 checks)    (30 checks)    0.249%, mutants 28 of 30 and 17 of 20
 ============ ============== ============== ================================================
 
-From the top's release run::
+From the top's release run, whose lock check did not apply (see above)::
 
     signoff run signoff/stirc.toml --release --out build/release/stirc -j 12
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  slack        120 of 120 items passed, 88 s
     PASS  crossings    17 of 17 items passed, 89 s
     PASS  rtl          6 of 6 items passed, 106 s

@@ -31,8 +31,8 @@ as the lane's abstract for the top already was. The timing views are written
 from the func constraints without the ports' driving cell. The SDC files are
 written by the router from each mode's committed constraints on the routed
 level, so they name the register clock pin that the port budgets count from
-(``-reference_pin``) and need none of the helper procedures that the
-committed files source. Their exceptions keep no reasons, which stand in the
+(``-reference_pin``) and need none of the sign-off procedures
+(``at_mean_arrival``) that the committed files source. Their exceptions keep no reasons, which stand in the
 committed files.
 
 Parasitics

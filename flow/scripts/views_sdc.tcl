@@ -2,7 +2,7 @@
 #
 # The port budgets count from a register clock pin at the tree's mean arrival,
 # which the written file names as -reference_pin, so it needs none of the
-# helper procs that the committed constraints source.
+# sign-off procs (at_mean_arrival) that the committed constraints source.
 read_db $::env(VIEW_DB)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
