@@ -94,11 +94,48 @@ its builds). At commit bbbd8c1 all 19 passed.
 
 Built with the team's simulator in place of Verilator, 18 of
 the 19 passed and ``dispatch_merge_tb`` stopped at its first decision word
-(``dec_first at word 0``). The simulator's build names the cause, a clocked
-block of the bench that stores by ``=`` what another block reads on the same
-edge: the lane model's queues, which drive the merger's inputs through
-continuous assignments, change in the same time step as the merger samples
-them. This is a weakness of that bench, not of the design. A copy whose lane
-outputs were registered passed in Verilator but ran to the watchdog in the
-team's simulator, and was not kept. The unit benches stay on Verilator
+(``dec_first at word 0``). The unit benches stay on Verilator
 (``tools/README.rst``).
+
+dispatch_merge_tb races
+-----------------------
+
+That stop came from two same-edge races in the bench, and the design was
+not at fault. The lane model's clocked block pops and pushes its queues by
+``=``, and continuous assignments handed the queue heads to the merger and
+to the bench's round-robin check, which sample them on the same edge. The
+source also put a new burst up on a clock edge in three places, once after
+the check with no table and twice after waits that read the sink's word
+count on the edge where the sink changes it by ``=``. The dispatcher could
+then take the header beat one cycle before the source counted it. A copy
+with only the lane outputs registered shows this second race in the team's
+simulator. Burst 40 reached lane 0 with 158 beats, was dropped, and the run
+ended at the watchdog, as the earlier registered copy had.
+
+The lane model now drives the queue heads from registers written by ``<=``.
+The source and the other settings change only half a nanosecond after an
+edge. The waits on the word count, the drop count and the final checks now
+read those counts at that point too. Every check and count of the bench is
+kept, and the bench still reads the DUT's ready, drained and decision
+outputs on the edge, before the design's registers update.
+
+The bench was run in Verilator (``make unit`` with ``UNIT_RUNS`` set to
+``dispatch_merge_tb.default``), in the team's simulator, four-state (its
+four-state command from ``tools/tools.mk`` with the bench and the two RTL
+files), and in the team's simulator's two-state build with the options of
+the ``make unit`` build.
+
+=============================== ========================= ===============
+run                             before                    after
+=============================== ========================= ===============
+Verilator                       pass                      pass
+team's simulator, four-state    pass                      pass, seeds 0-3
+team's simulator, two-state     fail, dec_first at word 0 pass
+=============================== ========================= ===============
+
+A copy of the merger that loads ``out_last`` from the arriving word in place
+of the skid register failed in all three on ``dec_last``. A copy whose round
+robin starts two lanes past the lane just served passed in all three, and so
+did the bench before the change. Over the whole run another lane is waiting
+at the end of a burst only twice, and never two lanes at once, so the
+round-robin check has almost no case to judge. That gap is still open.

@@ -88,10 +88,6 @@ module dispatch_merge_tb;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     assign lane_ready[i] = lane_ready_q[i];
-    assign out_valid[i] = queue[i].size() != 0;
-    assign out_data[i] = (queue[i].size() != 0) ? queue[i][0] : 32'h0;
-    assign out_first[i] = (queue[i].size() % 16) == 0 && queue[i].size() != 0;
-    assign out_last[i] = (queue[i].size() % 16) == 1;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -100,6 +96,10 @@ module dispatch_merge_tb;
         lane_state[i] = WAITING;
         queue[i].delete();
         lane_ready_q[i] <= 1'b0;
+        out_valid[i] <= 1'b0;
+        out_data[i] <= 32'h0;
+        out_first[i] <= 1'b0;
+        out_last[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -144,6 +144,13 @@ module dispatch_merge_tb;
           end
         end
         lane_ready_q[i] <= lane_state[i] != BUSY;
+
+        // The queue head goes out through registers, so that the merger and
+        // the round-robin check sample it as it was before this edge.
+        out_valid[i] <= queue[i].size() != 0;
+        out_data[i] <= (queue[i].size() != 0) ? queue[i][0] : 32'h0;
+        out_first[i] <= (queue[i].size() % 16) == 0 && queue[i].size() != 0;
+        out_last[i] <= (queue[i].size() % 16) == 1;
       end
     end
   end
@@ -157,6 +164,9 @@ module dispatch_merge_tb;
   burst_t sent [$];
   int     source_stall = 10;
 
+  // The source drives its port half a nanosecond after an edge and is called
+  // there, because a beat put up on the edge itself can be taken by the
+  // dispatcher a cycle before this task counts it.
   task automatic send_burst(input int length, input logic [15:0] tag, input logic [6:0] carrier);
     logic [31:0] sum;
     logic [95:0] beat;
@@ -242,6 +252,14 @@ module dispatch_merge_tb;
     end
   end
 
+  // every burst out, checked off the edge
+  task automatic wait_all_out();
+    while (sent.size() * 16 != received.size()) begin
+      @(posedge clk);
+      #0.5;
+    end
+  endtask
+
   // bursts by tag: the sink checks header fields and checksum
   task automatic check_all();
     int matched;
@@ -283,6 +301,7 @@ module dispatch_merge_tb;
       $error("smp_ready without the table");
       errors++;
     end
+    #0.5;
     smp_valid = 1'b0;
     table_valid = 1'b1;
 
@@ -297,12 +316,11 @@ module dispatch_merge_tb;
         default: send_burst(157, 16'(n), 7'(n * 9));
       endcase
     end
-    while (sent.size() * 16 != received.size()) @(posedge clk);
+    wait_all_out();
     if (drops != 4) begin
       $error("%0d drops, expected 4", drops);
       errors++;
     end
-    #0.5;
 
     // random stalls on both sides
     source_stall = 15;
@@ -311,7 +329,7 @@ module dispatch_merge_tb;
     for (int n = 14; n < 40; n++) begin
       send_burst(157, 16'(n), 7'(n * 5));
     end
-    while (sent.size() * 16 != received.size()) @(posedge clk);
+    wait_all_out();
     dec_stall = 0;
 
     // table cleared: the burst in progress finishes, the next waits
@@ -347,11 +365,14 @@ module dispatch_merge_tb;
       $error("not drained under hold");
       errors++;
     end
-    while (!merge_idle || sent.size() * 16 != received.size()) @(posedge clk);
     #0.5;
+    while (!merge_idle || sent.size() * 16 != received.size()) begin
+      @(posedge clk);
+      #0.5;
+    end
     hold = 1'b0;
     send_burst(157, 16'd42, 7'd5);
-    while (sent.size() * 16 != received.size()) @(posedge clk);
+    wait_all_out();
 
     check_all();
 
@@ -385,7 +406,7 @@ module dispatch_merge_tb;
     for (int n = 44; n < 48; n++) begin
       send_burst(157, 16'(n), 7'(n));
     end
-    while (sent.size() * 16 != received.size()) @(posedge clk);
+    wait_all_out();
 
     check_all();
     if ($test$plusargs("break")) begin
