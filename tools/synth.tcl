@@ -18,9 +18,10 @@ foreach macro $::env(SRAM_MACROS) {
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
-# every flop is a plain reset flop with a scan twin, and scan flops come at layout
+# every flop is a plain reset flop with a scan twin, and scan flops come at layout;
+# the RTL instantiates its clock gates
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner* sg13g2_sighold
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl[hl]*}
+  sg13g2_lgcp_1 sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl[hl]*}
 
 # registers stay as written, so that checks pair them by name
 set_register_policy keep
