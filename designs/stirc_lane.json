@@ -1,6 +1,7 @@
 {
   "top": "stirc_lane",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/rst_sync.sv",
     "rtl/common/sync_bit.sv",

@@ -8,7 +8,9 @@
 # room for another sink under the fanout limit of 8), so that the memory is
 # clocked as its flops are, in the same polarity. The branch that fed it alone
 # is removed. Two levels up, the memories came 0.26 ns before the earliest
-# flop, which left no room for the flops' own spread.
+# flop, which left no room for the flops' own spread. Only flops on the
+# free-running tree are candidates, because a branch behind a clock gate would
+# stop the memory's clock with the gate.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -36,6 +38,20 @@ proc net_sinks {net} {
     }
   }
   expr {$sinks + [llength [$net getBTerms]]}
+}
+
+# true when the flop's clock comes from the clock port through buffers and
+# inverters alone, not through a clock gate
+proc free_running {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[net_input $driver] getNet]
+  }
+  return 1
 }
 
 proc centre {box} {
@@ -123,7 +139,7 @@ set flops {}
 set memory_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match "sg13g2_sdfrbpq_*" [$master getName]]} {
+  if {[string match "sg13g2_sdfrbpq_*" [$master getName]] && [free_running $inst]} {
     lappend flops $inst
   } elseif {[$master isBlock]} {
     foreach pin {A_CLK A_BIST_CLK} {

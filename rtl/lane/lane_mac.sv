@@ -3,6 +3,7 @@ module lane_mac #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         cov_start,
   input  logic         pre_start,
   input  logic [2:0]   tsc,
@@ -264,8 +265,19 @@ module lane_mac #(
 
   // a known sum K (component c = 2b for re, 2b+1 for im, |K| <= 8192) is
   // kept as its low 12 bits and a class of K >> 12: 0, -1, >= 1 (the
-  // residual saturates low) or <= -2 (it saturates high).
-  always_ff @(posedge clk or negedge rst_n) begin
+  // residual saturates low) or <= -2 (it saturates high). The sums are
+  // read only when a residual is taken, one cycle after cov_pipe[1].
+  logic known_clk;
+  logic error_clk;
+
+  clock_gate u_known_gate (
+    .clk         (clk),
+    .enable      (state == COV_LEAD || state == COV_RUN || cov_pipe != 3'd0),
+    .test_enable (test_enable),
+    .clk_gated   (known_clk)
+  );
+
+  always_ff @(posedge known_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         known_low[c] <= '0;
@@ -309,13 +321,20 @@ module lane_mac #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (cov_pipe[2]),
+    .test_enable (test_enable),
+    .clk_gated   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         error_now[b] <= '0;
         error_before[b] <= '0;
       end
-    end else if (cov_pipe[2]) begin
+    end else begin
       for (int b = 0; b < 4; b++) begin
         error_now[b] <= residual[b];
         error_before[b] <= error_now[b];
@@ -479,6 +498,9 @@ module lane_mac #(
     ) u_unit (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
+      .operand_load(cov_valid[u] || pre_valid[u]),
+      .product_load(cov_add_1[u] || pre_valid_1[u]),
       .a_in(a_in[u]),
       .b_in(b_in[u]),
       .cov_add(cov_add_2[u]),
@@ -541,10 +563,27 @@ module lane_mac #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (|pre_valid_2 && !(state == IDLE && pre_start)),
+    .test_enable (test_enable),
+    .clk_gated   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
+    end else begin
+      acc_re <= current_re;
+      acc_im <= current_im;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fresh <= 1'b1;
       ready <= 1'b0;
     end else begin
@@ -552,8 +591,6 @@ module lane_mac #(
       if (state == IDLE && pre_start) begin
         fresh <= 1'b1;
       end else if (|pre_valid_2) begin
-        acc_re <= current_re;
-        acc_im <= current_im;
         fresh <= pre_complete_2;
         ready <= pre_complete_2;
       end

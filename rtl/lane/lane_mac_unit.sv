@@ -4,6 +4,9 @@ module lane_mac_unit #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
+  input  logic                       operand_load,
+  input  logic                       product_load,
   input  logic [23:0]                a_in,
   input  logic [35:0]                b_in,
   input  logic                       cov_add,
@@ -23,9 +26,42 @@ module lane_mac_unit #(
   logic signed [28:0] chain_im [IMAG_SLOTS];
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               chain_re_clk;
+  logic               chain_im_clk;
 
-  // operands, loaded every cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock gates
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_enable),
+    .clk_gated   (operand_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_enable),
+    .clk_gated   (product_clk)
+  );
+
+  clock_gate u_chain_re_gate (
+    .clk         (clk),
+    .enable      (cov_add),
+    .test_enable (test_enable),
+    .clk_gated   (chain_re_clk)
+  );
+
+  clock_gate u_chain_im_gate (
+    .clk         (clk),
+    .enable      (cov_add && !cov_real),
+    .test_enable (test_enable),
+    .clk_gated   (chain_im_clk)
+  );
+
+  // operands, loaded for the cycles whose products are taken
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_re <= '0;
       a_im <= '0;
@@ -40,7 +76,7 @@ module lane_mac_unit #(
   end
 
   // a times the conjugate of b
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_re <= '0;
       product_im <= '0;
@@ -59,12 +95,12 @@ module lane_mac_unit #(
   assign sum_re = chain_re[0] + product_re[28:0];
   assign sum_im = chain_im[0] + product_im[28:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge chain_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
         chain_re[s] <= '0;
       end
-    end else if (cov_add) begin
+    end else begin
       for (int s = 0; s < SLOTS - 1; s++) begin
         chain_re[s] <= chain_re[s + 1];
       end
@@ -73,12 +109,12 @@ module lane_mac_unit #(
   end
 
   // diagonal entries have no imaginary part and skip this chain
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge chain_im_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < IMAG_SLOTS; s++) begin
         chain_im[s] <= '0;
       end
-    end else if (cov_add && !cov_real) begin
+    end else begin
       for (int s = 0; s < IMAG_SLOTS - 1; s++) begin
         chain_im[s] <= chain_im[s + 1];
       end

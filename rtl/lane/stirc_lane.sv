@@ -32,6 +32,7 @@ module stirc_lane #(
 
   logic         lane_rst_n;
   logic         bist_hold;
+  logic         gate_test;
 
   logic         burst_wen;
   logic [7:0]   burst_addr;
@@ -96,6 +97,10 @@ module stirc_lane #(
   // scan chains are stitched at layout
   assign scan_out = '0;
 
+  // clock gates open for shift; capture keeps them functional, so that
+  // patterns also reach the enables, and scan_mode alone changes nothing
+  assign gate_test = scan_en;
+
   rst_sync u_rst_sync (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -156,8 +161,9 @@ module stirc_lane #(
   lane_mac #(
     .MAC_COUNT (MAC_COUNT)
   ) u_mac (
-    .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .clk         (clk),
+    .rst_n       (lane_rst_n),
+    .test_enable (gate_test),
     .cov_start (cov_start),
     .pre_start (pre_start),
     .tsc       (tsc),

@@ -28,6 +28,9 @@ WRITE = "memory[ADDR_MUX] <= (memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX);"
 THROUGH = "dr_r<= (memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX);"
 READ = "dr_r<=memory[ADDR_MUX];"
 
+# own model of the kit's clock gate under the RTL
+CLOCK_GATE_MODEL = ROOT / "tests" / "models" / "sg13g2_slgcp_1.sv"
+
 
 def plant(text, width, address, bit, value):
     stuck = f"""
@@ -81,7 +84,7 @@ def main():
     (build / CORE).write_text(model)
 
     rtl, bench = design_files()
-    sources = [SRAM / name for name in MACROS] + [build / CORE] + rtl + bench
+    sources = [SRAM / name for name in MACROS] + [build / CORE, CLOCK_GATE_MODEL] + rtl + bench
     # the two-state simulator, as the make include names it, takes Verilator's options
     if not os.environ.get("TWO_STATE_SIM"):
         sys.exit("TWO_STATE_SIM is not set; run this through make ci-bist-fault")

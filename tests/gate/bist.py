@@ -158,7 +158,7 @@ def main():
         except defs.DefinitionError as error:
             netlists.fail(str(error))
     if args.two_state:
-        sources = [netlists.liberty_models(folder), *srams, lane, top, bench]
+        sources = [*netlists.liberty_models(folder), *srams, lane, top, bench]
         status, text = netlists.verilate(folder, sources, top_name, plusargs, timeout=3600)
     else:
         sources = [*netlists.cell_models(), *srams, lane, top, bench]

@@ -24,7 +24,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     print(f"commit {netlists.commit()}")
     design = json.loads((netlists.ROOT / "designs" / "stirc.json").read_text())
-    design_files = [netlists.ROOT / name for name in design["files"]]
+    design_files = [netlists.CLOCK_GATE_MODEL, *(netlists.ROOT / name for name in design["files"])]
 
     if args.drop:
         name, text = args.drop.split(":", 1)

@@ -20,6 +20,9 @@ SRAM_MACROS = [f"RM_IHPSG13_1P_256x{width}_c2_bm_bist.v" for width in (48, 32, 6
 
 LIBERTY = PDK / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
 
+# own model of the kit's clock gate, for the RTL and for cells from Liberty
+CLOCK_GATE_MODEL = ROOT / "tests" / "models" / "sg13g2_slgcp_1.sv"
+
 LANE_RESULTS = ROOT / "build" / "stirc_lane" / "flow" / "results" / "ihp-sg13g2" / "stirc_lane" / "base"
 TOP_RESULTS = ROOT / "build" / "stirc" / "flow" / "results" / "ihp-sg13g2" / "stirc" / "base"
 LANE_NETLIST = pathlib.Path(os.environ.get("GATE_LANE_NETLIST", LANE_RESULTS / "6_final.v"))
@@ -80,7 +83,10 @@ def command(variable, **fields):
 
 
 def liberty_models(folder):
-    """Two-state cell models written by synthesis from the kit's Liberty functions."""
+    """Two-state cell models written by synthesis from the kit's Liberty functions.
+
+    Synthesis writes none for the clock gate, so our own model of it comes with them.
+    """
     models = folder / "cells_from_liberty.v"
     folder.mkdir(parents=True, exist_ok=True)
     words = command("GATE_CELL_MODELS", lib=LIBERTY, out=models)
@@ -88,7 +94,7 @@ def liberty_models(folder):
     (folder / "cell_models.log").write_text(" ".join(words) + "\n" + written.stdout + written.stderr)
     if written.returncode or not models.exists():
         fail(f"no cell models from {LIBERTY.name}; see {folder / 'cell_models.log'}")
-    return models
+    return [models, CLOCK_GATE_MODEL]
 
 
 def verilate(folder, sources, top, plusargs, timeout):

@@ -49,6 +49,7 @@ module lane_mac_tb #(
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .cov_start(cov_start),
     .pre_start(pre_start),
     .tsc(tsc),

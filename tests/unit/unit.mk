@@ -9,8 +9,9 @@ UNIT_SECONDS ?= 60
 
 # bench.run
 UNIT_LANE_RUNS := normal pressure malformed bist wrong_code stress reset scan_reset bist_mid_burst
-UNIT_RUNS ?= bist_tb.default dispatch_merge_tb.default lane_cholesky_tb.default lane_estimate_tb.default \
-  lane_mac_tb.mac1 lane_mac_tb.mac2 lane_mac_tb.mac3 lane_viterbi_tb.default ring_regs_tb.default \
+UNIT_RUNS ?= bist_tb.default clock_gate_tb.default dispatch_merge_tb.default lane_cholesky_tb.default \
+  lane_estimate_tb.default lane_mac_tb.mac1 lane_mac_tb.mac2 lane_mac_tb.mac3 lane_viterbi_tb.default \
+  ring_regs_tb.default \
   $(addprefix stirc_lane_tb.,$(UNIT_LANE_RUNS)) tap_tb.default
 
 .PHONY: unit
@@ -22,15 +23,20 @@ UNIT_TOP_FILES := $(call unit_design,designs/stirc.json,files)
 UNIT_SRAM_FILES := $(foreach m,$(filter RM_%,$(call unit_design,designs/stirc_lane.json,macros)),$(SRAM_DIR)/verilog/$(m).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# own model of the kit's clock gate
+UNIT_CELL_FILES := tests/models/sg13g2_slgcp_1.sv
+UNIT_GATE_FILES := $(filter %/clock_gate.sv,$(UNIT_LANE_FILES)) $(UNIT_CELL_FILES)
+
 # RTL under each bench
 unit_rtl.bist_tb := $(filter %/stirc_bist.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
+unit_rtl.clock_gate_tb := $(UNIT_GATE_FILES)
 unit_rtl.dispatch_merge_tb := $(filter %/stirc_dispatch.sv %/stirc_merge.sv,$(UNIT_TOP_FILES))
-unit_rtl.lane_cholesky_tb := $(filter %/lane_cholesky.sv %/lane_cholesky_divider.sv,$(UNIT_LANE_FILES))
-unit_rtl.lane_estimate_tb := $(filter %/lane_estimate.sv,$(UNIT_LANE_FILES))
-unit_rtl.lane_mac_tb := $(filter %/lane_mac.sv %/lane_mac_unit.sv,$(UNIT_LANE_FILES))
-unit_rtl.lane_viterbi_tb := $(filter rtl/lane/lane_viterbi%,$(UNIT_LANE_FILES))
+unit_rtl.lane_cholesky_tb := $(filter %/lane_cholesky.sv %/lane_cholesky_divider.sv,$(UNIT_LANE_FILES)) $(UNIT_GATE_FILES)
+unit_rtl.lane_estimate_tb := $(filter %/lane_estimate.sv,$(UNIT_LANE_FILES)) $(UNIT_GATE_FILES)
+unit_rtl.lane_mac_tb := $(filter %/lane_mac.sv %/lane_mac_unit.sv,$(UNIT_LANE_FILES)) $(UNIT_GATE_FILES)
+unit_rtl.lane_viterbi_tb := $(filter rtl/lane/lane_viterbi%,$(UNIT_LANE_FILES)) $(UNIT_GATE_FILES)
 unit_rtl.ring_regs_tb := $(filter %/stirc_ring.sv %/stirc_regs.sv %/rst_sync.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
-unit_rtl.stirc_lane_tb := $(UNIT_LANE_FILES) $(UNIT_SRAM_FILES)
+unit_rtl.stirc_lane_tb := $(UNIT_LANE_FILES) $(UNIT_SRAM_FILES) $(UNIT_CELL_FILES)
 unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
 
 # vectors, plusargs and run folder where a bench needs them

@@ -1,0 +1,16 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  // the kit's latch-based gate, so that the enable is sampled while the clock is low
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule
