@@ -1,6 +1,7 @@
 module lane_cholesky (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [7:0]   diag_load,
   input  logic [383:0] channel,
@@ -648,15 +649,31 @@ module lane_cholesky (
   assign channel_select = phase == PHASE_SUM ? stacked_entry(term, column) : stacked_entry(load_row, 3'd1);
   assign channel_read = channel[channel_select * 24 +: 24];
 
+  logic operand_clk;
+  logic product_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load || issue.half),
+    .test_enable (test_enable),
+    .clk_gated   (operand_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1 <= '0;
+    end else begin
+      tag1 <= start ? '0 : issue;
+    end
+  end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_re <= '0;
       a_im <= '0;
       b_re <= '0;
       b_im <= '0;
     end else begin
-      tag1 <= start ? '0 : issue;
       if (issue.half && !operand_load) begin
         a_re <= a_im;
         a_im <= a_re;
@@ -687,14 +704,28 @@ module lane_cholesky (
     end
   end
 
-  // two real multipliers, a complex product over two cycles
+  // two real multipliers, a complex product over two cycles; a product is
+  // read only under an operation in tag2, so it loads only behind one in tag1
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (tag1.op != OP_NONE),
+    .test_enable (test_enable),
+    .clk_gated   (product_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag2 <= '0;
+    end else begin
+      tag2 <= start ? '0 : tag1;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product0 <= '0;
       product1 <= '0;
     end else begin
-      tag2 <= start ? '0 : tag1;
       product0 <= a_re * b_re;
       product1 <= a_im * b_im;
     end
@@ -752,33 +783,47 @@ module lane_cholesky (
   assign acc_im = {recip_high[1][15:0], acc_low_im};
   assign sum_low = total[17:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic accumulates;
+  logic acc_re_clk;
+  logic acc_im_clk;
+
+  assign accumulates = decompose || tag2.op == OP_SUM;
+
+  clock_gate u_acc_re_gate (
+    .clk         (clk),
+    .enable      ((accumulates && !tag2.half) || tag2.op == OP_QUOTIENT),
+    .test_enable (test_enable),
+    .clk_gated   (acc_re_clk)
+  );
+
+  clock_gate u_acc_im_gate (
+    .clk         (clk),
+    .enable      ((accumulates && tag2.half) || tag2.op == OP_QUOTIENT),
+    .test_enable (test_enable),
+    .clk_gated   (acc_im_clk)
+  );
+
+  always_ff @(posedge acc_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_low_re <= '0;
-      acc_low_im <= '0;
+    end else if (tag2.op == OP_QUOTIENT) begin
+      acc_low_re <= saturate18(40'(quotient0));
+    end else if (tag2.op == OP_SUM) begin
+      acc_low_re <= sum_low;
     end else begin
-      case (tag2.op)
-        OP_DIAG, OP_ROW, OP_FORWARD, OP_BACK: begin
-          if (tag2.half) begin
-            acc_low_im <= reduced;
-          end else begin
-            acc_low_re <= reduced;
-          end
-        end
-        OP_SUM: begin
-          if (tag2.half) begin
-            acc_low_im <= sum_low;
-          end else begin
-            acc_low_re <= sum_low;
-          end
-        end
-        OP_QUOTIENT: begin
-          acc_low_re <= saturate18(40'(quotient0));
-          acc_low_im <= saturate18(40'(quotient1));
-        end
-        default: begin
-        end
-      endcase
+      acc_low_re <= reduced;
+    end
+  end
+
+  always_ff @(posedge acc_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_low_im <= '0;
+    end else if (tag2.op == OP_QUOTIENT) begin
+      acc_low_im <= saturate18(40'(quotient1));
+    end else if (tag2.op == OP_SUM) begin
+      acc_low_im <= sum_low;
+    end else begin
+      acc_low_im <= reduced;
     end
   end
 
@@ -822,24 +867,33 @@ module lane_cholesky (
   // column 0 holds elements and then L, both within 16 bits
   for (genvar s = 0; s < 28; s++) begin : g_store
     localparam bit NARROW = s == 0 || s == 1 || s == 3 || s == 6 || s == 10 || s == 15 || s == 21;
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (store_write && store_slot == 5'(s)),
+      .test_enable (test_enable),
+      .clk_gated   (slot_clk)
+    );
+
     if (NARROW) begin : g_narrow
       logic [15:0] entry_re;
       logic [15:0] entry_im;
       assign store[s] = {{2{entry_im[15]}}, entry_im, {2{entry_re[15]}}, entry_re};
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_re <= '0;
           entry_im <= '0;
-        end else if (store_write && store_slot == 5'(s)) begin
+        end else begin
           entry_re <= store_data[15:0];
           entry_im <= store_data[33:18];
         end
       end
     end else begin : g_wide
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
           store[s] <= '0;
-        end else if (store_write && store_slot == 5'(s)) begin
+        end else begin
           store[s] <= store_data;
         end
       end
@@ -848,18 +902,32 @@ module lane_cholesky (
 
   // during the decomposition the weights hold the current row of L
   for (genvar i = 0; i < 8; i++) begin : g_weight
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic lower_write;
+    logic result_write;
+    logic weight_clk;
+
+    assign lower_write = tag2.op == OP_LOWER && tag2.dest == 3'(i);
+    assign result_write = writes_weight(tag3) && tag3.dest == 3'(i);
+
+    clock_gate u_weight_gate (
+      .clk         (clk),
+      .enable      (lower_write || result_write || (i == 0 && initial_write) || (i == 7 && element_fill)),
+      .test_enable (test_enable),
+      .clk_gated   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
       if (!rst_n) begin
         weight[i] <= '0;
-      end else if (tag2.op == OP_LOWER && tag2.dest == 3'(i)) begin
+      end else if (lower_write) begin
         weight[i] <= lower_value;
-      end else if (writes_weight(tag3) && tag3.dest == 3'(i)) begin
+      end else if (result_write) begin
         weight[i] <= {acc_im[17:0], acc_re[17:0]};
-      end else if (i == 0 && initial_write) begin
+      end else if (i == 0) begin
         weight[i] <= {18'(signed'(channel_read[23:12])), 18'(signed'(channel_read[11:0]))};
-      end else if (i == 7 && element_fill && load_state == LOAD_CHANNEL) begin
+      end else if (load_state == LOAD_CHANNEL) begin
         weight[i] <= {2'b00, 16'(signed'(channel_read[23:12])), 2'b00, 16'(signed'(channel_read[11:0]))};
-      end else if (i == 7 && element_fill) begin
+      end else begin
         weight[i] <= {2'b00, value_im, 2'b00, value_re};
       end
     end
@@ -898,14 +966,26 @@ module lane_cholesky (
   end
 
   for (genvar i = 4; i < 8; i++) begin : g_recip_high
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sum_write;
+    logic recip_clk;
+
+    assign sum_write = i < 6 && tag2.op == OP_SUM && tag2.half == (i == 5);
+
+    clock_gate u_recip_gate (
+      .clk         (clk),
+      .enable      (((divide_start || divide_step) && divided == 4'(i)) || sum_write),
+      .test_enable (test_enable),
+      .clk_gated   (recip_clk)
+    );
+
+    always_ff @(posedge recip_clk or negedge rst_n) begin
       if (!rst_n) begin
         recip_high[i - 4] <= '0;
       end else if (divide_start && divided == 4'(i)) begin
         recip_high[i - 4] <= {divide_length, 15'd0, divide_first};
       end else if (divide_step && divided == 4'(i)) begin
         recip_high[i - 4][15:0] <= {recip_high[i - 4][12:0], divide_bits};
-      end else if (i < 6 && tag2.op == OP_SUM && tag2.half == (i == 5)) begin
+      end else begin
         recip_high[i - 4][15:0] <= total[33:18];
       end
     end
@@ -947,15 +1027,39 @@ module lane_cholesky (
   assign widened = signed'({scale_value, 8'd0}) >>> scale_shift;
   assign scaled = saturate12(48'(widened));
 
+  logic coefficient_clk;
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (start || divider_active || divide_start || divide_step || phase == PHASE_SCALE),
+    .test_enable (test_enable),
+    .clk_gated   (coefficient_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_bits <= '0;
       done <= 1'b0;
-      coefficients <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         peak_bits <= '0;
+      end else begin
+        if (tag3.op == OP_SUM && tag3.last && magnitude_bits > peak_bits) begin
+          peak_bits <= magnitude_bits;
+        end
+        if (phase == PHASE_SCALE) begin
+          done <= term == 3'd4 && half;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficients <= '0;
+    end else begin
+      if (start) begin
         coefficients[3:0] <= '0;
       end else begin
         if (divider_active) begin
@@ -968,9 +1072,6 @@ module lane_cholesky (
             coefficients[34 + i * 20 +: 16] <= {recip_entry[i][12:0], divide_bits};
           end
         end
-        if (tag3.op == OP_SUM && tag3.last && magnitude_bits > peak_bits) begin
-          peak_bits <= magnitude_bits;
-        end
         // a fixed part-select per slot, because the elaborated netlist writes a variable
         // one as a select from a negative offset, which Verilator reads as zero
         if (phase == PHASE_SCALE) begin
@@ -979,7 +1080,6 @@ module lane_cholesky (
               coefficients[k * 12 +: 12] <= scaled;
             end
           end
-          done <= term == 3'd4 && half;
         end
       end
     end

@@ -185,8 +185,9 @@ module stirc_lane #(
   );
 
   lane_cholesky u_cholesky (
-    .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .clk         (clk),
+    .rst_n       (lane_rst_n),
+    .test_enable (gate_test),
     .start     (solve_start),
     .diag_load (diag_load),
     .channel   (channel),

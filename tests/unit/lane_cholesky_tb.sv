@@ -31,6 +31,7 @@ module lane_cholesky_tb;
   lane_cholesky dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_enable(1'b0),
     .start    (start),
     .diag_load(diag_load),
     .channel  (channel),
