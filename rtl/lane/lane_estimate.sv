@@ -1,6 +1,7 @@
 module lane_estimate (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [2:0]   tsc,
   output logic         rd_en,
@@ -154,22 +155,45 @@ module lane_estimate (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic bank_a_clk;
+  logic bank_b_clk;
+
+  clock_gate u_bank_a_gate (
+    .clk         (clk),
+    .enable      (data_valid && data_word != LAST_WORD),
+    .test_enable (test_enable),
+    .clk_gated   (bank_a_clk)
+  );
+
+  clock_gate u_bank_b_gate (
+    .clk         (clk),
+    .enable      (data_valid && data_word != 5'd0),
+    .test_enable (test_enable),
+    .clk_gated   (bank_b_clk)
+  );
+
+  always_ff @(posedge bank_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < COMPONENTS; c++) begin
         bank_a[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < COMPONENTS; c++) begin
+        bank_a[c] <= (data_word == 5'd0 ? 16'sd0 : bank_a[c])
+                   + (sample[c] ^ {16{sign_pipe[2][0]}}) + 16'(sign_pipe[2][0]);
+      end
+    end
+  end
+
+  always_ff @(posedge bank_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < COMPONENTS; c++) begin
         bank_b[c] <= '0;
       end
-    end else if (data_valid) begin
+    end else begin
       for (int c = 0; c < COMPONENTS; c++) begin
-        if (data_word != LAST_WORD) begin
-          bank_a[c] <= (data_word == 5'd0 ? 16'sd0 : bank_a[c])
-                     + (sample[c] ^ {16{sign_pipe[2][0]}}) + 16'(sign_pipe[2][0]);
-        end
-        if (data_word != 5'd0) begin
-          bank_b[c] <= (data_word == 5'd1 ? 16'sd0 : bank_b[c])
-                     + (sample[c] ^ {16{sign_pipe[2][1]}}) + 16'(sign_pipe[2][1]);
-        end
+        bank_b[c] <= (data_word == 5'd1 ? 16'sd0 : bank_b[c])
+                   + (sample[c] ^ {16{sign_pipe[2][1]}}) + 16'(sign_pipe[2][1]);
       end
     end
   end
@@ -213,12 +237,6 @@ module lane_estimate (
       pending <= 1'b0;
       compare <= 1'b0;
       lags <= '0;
-      half[0] <= '0;
-      half[1] <= '0;
-      for (int i = 1; i < 4; i++) begin
-        energy[i] <= '0;
-      end
-      window <= '0;
     end else begin
       energy_b <= energy_a;
       pending <= (energy_a || energy_b) && lags >= 4'd3;
@@ -228,16 +246,47 @@ module lane_estimate (
       end else if (energy_a || energy_b) begin
         lags <= lags + 4'd1;
       end
-      if (energy_a || energy_b) begin
-        half[0] <= energy_b ? half_b[0] : half_a[0];
-        half[1] <= energy_b ? half_b[1] : half_a[1];
-        energy[1] <= 18'(half[0]) + 18'(half[1]);
-        energy[2] <= energy[1];
-        energy[3] <= energy[2];
+    end
+  end
+
+  logic energy_clk;
+  logic window_clk;
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_a || energy_b),
+    .test_enable (test_enable),
+    .clk_gated   (energy_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (pending),
+    .test_enable (test_enable),
+    .clk_gated   (window_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half[0] <= '0;
+      half[1] <= '0;
+      for (int i = 1; i < 4; i++) begin
+        energy[i] <= '0;
       end
-      if (pending) begin
-        window <= 20'(half[0]) + 20'(half[1]) + 20'(energy[1]) + 20'(energy[2]) + 20'(energy[3]);
-      end
+    end else begin
+      half[0] <= energy_b ? half_b[0] : half_a[0];
+      half[1] <= energy_b ? half_b[1] : half_a[1];
+      energy[1] <= 18'(half[0]) + 18'(half[1]);
+      energy[2] <= energy[1];
+      energy[3] <= energy[2];
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else begin
+      window <= 20'(half[0]) + 20'(half[1]) + 20'(energy[1]) + 20'(energy[2]) + 20'(energy[3]);
     end
   end
 
@@ -267,7 +316,16 @@ module lane_estimate (
   logic [11:0] tap_re [4][2];
   logic [11:0] tap_im [4][2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tap_clk;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (data_valid && data_word == 5'd0 && data_pass == LAST_TAPS),
+    .test_enable (test_enable),
+    .clk_gated   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         for (int k = 0; k < 2; k++) begin
@@ -275,7 +333,7 @@ module lane_estimate (
           tap_im[b][k] <= '0;
         end
       end
-    end else if (data_valid && data_word == 5'd0 && data_pass == LAST_TAPS) begin
+    end else begin
       for (int b = 0; b < 4; b++) begin
         tap_re[b][0] <= bank_a[2 * b][15:4];
         tap_im[b][0] <= bank_a[2 * b + 1][15:4];

@@ -1,6 +1,7 @@
 module lane_viterbi (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         start,
   output logic         ready,
   output logic         fwd_busy,
@@ -215,13 +216,26 @@ module lane_viterbi (
     end
   end
 
-  // branch metrics, both halves of a step ready two stages behind its second read
+  // branch metrics, both halves of a step ready two stages behind its second read;
+  // the last step's metrics are taken one cycle after the forward pass ends
+  logic forward_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_last <= 1'b0;
+    end else begin
+      forward_last <= phase == FORWARD;
+    end
+  end
+
   assign sample = pipe_range[2] ? pf_data : 32'd0;
 
   lane_viterbi_branch u_branch (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .load     (start && ready),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .active      (phase == FORWARD || forward_last),
+    .load        (start && ready),
     .whitened (whitened),
     .sample   (sample),
     .odd      (sample_odd),
@@ -229,16 +243,24 @@ module lane_viterbi (
   );
 
   // add-compare-select, state s from states s/2 and s/2 + 8
+  logic metric_clk;
+
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      ((start && ready) || step),
+    .test_enable (test_enable),
+    .clk_gated   (metric_clk)
+  );
+
   for (genvar s = 0; s < 16; s++) begin : g_state
     localparam logic [12:0] START = (s == 0) ? 13'd0 : 13'd512;
 
     lane_viterbi_acs #(
       .START (START)
     ) u_acs (
-      .clk         (clk),
+      .clk         (metric_clk),
       .rst_n       (rst_n),
       .load        (start && ready),
-      .step        (step),
       .metric0     (metric[s / 2]),
       .metric1     (metric[s / 2 + 8]),
       .branch0     (branch[9*s +: 9]),
@@ -270,7 +292,16 @@ module lane_viterbi (
   assign trace_issue = (phase == TRACE) && issuing && !write_word;
   assign trace_done = reply && (reply_step == FIRST_DATA_STEP);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic trace_clk;
+
+  clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (final_ready || reply),
+    .test_enable (test_enable),
+    .clk_gated   (trace_clk)
+  );
+
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_state <= '0;
       decision_index <= '0;
@@ -279,7 +310,7 @@ module lane_viterbi (
       trace_state <= {final_pick, 3'd0};
       decision_index <= FIRST_TRACED;
       decision_word <= {24'd0, final_pick, final_reliability};
-    end else if (reply) begin
+    end else begin
       trace_state <= {survivor_bit, trace_state[3:1]};
       if (data_step) begin
         decision_index <= decision_index - 7'd1;
@@ -292,8 +323,19 @@ module lane_viterbi (
     end
   end
 
-  // survivor memory requests: header, trellis steps, traceback reads, decision words
-  always_ff @(posedge clk or negedge rst_n) begin
+  // survivor memory requests: header, trellis steps, traceback reads, decision words.
+  // With no request and none in the last cycle the registers already hold zero,
+  // so their clock stops.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (step || write_word || trace_issue || (start && ready) || output_issue || sv_men),
+    .test_enable (test_enable),
+    .clk_gated   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       sv_men <= 1'b0;
       sv_wen <= 1'b0;
@@ -346,18 +388,45 @@ module lane_viterbi (
   assign push = (phase == OUTPUT) && pipe_valid[2];
   assign push_slot = ((queue_count - 2'(pop)) != 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_clk;
+  logic tail_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop || (push && !push_slot)),
+    .test_enable (test_enable),
+    .clk_gated   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push && push_slot),
+    .test_enable (test_enable),
+    .clk_gated   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue[0] <= '0;
+    end else if (push && !push_slot) begin
+      queue[0] <= sv_dout[31:0];
+    end else begin
+      queue[0] <= queue[1];
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue[1] <= '0;
+    end else begin
+      queue[1] <= sv_dout[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      if (pop) begin
-        queue[0] <= queue[1];
-      end
-      if (push) begin
-        queue[push_slot] <= sv_dout[31:0];
-      end
       queue_count <= queue_count + 2'(push) - 2'(pop);
     end
   end

@@ -4,7 +4,6 @@ module lane_viterbi_acs #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        load,
-  input  logic        step,
   input  logic [12:0] metric0,
   input  logic [12:0] metric1,
   input  logic [8:0]  branch0,
@@ -35,13 +34,13 @@ module lane_viterbi_acs #(
   // select
   assign best = survivor ? candidate1 : candidate0;
 
-  // start metric at the burst start, held between trellis steps
+  // start metric at the burst start; the clock comes only for a load or a step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= START;
     end else if (load) begin
       metric <= START;
-    end else if (step) begin
+    end else begin
       metric <= best;
     end
   end

@@ -1,6 +1,8 @@
 module lane_viterbi_branch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         active,
   input  logic         load,
   input  logic [119:0] whitened,
   input  logic [31:0]  sample,
@@ -30,19 +32,37 @@ module lane_viterbi_branch (
   logic [8:0]         current [16];
   logic [8:0]         held [16];
 
+  logic load_clk;
+  logic pipe_clk;
+
+  // clock gates: taps once a burst, the pipeline while the forward pass runs
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .clk_gated   (load_clk)
+  );
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (test_enable),
+    .clk_gated   (pipe_clk)
+  );
+
   for (genvar k = 0; k < 5; k++) begin : g_tap
     assign tap_re[k] = whitened[24*k +: 12];
     assign tap_im[k] = whitened[24*k+12 +: 12];
   end
 
   // per burst: c0 + c1, c0 - c1 and c2 +- c3 +- c4 (the other sums are their negatives)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_sum_re <= '0;
       pair_sum_im <= '0;
       pair_difference_re <= '0;
       pair_difference_im <= '0;
-    end else if (load) begin
+    end else begin
       pair_sum_re <= 13'(tap_re[0]) + 13'(tap_re[1]);
       pair_sum_im <= 13'(tap_im[0]) + 13'(tap_im[1]);
       pair_difference_re <= 13'(tap_re[0]) - 13'(tap_re[1]);
@@ -63,11 +83,11 @@ module lane_viterbi_branch (
     assign term4_re = SIGNS[1] ? -14'(tap_re[4]) : 14'(tap_re[4]);
     assign term4_im = SIGNS[1] ? -14'(tap_im[4]) : 14'(tap_im[4]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge load_clk or negedge rst_n) begin
       if (!rst_n) begin
         older_re[m] <= '0;
         older_im[m] <= '0;
-      end else if (load) begin
+      end else begin
         older_re[m] <= 14'(tap_re[2]) + term3_re + term4_re;
         older_im[m] <= 14'(tap_im[2]) + term3_im + term4_im;
       end
@@ -97,7 +117,7 @@ module lane_viterbi_branch (
     end
 
     // a clamped partial is still at least 4096 away from every c2 +- c3 +- c4, so its metric stays 511
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
         partial_re[a] <= '0;
         partial_im[a] <= '0;
@@ -128,7 +148,7 @@ module lane_viterbi_branch (
     lane_viterbi_distance #(
       .NEGATE (UNIT[1])
     ) u_distance (
-      .clk        (clk),
+      .clk        (pipe_clk),
       .rst_n      (rst_n),
       .partial_re (partial_re[UNIT[0]]),
       .partial_im (partial_im[UNIT[0]]),
@@ -139,7 +159,7 @@ module lane_viterbi_branch (
   end
 
   // the half for a[m-1] = +1 waits one cycle for the other
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int u = 0; u < 16; u++) begin
         held[u] <= '0;

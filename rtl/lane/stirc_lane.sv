@@ -145,8 +145,9 @@ module stirc_lane #(
   );
 
   lane_estimate u_estimate (
-    .clk      (clk),
-    .rst_n    (lane_rst_n),
+    .clk         (clk),
+    .rst_n       (lane_rst_n),
+    .test_enable (gate_test),
     .start    (est_start),
     .tsc      (tsc),
     .rd_en    (est_rd_en),
@@ -201,8 +202,9 @@ module stirc_lane #(
 
   // stage B
   lane_viterbi u_viterbi (
-    .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .clk         (clk),
+    .rst_n       (lane_rst_n),
+    .test_enable (gate_test),
     .start     (vit_start),
     .ready     (vit_ready),
     .fwd_busy  (vit_fwd_busy),

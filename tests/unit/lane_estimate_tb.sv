@@ -31,6 +31,7 @@ module lane_estimate_tb;
   lane_estimate dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .start(start),
     .tsc(tsc),
     .rd_en(rd_en),

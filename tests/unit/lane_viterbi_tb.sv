@@ -35,6 +35,7 @@ module lane_viterbi_tb;
   lane_viterbi dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable(1'b0),
     .start     (start),
     .ready     (ready),
     .fwd_busy  (fwd_busy),
