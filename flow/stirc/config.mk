@@ -54,9 +54,14 @@ export PLACE_DENSITY = 0.55
 # The tree is built for the top's own registers, and the lanes' clock pins get
 # a trunk of their own after it (top_lane_trunk.tcl), which also feeds the
 # registers' tree so that they meet the lanes' flops. The fanout limit of 8
-# binds the leaves, and the top's share of the skew is 0.3 ns.
+# binds the leaves, and the top's share of the skew is 0.3 ns. The tree is
+# built of buffers of drive 4 and up: its registers spread from the south strip
+# up the west column, and with the inverters of drive 1 and 2 that the builder
+# chose for the long branches there, the routed tree came out 0.33 ns wide
+# against 0.12 ns on placement estimates.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -repair_clock_nets
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -repair_clock_nets \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 
