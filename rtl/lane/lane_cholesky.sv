@@ -650,13 +650,22 @@ module lane_cholesky (
   assign channel_read = channel[channel_select * 24 +: 24];
 
   logic operand_clk;
+  logic weight_operand_clk;
   logic product_clk;
 
+  // a is also swapped between the halves of an operation, b only loaded
   clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_load || issue.half),
     .test_enable (test_enable),
     .clk_gated   (operand_clk)
+  );
+
+  clock_gate u_weight_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_enable),
+    .clk_gated   (weight_operand_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -671,36 +680,37 @@ module lane_cholesky (
     if (!rst_n) begin
       a_re <= '0;
       a_im <= '0;
+    end else if (!operand_load) begin
+      a_re <= a_im;
+      a_im <= a_re;
+    end else begin
+      case (a_source)
+        A_RECIPROCAL: begin
+          a_re <= signed'({2'b00, recip_read});
+          a_im <= signed'({2'b00, recip_read});
+        end
+        A_CHANNEL: begin
+          a_re <= 18'(signed'(channel_read[11:0]));
+          a_im <= 18'(signed'(channel_read[23:12]));
+        end
+        default: begin
+          a_re <= signed'(store_read[17:0]);
+          a_im <= signed'(store_read[35:18]);
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge weight_operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       b_re <= '0;
       b_im <= '0;
+    end else if (b_reciprocal) begin
+      b_re <= signed'({2'b00, recip_read});
+      b_im <= signed'({2'b00, recip_read});
     end else begin
-      if (issue.half && !operand_load) begin
-        a_re <= a_im;
-        a_im <= a_re;
-      end
-      if (operand_load) begin
-        case (a_source)
-          A_RECIPROCAL: begin
-            a_re <= signed'({2'b00, recip_read});
-            a_im <= signed'({2'b00, recip_read});
-          end
-          A_CHANNEL: begin
-            a_re <= 18'(signed'(channel_read[11:0]));
-            a_im <= 18'(signed'(channel_read[23:12]));
-          end
-          default: begin
-            a_re <= signed'(store_read[17:0]);
-            a_im <= signed'(store_read[35:18]);
-          end
-        endcase
-        if (b_reciprocal) begin
-          b_re <= signed'({2'b00, recip_read});
-          b_im <= signed'({2'b00, recip_read});
-        end else begin
-          b_re <= signed'(weight_read[17:0]);
-          b_im <= signed'(weight_read[35:18]);
-        end
-      end
+      b_re <= signed'(weight_read[17:0]);
+      b_im <= signed'(weight_read[35:18]);
     end
   end
 

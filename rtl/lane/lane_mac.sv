@@ -266,13 +266,14 @@ module lane_mac #(
   // a known sum K (component c = 2b for re, 2b+1 for im, |K| <= 8192) is
   // kept as its low 12 bits and a class of K >> 12: 0, -1, >= 1 (the
   // residual saturates low) or <= -2 (it saturates high). The sums are
-  // read only when a residual is taken, one cycle after cov_pipe[1].
+  // read only when a residual is taken, one cycle after cov_pipe[1], and the
+  // last read is issued four slots before the covariance ends.
   logic known_clk;
   logic error_clk;
 
   clock_gate u_known_gate (
     .clk         (clk),
-    .enable      (state == COV_LEAD || state == COV_RUN || cov_pipe != 3'd0),
+    .enable      (state == COV_LEAD || state == COV_RUN),
     .test_enable (test_enable),
     .clk_gated   (known_clk)
   );

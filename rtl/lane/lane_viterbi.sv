@@ -216,25 +216,14 @@ module lane_viterbi (
     end
   end
 
-  // branch metrics, both halves of a step ready two stages behind its second read;
-  // the last step's metrics are taken one cycle after the forward pass ends
-  logic forward_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      forward_last <= 1'b0;
-    end else begin
-      forward_last <= phase == FORWARD;
-    end
-  end
-
+  // branch metrics, both halves of a step ready two stages behind its second read
   assign sample = pipe_range[2] ? pf_data : 32'd0;
 
   lane_viterbi_branch u_branch (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .active      (phase == FORWARD || forward_last),
+    .active      (phase == FORWARD),
     .load        (start && ready),
     .whitened (whitened),
     .sample   (sample),
