@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row gives the failing case that was shown,
+requirements and the plan. The clock gating of release 1.1 (Specification,
+Clock gating) was reviewed the same way against the plan and the RTL, with
+the 1.0 and 1.1 lanes run in lockstep on the lane bench and on random
+traffic at 1, 2 and 3 MACs (no output differed); its rows start with G. Each row gives the failing case that was shown,
 its severity, the fix that went into the specification, and the test or run
 that covers it. A row marked open has no passing test or run yet.
 
@@ -53,4 +56,23 @@ C2      Stream port delays counted from the clock pin    medium   Port delays co
 C3      A core reset during a decision burst cuts it,    medium   dec_first marks every header word; the decoder   bench run rst_core (reset while decisions
         and the decoder cannot tell the next header               discards an unfinished burst when it sees it.    leave)
         from a decision word.
+G1      The Viterbi's forward_last flop opened the       low      Removed; the pipe's gate opens with the forward  lane bench, all runs, and the lane sign-off
+        branch pipe for a cycle after the forward pass,           pass alone.                                      of R10 (bench, gatesim, equiv, rtl)
+        whose values nothing reads: the last step's pipe
+        registers load while the phase is still FORWARD.
+G2      The known sums' gate also opened while cov_pipe  low      Term removed.                                    lane bench, MAC unit bench at 1, 2 and 3
+        was non-zero, which never happens outside                                                                  MACs, lane sign-off of R10
+        COV_LEAD and COV_RUN, because the last read is
+        issued four slots before the covariance ends.
+G3      The solver's b operands shared the a operands'   low      b has a gate of its own on the operand load.     lane bench, solver unit bench, lane
+        gate, which also opens on the swap between an                                                              sign-off of R10
+        operation's halves, so they kept their hold
+        multiplexers.
+G4      The plan said every gated group loses its hold   low      Clock gating corrected: groups that keep         Specification (Clock gating)
+        multiplexer, gave 64 gates for every MAC count,           multiplexers, 4 gates more for each further MAC,
+        and did not name the MAC array's prefilter phase          the prefilter duty, and the divider state behind
+        or the sequencing state behind gates.                     the coefficient gate.
+G5      The chain definitions were not written again     medium   tests/defs are written from the final netlists   make gate (test-defs-check, scan shift
+        from the netlist after the lane gained and lost           of each release, and make gate compares them.    through all 48 chains)
+        flops.
 ======= ================================================ ======== ================================================ ===========================================

@@ -289,6 +289,53 @@ routes. Skew is the spread of clock arrival over every flop and SRAM clock
 pin at one corner, without the derate, which the timing checks carry. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are
 joined and count as sinks.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each lane unit works only in its phases of a burst: the estimator 127 of the
+2,508 cycles, the MAC array the covariance (579) and the prefilter (about
+1,250), the solver 390 and the Viterbi about 500. Register groups that load
+seldom are clocked through the kit's integrated gate (``sg13g2_slgcp_1``,
+behind the ``clock_gate`` wrapper) on the enable that the unit already has.
+A lane has 65 gates at one MAC, and each further MAC adds the four of its
+unit:
+
+=================== ===========================================================
+unit                gated registers
+=================== ===========================================================
+MAC array           covariance chains (real and imaginary), operands and
+                    products for the cycles whose products are taken, known
+                    sums, residuals, prefilter accumulator
+solver              each of the 28 store slots and 8 weights on its own
+                    write, reciprocals, coefficient register, a and b
+                    operands, products, accumulator halves
+Viterbi             path metrics on a load or step, tap sums, distance pipe
+                    during the forward pass, traceback registers, survivor
+                    requests, each output queue slot
+estimator           correlation banks, lag energies, window, taps
+=================== ===========================================================
+
+Where a gate opens on exactly the register's write, the register loses its
+hold multiplexer. The solver's coefficient register and reciprocals and the
+Viterbi's decision word and index keep theirs, because their parts load
+under different conditions behind one gate. A register that loaded every
+cycle but is read only in its phase is gated on the cycles whose value is
+read, so it may hold another value in between. The MAC array's operands and
+products are open for about 72% of a burst, its accumulator for about half,
+and the chains for 23%. The solver's divider state lies in the coefficient
+register, whose gate is open whenever the divider runs. The memory clocks,
+the memories' read registers, the sequencer, the other state machines and
+counters, the BIST collar and the reset synchronizer are not gated, and the
+memory clock pins hang only from the free-running tree.
+
+The gate's test enable is ``scan_en``, so every flop shifts. ``scan_mode``
+alone leaves the gates functional, because the lane must keep working in
+scan mode with ``scan_en`` low, and capture then reaches a gated flop
+through its enable. The tree builder traces the clock through the gates,
+places each gate in the tree and balances the branches behind the gates
+against the rest, and the gates' enables are timed as clock-gating checks in
+every mode.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -335,7 +382,8 @@ linear in current, so this is 1.6% at full load, which the sign-off workload
 gives with all four lanes on back-to-back bursts. The levels' drops add: 0.6%
 for a lane from its TopMetal1 pins and 1.0% for the top from the taps to the
 lane pins. The strap widths were chosen on the layout of the synthesized design
-(Sizing), with each lane drawing 49.4 mW in the workload.
+(Sizing), with each lane drawing 49.4 mW in the workload. Release 1.1's lanes
+draw under half of that (Clock gating), and the grid is kept.
 
 Test
 ----
@@ -384,8 +432,9 @@ Every count lies far above the estimate of 18,000 cells, because the kit has
 no full-adder cell and the lane's arithmetic is wide. The count nearest 18,000
 is that of one MAC, so ``MAC_COUNT`` is 1 and the budgets of one MAC apply. The
 count is also above the ceiling of 36,000 cells, though within the 1.5 times
-that synthesis may hold. The frozen RTL gives 45,890 cells at one MAC (sign-off's
-size check), so a lane is about 46,000 cells.
+that synthesis may hold. The frozen RTL of release 1.0 gave 45,890 cells at one
+MAC (sign-off's size check), about 46,000 a lane. With the clock gates of
+release 1.1 a lane is about 38,600 cells (sign-off's size check of R10).
 
 The top's own logic is synthesized with the lanes as black boxes. It holds 5,093
 cells, 1,122 flops and 89,373 um2 (sign-off's size check counts 4,830 cells
@@ -396,18 +445,20 @@ The lane outline follows from the cell area with scan flops (about 0.76 mm2)
 and the memories at 53% utilization. Placement buffers, the clock tree and
 hold repair add to the cells after synthesis (from 52.9% at synthesis to 56.6%
 routed on the first full pass), so the standard cells are counted with 4.5%
-more area. This gives a core of 3,598.1 x 570.8 um and a die of 3,613.4 x
-585.9 um, at 51.1% with the synthesized cells. Its width is set so that the
+more area. This gave release 1.0 a core of 3,598.1 x 570.8 um and a die of
+3,613.4 x 585.9 um, and gives release 1.1 a die of 3,492.5 x 567.0 um, each at
+51.1% with the synthesized cells. Its width is set so that the
 die stays 1.6:1 with the lanes stacked in one column, 20 um channels, a 160 um
 south strip and at least 390 um of west and east columns.
 
-The die follows from the lane. Four lanes, three channels and the strip are
-2,563.6 um high, which the row grid and the pin margins make 2,566.6 um, and
-1.6 times that is 4,106.4 um, so the columns hold 454.6 um of core width
-together. The top's placed cells fill 7.3% of the core outside the lanes, so
+The die follows from the lane. For release 1.0, four lanes, three channels
+and the strip were 2,563.6 um high, which the row grid and the pin margins
+made 2,566.6 um, and 1.6 times that is 4,106.4 um, so the columns held
+454.6 um of core width together. Release 1.1's lanes give a die of 3,985.4 x
+2,491.0 um by the same rule. The top's placed cells fill 7.3% of the core outside the lanes, so
 the columns and the strip are set by the lanes' outline, the pins and the
 buses, and not by the top's own cells.
 
 Four lanes of 5,759 flops and the top's 1,073 scan flops (the TAP's 49 flops
-are not scanned) are 24,109 flops, so 48 chains of about 480 lane flops and 22
+are not scanned) are 24,109 flops (release 1.1 has the same count), so 48 chains of about 480 lane flops and 22
 top flops each stay below 600.

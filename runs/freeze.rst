@@ -21,7 +21,19 @@ and 96.3% at the top, and the mutant check catches 28 of 30 at the top and
 After the freeze
 ----------------
 
-The RTL has not changed since 3f1c76c. Closure and release 1.0 changed
-benches, the flow scripts and the sign-off configuration only
+Up to release 1.0 the RTL did not change after 3f1c76c. Closure and release
+1.0 changed benches, the flow scripts and the sign-off configuration only
 (``closure.rst``, ``release.rst``): the lane's own bench became its design
-bench, and its mutant check now catches 26 of 30 and 19 of 20.
+bench, and its mutant check caught 26 of 30 and 19 of 20.
+
+Release 1.1 changed the lane's RTL for power and area, with the design
+benches locked as 1.0 has them (``power_area.rst``). Each commit names its
+reason and its measured gain:
+
+- 61670b1: the ``clock_gate`` wrapper and the MAC array's gates.
+- 40ca297: the solver's gates.
+- dd1dbce: the Viterbi's and the estimator's gates.
+
+The top's RTL is unchanged. With the 1.1 RTL both design benches pass every
+run, the lane's throughput and latency are unchanged (2,508 and 2,846
+cycles), and the lane's mutant check catches 26 of 30 and 19 of 20.

@@ -125,3 +125,29 @@ check was not run.
 runs on the synthesized and the final netlists (16 of 16, 94 s). The whole
 lane sign-off was not run again, and the top's bench and sign-off are
 unchanged.
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 changed the lane's RTL, so the draw moved
+with the new text. The lane's whole sign-off of R10 (``signoff run
+signoff/stirc_lane.toml --record -j 8``, layout of fc928b4) catches 26 of 30
+and 19 of 20 with the locked design bench, as in 1.0, with coverage of
+98.30% of lines and 97.57% of branches::
+
+    PASS  mutants      2 of 2 items passed, 810 s
+
+Four of the five survivors are those of 1.0 under new numbers: 19 is 17
+(``first_pending`` stuck at 0), 21 is 18 (the inverted index test in
+``half_next``), 22 is 3 (``g <= LAST_PRODUCT`` stuck at 1), and control 99
+is 102 (the inverted ``quotient_pending`` match). The fifth is new:
+
+- 1, ``u_mac.known_low`` never reset: the known sums now load only during
+  the covariance, behind their gate, and are read only by the residuals,
+  one cycle after ``cov_pipe[1]``. Every covariance begins with COV_LEAD,
+  whose first cycle loads them from the new signs, so the value left from
+  before a reset, even one shorter than a cycle in scan mode, is replaced
+  before any residual reads it. No port can see it.
+
+The two mutants proved to change no output (23 and control 97) are replaced
+in the draw as the check allows.
