@@ -32,7 +32,8 @@ which no routed netlist uses; its warning stands in ``tools/README.rst``.
 Its 81 models are the cells that Yosys wrote, less ``sg13g2_sighold``. The
 two-state build took 8 s, so the run joined ``make gate``. The BIST fault test
 (``tests/bist_fault``) now builds with the same simulator. The unit benches
-(``tests/unit/unit.mk``) stay on Verilator (``unit_benches.rst``).
+(``tests/unit/unit.mk``) stayed on Verilator then; for release 1.1 they are
+built by the same simulator (``unit_benches.rst``).
 
 =========================== ================================ ==========================================
 step                        before                           after

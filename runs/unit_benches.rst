@@ -1,12 +1,13 @@
 Unit benches
 ============
 
-``make unit`` builds each unit bench in Verilator against the RTL it tests
-and runs it. A run passes when the simulator exits normally and the bench's
-last line is its pass line; anything else, a missing build or vectors and a
-time-out included, is a fail. The runner was seen to fail once on four broken
-copies (a bench check made too tight, a bench that never ends, a renamed port,
-a generator that stops): each was reported FAIL.
+``make unit`` builds each unit bench in the team's simulator's two-state
+build against the RTL it tests and runs it. A run passes when the simulator
+exits normally and the bench's last line is its pass line; anything else, a
+missing build or vectors and a time-out included, is a fail. The runner was
+seen to fail once on four broken copies (a bench check made too tight, a bench
+that never ends, a renamed port, a generator that stops): each was reported
+FAIL.
 
 At commit a5c5628 all 16 runs pass (52 s, with the ring and lane benches
 rebuilt). At commit fd36321 three runs had failed (94 s with four build
@@ -139,3 +140,49 @@ robin starts two lanes past the lane just served passed in all three, and so
 did the bench before the change. Over the whole run another lane is waiting
 at the end of a burst only twice, and never two lanes at once, so the
 round-robin check has almost no case to judge. That gap is still open.
+
+Built by the team's simulator
+-----------------------------
+
+With that race mended, ``make unit`` builds every bench in the team's
+simulator's two-state build with the options that Verilator was given, and
+no bench is left on Verilator. The earlier sections record Verilator builds,
+apart from the runs named as the team's simulator's. All 20 runs pass. The
+check was ``make unit`` with three build jobs, run once as usual and once
+with an empty home folder, as in CI, and both gave the same logs.
+
+================================= ======== ===============
+build                             passed   make unit, s
+================================= ======== ===============
+Verilator                         20 of 20 143
+team's simulator                  20 of 20 15 to 23
+team's simulator, empty home      20 of 20 21
+================================= ======== ===============
+
+The benches' random stalls come from ``$urandom``, whose sequence belongs to
+each simulator, so latencies and counts differ by a few cycles between the
+two builds. ``dispatch_merge_tb`` spreads its bursts over the lanes as 14,
+12, 10 and 7 here, against 14, 11, 11 and 7 in Verilator, and every check
+holds in both. The ``bist_mid_burst`` run's calls for the error limit and
+the count of failed assertions work in this build too, and it counts the two
+assertions that it expects.
+
+That run failed once, when ``make unit`` rebuilt the lane bench over its
+earlier build after a change to ``unit.mk``. It stopped at the first
+switch assertion, as a run with the error limit never raised would. The
+simulator's build had written the bench's C++ calls afresh but linked the
+object of the earlier build, whose numbering of the calls no longer matched,
+so the call that raises the limit did nothing while the build still
+succeeded. Six rebuilds in a row into one folder kept the stale object three
+times, and each of those failed the run. All 48 builds into empty folders
+linked the right object and passed. This is a fault of the simulator's
+build, and Verilator passes the run. The bench and the design are not at
+fault, so the runner now empties each build folder before it builds, and
+four ``make unit`` runs in a row, each rebuilding every bench over the
+last, then passed 20 of 20 (``tools/README.rst`` has the details).
+
+The runner still fails a bench that fails. ``dispatch_merge_tb`` run with
+``+break`` stopped at ``burst 002c052c: wrong data`` and was reported FAIL.
+So were a copy of ``tap_tb`` that prints a line after its pass line and a
+copy of ``bist_tb`` that does not compile, and so was every build with no
+simulator command set. Each time ``make unit`` exited with an error.

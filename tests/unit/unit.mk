@@ -1,4 +1,4 @@
-# unit testbenches, each built in Verilator against the RTL it tests
+# unit testbenches, each built in two states by the simulator against the RTL it tests
 #
 # A run passes only when the simulator exits normally and the last line that
 # the bench prints is its pass line. Every run is made again on each call.
@@ -89,12 +89,14 @@ $(foreach run,$(UNIT_RUNS),$(eval $(call unit_run_rules,$(basename $(run)),$(pat
 
 # build
 # The C++ build is made by a make of its own, which would join this make's
-# jobs under -j, so it is given none of its flags.
+# jobs under -j, so it is given none of its flags. Each build starts in an
+# empty folder, because a rebuild over an earlier one could link a stale
+# object of the bench's C++ calls, and those calls then did nothing.
 $(UNIT_BUILD)/%/sim:
+	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@rm -f $@
 	@echo "unit: building $(UNIT_TOP) $(UNIT_PARAMETERS)"
-	@MAKEFLAGS= verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal +define+FUNCTIONAL $(UNIT_PARAMETERS) \
+	@MAKEFLAGS= $(TWO_STATE_SIM) --binary --timing -j $(UNIT_JOBS) -Wno-fatal +define+FUNCTIONAL $(UNIT_PARAMETERS) \
 	  --top-module $(UNIT_TOP) --Mdir $(@D) -o sim $(filter %.sv %.v,$^) > $(@D)/build.log 2>&1 \
 	  || echo "unit: $(UNIT_TOP) did not build, see $(@D)/build.log"
 
