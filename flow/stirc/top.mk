@@ -83,7 +83,9 @@ $(eval $(call top_stage,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_laye
   $(TOP_SCRIPTS)/lane_view_tables.tcl,do-5_1_grt))
 $(eval $(call top_stage,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
 $(eval $(call top_stage,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/top_grid_eco.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call top_stage,6_final,$(TOP_RESULTS)/5_3_fillcell.odb $(wildcard $(TOP_VIEWS)/stirc_lane.gds),do-finish do-gds))
+# the merge needs the lane's GDS, which the lane's own views are made to give
+TOP_LANE_GDS = $(if $(filter $(LANE_BUILD)/views,$(TOP_VIEWS)),$(TOP_VIEWS)/stirc_lane.gds,$(wildcard $(TOP_VIEWS)/stirc_lane.gds))
+$(eval $(call top_stage,6_final,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_LANE_GDS),do-finish do-gds))
 
 # scan chains as stitched, for chip integration: ScanDEF, one top segment for
 # each chain, from its lane's scan_out pin through the lockup latches to the
