@@ -22,6 +22,13 @@ F02   both    routed       +0.423      0         +0.076    --       0     970,82
 T14   top     routed       +0.229      0         +0.114    24       --    133,553      closure.rst
 T15   top     routed       +0.711      0         +0.110    5        0     134,041      closure.rst
 F03   both    routed       +0.423      0         +0.098    --       0     973,738      closure.rst
+R07   lane    routed       +0.489      0         +0.011    --       0     808,270      power_area.rst
+R08   lane    routed       +0.320      0         +0.037    --       0     792,330      power_area.rst
+R09   lane    routed       +0.123      0         +0.007    --       0     779,408      power_area.rst
+R10   lane    routed       +0.405      0         +0.034    --       0     775,609      power_area.rst
+T16   top     routed       +1.161      0         +0.074    --       0     132,470      power_area.rst
+T17   top     routed       +0.865      0         +0.102    --       0     130,444      power_area.rst
+F04   both    routed       +0.477      0         +0.067    --       0     906,053      power_area.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
 Area is standard-cell area without the memories (284,370 um2 a lane); F01
@@ -33,4 +40,7 @@ records of the clock tree, scan and sign-off are ``lane_cts.rst``,
 ``unit_benches.rst``, ``mutants.rst``, ``gate_tools.rst``, ``views.rst``,
 ``closure.rst`` and ``release.rst``. T14 is the top rebuilt on the restitched
 chains, whose clock tree took the lane pins round the west column; T15 is the
-final top.
+final top of release 1.0. R07 to R10 are the lane's clock-gating steps of
+release 1.1, with slack and hold from sign-off's timing check, and R10 the
+lane of release 1.1; T16 is the top around the R09 lanes, and T17 the top of
+release 1.1 around the R10 lanes, with its tree built of stronger buffers.
