@@ -7,7 +7,10 @@ from their final routed databases and the committed constraints, into
 they stand. A level's views are redone when the content of its final database
 or GDS changes, and the make target never starts a layout run. Every view
 comes from a router session of its own with four threads, and each timing
-view is written in a session of its own for its corner.
+view is written in a session of its own for its corner. Release 1.0's views
+come from the layouts of the lane of commit c5670ca and the top of commit
+40c10b2, and release 1.1's from the layouts of commit fc928b4 (lane R10, top
+T17).
 
 ======================= ========================================= ==============================================
 view                    lane                                      top
@@ -41,20 +44,24 @@ Parasitics
 The platform's extraction rules hold one RC corner, which the flow and the
 sign-off extraction also start from, so the slow and the fast SPEF of a level
 come from the same extraction. The kit also ships minimum, nominal and
-maximum rule files for the same extractor. On the lane they gave 2.6 to 2.9
-times the capacitance of the platform's rules, so they were not used.
+maximum rule files for the same extractor. On the lane of 1.0 they gave 2.6
+to 2.9 times the capacitance of the platform's rules, so they were not used.
+They were not tried again on the lane of 1.1. Its figure is the sum of the
+``*D_NET`` totals in ``stirc_lane_slow.spef`` from ``make views``.
 
-============================= ====================
-lane extraction, rules        total capacitance
-============================= ====================
-platform (used)               442 pF
-kit, nominal                  1,152 pF
-kit, maximum                  1,285 pF
-============================= ====================
+============================= ============ ============
+lane extraction, rules        1.0          1.1
+============================= ============ ============
+platform (used)               442 pF       403 pF
+kit, nominal                  1,152 pF     not run
+kit, maximum                  1,285 pF     not run
+============================= ============ ============
 
-All three timing views of a level use this extraction. The lane's views are
-then the same as those that the top was built with (``make views-lane``), to
-within 0.01 ps of rounding.
+All three timing views of a level use this extraction. In 1.0 the lane's
+views were then the same as those that the top was built with (``make
+views-lane``), to within 0.01 ps of rounding. In 1.1 the lane's abstract, GDS
+and three Liberty views from ``make views`` are the same files, byte for
+byte, as those that the top was built with and signed off with (T17).
 
 Read-back
 ---------
@@ -64,7 +71,7 @@ abstract is read beside the kit's LEF and must have supply pins and
 obstructions, each Liberty view and each netlist must have the abstract's
 pins, the SPEF files must annotate every loaded driver, and each mode's SDC
 is read on the netlist. A warning of the timer fails the read-back. Lines of
-the run named below, of the lane and then of the top:
+the runs named below, of the lane and then of the top, first of 1.0:
 
 .. code-block:: text
 
@@ -79,9 +86,24 @@ the run named below, of the lane and then of the top:
    views gds: merged top holds 4 lanes, each 774748 instances and 503831 shapes
    views gds: top alone holds 4 empty lanes of 747 pin and outline shapes, 81 cells against 335 merged
 
-The read-back failed once on an abstract with one pin taken out (``stirc_slow.lib
-and stirc.lef differ in their pins``), and the GDS script failed on the lane's
-GDS given as the top's.
+and of 1.1:
+
+.. code-block:: text
+
+   readback lef: 192 signal pins, 2 supply pins, 6 obstructions, 3492.48 x 567.0 um
+   readback lib slow: 192 pins as in the abstract
+   readback netlist stirc_lane.v: 271205 instances, 192 ports as in the abstract
+   readback spef slow: every loaded driver annotated (13 tie cells or drivers without load)
+   readback sdc func: 1 clocks, 138 inputs
+   readback lef: 261 signal pins, 2 supply pins, 7 obstructions, 3985.44 x 2491.02 um
+   readback netlist stirc.pg.v: 129957 instances, 261 ports as in the abstract
+   readback sdc capture: 3 clocks, 166 inputs
+
+The GDS check of 1.1 passed as well, but the run's log kept none of its lines.
+
+In 1.0 the read-back failed once on an abstract with one pin taken out
+(``stirc_slow.lib and stirc.lef differ in their pins``), and the GDS script
+failed on the lane's GDS given as the top's.
 
 The top's timing view against flat timing
 -----------------------------------------
@@ -120,28 +142,47 @@ specification's 50 ps hold uncertainty, the smallest margin that it keeps at
 a port, so that the view's error can never use more than half of it. At the
 operating period it is a ninth of the setup uncertainty.
 
-Run: ``make views`` at commit 44d7e99, on the lane's database of 12:04 and
-the top's database of 16:15, which holds the lanes' clock trunk (commits
-148dce5 and 0a55c00). Every view of both levels read back and the check
-passed. Each corner has 838 arcs: 222 setup, 220 hold, 190 late and 190 early
-clock to output, and 8 late and 8 early clock tree arcs. Worst difference,
-view minus flat, in ns:
+The run of 1.0 is ``make views`` at commit 44d7e99, on the lane's database of
+12:04 and the top's database of 16:15, which holds the lanes' clock trunk
+(commits 148dce5 and 0a55c00). The run of 1.1 is ``make views`` on the
+layouts of commit fc928b4 (R10, T17). In both runs every view of both levels
+read back and the check passed. Each corner has 838 arcs in both releases,
+which are 222 setup, 220 hold, 190 late and 190 early clock to output, and 8
+late and 8 early clock tree arcs. Worst difference, view minus flat, in ns:
 
-====== ======== ======== ============ ============ ========== ==========
-corner setup    hold     output late  output early tree late  tree early
-====== ======== ======== ============ ============ ========== ==========
-slow   +0.0008  +0.0001  +0.0064      -0.0059      +0.0009    +0.0000
-typ    +0.0016  -0.0001  +0.0016      -0.0033      +0.0010    +0.0001
-fast   +0.0013  +0.0001  -0.0017      -0.0024      +0.0009    +0.0009
-====== ======== ======== ============ ============ ========== ==========
+====== ============ ======== ========
+corner arc          1.0      1.1
+====== ============ ======== ========
+slow   setup        +0.0008  -0.0001
+slow   hold         +0.0001  +0.0001
+slow   output late  +0.0064  +0.0096
+slow   output early -0.0059  -0.0047
+slow   tree late    +0.0009  +0.0002
+slow   tree early   +0.0000  +0.0001
+typ    setup        +0.0016  +0.0009
+typ    hold         -0.0001  +0.0001
+typ    output late  +0.0016  +0.0031
+typ    output early -0.0033  -0.0030
+typ    tree late    +0.0010  +0.0001
+typ    tree early   +0.0001  +0.0001
+fast   setup        +0.0013  +0.0004
+fast   hold         +0.0001  +0.0001
+fast   output late  -0.0017  -0.0019
+fast   output early -0.0024  -0.0024
+fast   tree late    +0.0009  +0.0002
+fast   tree early   +0.0009  +0.0001
+====== ============ ======== ========
 
-The check passes. The largest differences are on outputs, where the load
-falls between two points of the table and the view interpolates. The top's
-arcs at the slow corner carry its clock insertion: inputs such as
-``smp_data[4]`` must be held 2.70 ns after ``clk`` at the port, and the
-latest clock to output is 6.23 ns (``scan_out[36]``).
+The check passes in both releases. The largest differences are on outputs,
+where the load falls between two points of the table and the view
+interpolates. The worst of 1.1 is +0.0096 ns against the limit of 0.025 ns,
+at the late output arc of ``scan_out[41]`` at the slow corner. The top's arcs
+at the slow corner carry its clock insertion. Inputs such as ``smp_data[4]``
+must be held 2.70 ns after ``clk`` at the port in 1.0, and ``smp_data[23]``
+2.61 ns in 1.1. The latest clock to output is 6.23 ns in 1.0
+(``scan_out[36]``) and 6.12 ns in 1.1 (``scan_out[38]``).
 
-The same check on the slow view of the database of 16:12, with the late
+In 1.0 the same check on the slow view of the database of 16:12, with the late
 clock-to-output table of ``dec_valid`` lowered by 0.1 ns, failed as it must:
 
 .. code-block:: text
@@ -177,11 +218,11 @@ Read-back of the top
 --------------------
 
 On the top's databases of 16:05 and 16:12 the read-back of ``stirc.v``
-failed, and ``make views`` stopped there:
+failed, and ``make views`` stopped there. The router warned that 11 nets bear
+the name of a cell, such as ``lane_trunk_down``, and the read-back ended with:
 
 .. code-block:: text
 
-   [WARNING LPN-0158] 11 net(s) bear the name of a cell, such as lane_trunk_down. Checkers of netlists and layouts may refuse that.
    views: stirc: the timer warned on reading stirc.v and its views
 
 The lanes' clock trunk of commit 148dce5 gave each of its buffers and the net
@@ -207,5 +248,5 @@ Not checked
   supplies, and the abstracts' antenna values.
 - Separate RC corners, for which the platform has no rules.
 
-``make views`` takes 1 min 20 s from an empty folder, in up to 1.2 GB, at
-commit 4f4e15f on the same databases.
+In 1.0 ``make views`` took 1 min 20 s from an empty folder, in up to 1.2 GB,
+at commit 4f4e15f on the same databases. The run of 1.1 was not timed.
