@@ -139,7 +139,11 @@ of the skid register failed in all three on ``dec_last``. A copy whose round
 robin starts two lanes past the lane just served passed in all three, and so
 did the bench before the change. Over the whole run another lane is waiting
 at the end of a burst only twice, and never two lanes at once, so the
-round-robin check has almost no case to judge. That gap is still open.
+round-robin check has almost no case to judge. That check also lost lanes 2
+and 3 in the team's simulator, because it indexed the waiting lanes with a
+signed two-bit cast, which reads those lanes as -2 and -1 and so as outside
+the mask. A phase of its own now covers the rule (dispatch_merge_tb round
+robin, below).
 
 Built by the team's simulator
 -----------------------------
@@ -186,3 +190,56 @@ The runner still fails a bench that fails. ``dispatch_merge_tb`` run with
 So were a copy of ``tap_tb`` that prints a line after its pass line and a
 copy of ``bist_tb`` that does not compile, and so was every build with no
 simulator command set. Each time ``make unit`` exited with an error.
+
+dispatch_merge_tb round robin
+-----------------------------
+
+Interface (Decision stream) gives the rule: after a burst of lane ``i`` the
+merger takes the next burst from the first of lanes ``i+1``, ``i+2``, ``i+3``
+and ``i`` that has one. The bench now has a last phase for it. Its lane
+models can hold a finished burst until the bench releases it, and its sink
+can hold ``dec_ready`` low. For every lane and every set of two or more
+lanes, the phase serves that lane alone and then releases the set to the idle
+merger at once. For every lane and every set of two or three other lanes, it
+also stalls a burst of that lane on the decision stream and releases the set
+behind it.
+
+A reference of the rule in the bench watches the merger's lane ports. After
+each burst it takes the lanes that offer a first word on the edge that takes
+the last word, or if there are none, on the first later edge on which any
+lane offers one, and it names the next lane. The lane number in each header
+leaving on the decision stream is compared with that name, burst by burst.
+The first difference is reported with the lane that left, the lane served
+before it and the lanes that waited. The run prints the decisions judged by
+the number of lanes waiting, and it fails with fewer than 50, 20 and 4
+decisions with two, three and four lanes waiting, or with any of the 44
+cases (lane served and set of two or more waiting lanes) not judged.
+
+=========================== ===== ===== ===== ===== ========
+decisions judged            1     2     3     4     cases
+=========================== ===== ===== ===== ===== ========
+before the phase            41    0     0     0     0 of 44
+whole run                   162   61    25    5     44 of 44
+=========================== ===== ===== ===== ===== ========
+
+The counts are the same in the two-state build and four-state with seeds 0
+to 3, and the run takes 0.3 s in place of 0.1 s. Three copies of the merger
+were each built with the options of the ``make unit`` build and run four-state
+too. Each failed in both at its first judged decision with two lanes waiting,
+``burst 44 out from lane 0, but after lane 0 with lanes 0 1 waiting lane 1 is
+next``, and the bench before the change passed all three.
+
+====================================== ========== ========== ============
+merger                                 two-state  four-state bench before
+====================================== ========== ========== ============
+as designed                            pass       pass       pass
+starts two lanes past the lane served  fail       fail, 67   pass
+starts at the lane served              fail       fail, 29   pass
+lowest lane first                      fail       fail, 29   pass
+====================================== ========== ========== ============
+
+The four-state figure is the number of bursts that left out of order. A
+merger that starts at the lane served differs only when that lane offers a
+new burst together with others to an idle merger, because at the end of a
+burst the merger leaves the lane that sent it out of the choice. The 29 such
+decisions of the phase are what catch it.

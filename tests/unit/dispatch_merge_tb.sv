@@ -85,6 +85,7 @@ module dispatch_merge_tb;
   int          lane_bursts [4];
   logic [3:0]  lane_ready_q;
   int          busy_max = 1700;
+  logic [3:0]  lane_hold = 4'b0000;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     assign lane_ready[i] = lane_ready_q[i];
@@ -133,7 +134,7 @@ module dispatch_merge_tb;
         end
         if (lane_state[i] == BUSY) begin
           busy_left[i]--;
-          if (busy_left[i] == 0 && queue[i].size() == 0) begin
+          if (busy_left[i] == 0 && queue[i].size() == 0 && !lane_hold[i]) begin
             queue[i].push_back({header[i][31:8], 6'd0, 2'(i)});
             for (int k = 1; k < 16; k++) begin
               queue[i].push_back(checksum[i] + k);
@@ -199,14 +200,86 @@ module dispatch_merge_tb;
     end
   endtask
 
-  // sink: whole bursts, per-lane order, round robin
+  // round robin reference, from the merger's lane ports
+  // The choice after a burst of lane p is made among the lanes that offer a
+  // first word on the edge that takes p's last word, or if there are none, on
+  // the first edge after it on which any lane offers one.
+  typedef struct {
+    int         lane;
+    int         after;
+    logic [3:0] waiting;
+  } choice_t;
+
+  choice_t     expected [$];
+  int          served_lane = -1;
+  int          serving_lane = -1;
+  logic        choosing = 1'b0;
+  choice_t     choice = '{-1, -1, 4'b0000};
+  logic [3:0]  offered;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      expected.delete();
+      served_lane = -1;
+      serving_lane = -1;
+      choosing = 1'b0;
+      choice = '{-1, -1, 4'b0000};
+    end else begin
+      offered = out_valid & out_first;
+
+      // burst ends
+      for (int i = 0; i < 4; i++) begin
+        if (out_valid[i] && out_ready[i] && out_last[i]) begin
+          served_lane = i;
+          serving_lane = -1;
+          choosing = 1'b1;
+        end
+      end
+
+      // next lane: first of p+1, p+2, p+3, p that waits
+      if (choosing && offered != 4'b0000) begin
+        choice.after = served_lane;
+        choice.waiting = offered;
+        for (int k = 4; k >= 1; k--) begin
+          if (offered[(served_lane + k) % 4]) begin
+            choice.lane = (served_lane + k) % 4;
+          end
+        end
+        choosing = 1'b0;
+      end
+
+      // burst starts
+      for (int i = 0; i < 4; i++) begin
+        if (out_valid[i] && out_ready[i] && out_first[i]) begin
+          expected.push_back(choice);
+          choice = '{-1, -1, 4'b0000};
+          serving_lane = i;
+        end
+      end
+    end
+  end
+
+  // sink: whole bursts, per-lane order, round robin order
   logic [31:0] received [$];
   int          bursts_out = 0;
   int          words = 0;
-  int          current_lane = -1;
-  int          previous_lane = -1;
-  logic [3:0]  waiting_at_end;
   int          dec_stall = 0;
+  logic        dec_hold = 1'b0;
+  choice_t     leaving;
+  int          order_errors = 0;
+  int          judged [1:4];
+  int          judged_case [4][16];
+
+  function automatic string lane_list(logic [3:0] lanes);
+    string text;
+    text = "";
+    for (int i = 0; i < 4; i++) begin
+      if (lanes[i]) begin
+        text = {text, (text == "") ? "" : " ", $sformatf("%0d", i)};
+      end
+    end
+    return text;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && dec_valid && dec_ready) begin
@@ -218,38 +291,34 @@ module dispatch_merge_tb;
         $error("dec_last at word %0d", words);
         errors++;
       end
+
+      // lane number in the header's low bits
+      if (dec_first && expected.size() == 0) begin
+        $error("burst %0d out with no burst taken from a lane", bursts_out);
+        errors++;
+      end else if (dec_first) begin
+        leaving = expected.pop_front();
+        if (leaving.lane >= 0) begin
+          judged[$countones(leaving.waiting)]++;
+          judged_case[leaving.after][4'({leaving.waiting, leaving.waiting} >> leaving.after)]++;
+          if (dec_data[1:0] != leaving.lane[1:0]) begin
+            if (order_errors == 0) begin
+              $error("burst %0d out from lane %0d, but after lane %0d with lanes %s waiting lane %0d is next",
+                     bursts_out, dec_data[1:0], leaving.after, lane_list(leaving.waiting), leaving.lane);
+            end
+            order_errors++;
+            errors++;
+          end
+        end
+      end
+
       received.push_back(dec_data);
       words = (words + 1) % 16;
       if (words == 0) begin
         bursts_out++;
       end
     end
-    dec_ready <= $urandom_range(0, 99) >= dec_stall;
-  end
-
-  // round robin, seen where the merger takes words from the lanes
-  always @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (rst_n && out_valid[i] && out_ready[i] && out_first[i]) begin
-        current_lane = i;
-        if (previous_lane >= 0) begin
-          for (int k = 1; k < 4; k++) begin
-            if (2'(previous_lane + k) == 2'(current_lane)) begin
-              break;
-            end
-            if (waiting_at_end[2'(previous_lane + k)]) begin
-              $error("lane %0d served while lane %0d waited", current_lane, 2'(previous_lane + k));
-              errors++;
-            end
-          end
-        end
-      end
-      if (rst_n && out_valid[i] && out_ready[i] && out_last[i]) begin
-        previous_lane = i;
-        waiting_at_end = out_valid & out_first;
-        waiting_at_end[i] = 1'b0;
-      end
-    end
+    dec_ready <= ($urandom_range(0, 99) >= dec_stall) && !dec_hold;
   end
 
   // every burst out, checked off the edge
@@ -286,7 +355,78 @@ module dispatch_merge_tb;
     end
   endtask
 
+  // held lanes: a lane keeps its finished burst until it is released
+  int next_tag = 48;
+
+  task automatic load_lanes();
+    int free;
+    free = 0;
+    for (int i = 0; i < 4; i++) begin
+      free += lane_state[i] == WAITING;
+    end
+    repeat (free) begin
+      send_burst(157, 16'(next_tag), 7'(next_tag));
+      next_tag++;
+    end
+    for (int i = 0; i < 4; i++) begin
+      while (lane_state[i] != BUSY || busy_left[i] != 1) begin
+        @(posedge clk);
+        #0.5;
+      end
+    end
+  endtask
+
+  task automatic release_lanes(input logic [3:0] lanes);
+    lane_hold = ~lanes;
+    @(posedge clk);
+    #0.5;
+    lane_hold = 4'b1111;
+  endtask
+
+  task automatic wait_words(input int count);
+    while (received.size() < count) begin
+      @(posedge clk);
+      #0.5;
+    end
+  endtask
+
+  // lanes offered together to an idle merger after a burst of lane served
+  task automatic offer_together(input int served, input logic [3:0] lanes);
+    int target;
+    target = received.size() + 16;
+    release_lanes(4'(1 << served));
+    wait_words(target);
+    load_lanes();
+
+    target = received.size() + 16 * $countones(lanes);
+    release_lanes(lanes);
+    wait_words(target);
+    load_lanes();
+  endtask
+
+  // lanes offered while a burst of lane served is stalled on the decision stream
+  task automatic offer_behind(input int served, input logic [3:0] lanes);
+    int target;
+    target = received.size() + 16 * (1 + $countones(lanes));
+    dec_hold = 1'b1;
+    release_lanes(4'(1 << served));
+    while (serving_lane != served) begin
+      @(posedge clk);
+      #0.5;
+    end
+
+    release_lanes(lanes);
+    while ((out_valid & lanes) != lanes) begin
+      @(posedge clk);
+      #0.5;
+    end
+    dec_hold = 1'b0;
+    wait_words(target);
+    load_lanes();
+  endtask
+
   int good = 0;
+  int cases = 0;
 
   initial begin
     #40;
@@ -402,16 +542,48 @@ module dispatch_merge_tb;
     received.delete();
     sent.delete();
     words = 0;
-    previous_lane = -1;
     for (int n = 44; n < 48; n++) begin
       send_burst(157, 16'(n), 7'(n));
     end
+    wait_all_out();
+
+    // held lanes: every lane served against every set of waiting lanes
+    lane_hold = 4'b1111;
+    source_stall = 0;
+    busy_max = 0;
+    load_lanes();
+    for (int served = 0; served < 4; served++) begin
+      for (int lanes = 3; lanes < 16; lanes++) begin
+        if ($countones(lanes) >= 2) begin
+          offer_together(served, 4'(lanes));
+        end
+        if ($countones(lanes) >= 2 && !lanes[served]) begin
+          offer_behind(served, 4'(lanes));
+        end
+      end
+    end
+    lane_hold = 4'b0000;
     wait_all_out();
 
     check_all();
     if ($test$plusargs("break")) begin
       sent[0].checksum = ~sent[0].checksum;
       check_all();
+    end
+    // round robin coverage
+    for (int served = 0; served < 4; served++) begin
+      for (int pattern = 3; pattern < 16; pattern++) begin
+        cases += $countones(pattern) >= 2 && judged_case[served][pattern] != 0;
+      end
+    end
+    $display("dispatch_merge_tb: round robin judged with 1, 2, 3 and 4 lanes waiting %0d %0d %0d %0d, %0d of 44 cases",
+             judged[1], judged[2], judged[3], judged[4], cases);
+    if (order_errors != 0) begin
+      $error("round robin order wrong on %0d bursts", order_errors);
+    end
+    if (judged[2] < 50 || judged[3] < 20 || judged[4] < 4 || cases != 44) begin
+      $error("round robin judged too few times, at least 50, 20 and 4 with 2, 3 and 4 lanes waiting and all 44 cases");
+      errors++;
     end
     if (errors == 0) begin
       $display("dispatch_merge_tb: bursts by lane %0d %0d %0d %0d, %0d dropped", lane_bursts[0],
