@@ -116,8 +116,8 @@ run   commit   gated          synthesized routed     power (mW) setup     hold
 ===== ======== ============== =========== ========== ========== ========= =========
 1.0   c5670ca  --             964,879     839,697    51.15      +0.362    +0.007
 R07   61670b1  MAC array      933,253     808,270    --         +0.489    +0.011
-R08   40ca297  + solver       912,649     792,330    32.23      +0.320    +0.037
-R09   dd1dbce  + Viterbi,     897,625     779,408    22.89      +0.123    +0.007
+R08   40ca297  and solver     912,649     792,330    32.23      +0.320    +0.037
+R09   dd1dbce  and Viterbi,   897,625     779,408    22.89      +0.123    +0.007
                estimator
 R10   fc928b4  after review   896,917     775,609    23.58      +0.405    +0.034
 ===== ======== ============== =========== ========== ========== ========= =========

@@ -1,5 +1,89 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0e6d4df (tag ``v1.1``). It was built from a clean clone
+of that commit with an empty ``build/`` by ``make signoff``, which rebuilt
+both levels to GDS, ran the sign-off command on each level whole and then as
+a release, ran the project's own checks and built the hand-off views. The
+clone lay beside the project's checkout, where the sign-off command finds
+the lock folder, so every run's lock check applied and passed: the design
+benches and the limits are those of the lock, unchanged. ``make signoff``
+ended ``10 passed, 0 failed`` in 91 minutes. The rebuilt lane and top DEFs
+are identical to those of the record runs R10 and T17 (sha256 e5e5bf8f4ec0
+and 7211d8d686dc), and each run's record check holds its main figures to
+``signoff.csv``.
+
+Verdicts
+~~~~~~~~
+
+============ ============== ============== ================================================
+level        whole run      release        figures (release run)
+============ ============== ============== ================================================
+stirc_lane   SIGNOFF PASS   SIGNOFF PASS   setup +0.405 ns, hold +0.034 ns, 23.58 mW, IR
+             (30 checks)    (30 checks)    0.023%, mutants 26 of 30 and 19 of 20
+stirc        SIGNOFF PASS   SIGNOFF PASS   setup +0.865 ns, hold +0.102 ns, 103.3 mW, IR
+             (31 checks)    (31 checks)    0.329%, mutants 27 of 30 and 16 of 20
+============ ============== ============== ================================================
+
+From the top's release run::
+
+    signoff run signoff/stirc.toml --release --out build/release/stirc -j 12
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1021 s
+    PASS  drc          3 of 3 items passed, 1449 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stirc: 31 passed; not applicable: frozen, rebuilt, faults
+
+From the lane's::
+
+    signoff run signoff/stirc_lane.toml --release --out build/release/stirc_lane -j 12
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 484 s
+    PASS  drc          3 of 3 items passed, 854 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stirc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======================================================================
+step                result
+=================== ======================================================================
+checks-flat         flat timing PASS in all five modes at both corners: setup +0.477 ns,
+                    hold +0.067 ns (func, fast); insertion 3.406 / 1.512 ns, skew 0.420 /
+                    0.157 ns, latest lane pin 1.288 / 0.606 ns, top skew 0.221 / 0.115 ns
+                    (slow / fast); hold cells lane 1.34%, top 1.90% of cell area
+checks-lane         every flop a scan flop, 12 chains of 479 to 480, floorplan and
+                    placement rules: 0 failed
+check-chains-top    48 chains, 22 to 26 top flops each, 1,073 in all, 0 faults
+floorplan-top-final lanes in one column, aspect 1.600, channels 20.0 um, pin sides,
+                    routing layers: 0 failed
+gate                BIST passes on the routed netlists in 3,006 cycles (limit 50,000), a
+                    planted fault flags exactly its memory, 48 chains shift with every flop
+                    and latch in its defined place (501 to 506 flops, 61 lockup latches),
+                    control outputs known after reset in four states, the 4 committed test
+                    definitions equal those written from the netlists
+views               every view of both levels read back; top views against flat timing
+                    PASS, worst +0.0096 ns of 0.025 ns (``scan_out[41]``, slow)
+=================== ======================================================================
+
+Not checked
+~~~~~~~~~~~
+
+- The kit's extra DRC rules at the top and at the 1.1 lane, which a release
+  leaves out above 10,000 cells.
+- The density rules, since the layouts carry no metal fill
+  (Integration notes, Fill and density).
+- The kit's own minimum and maximum extraction rules (``views.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit bfecaeb. It was built from a clean clone of that commit
 with an empty ``build/`` by ``make signoff``, which rebuilt both levels to
@@ -12,7 +96,7 @@ DEF are identical to those of the record runs (netlist sha256 cfa06e171611,
 DEF 857672d91a65).
 
 Verdicts
---------
+~~~~~~~~
 
 Each level was run whole (``signoff run signoff/NAME.toml -j 12``) and then
 as a release (``--release --out build/release/NAME``), which allows nothing
@@ -56,7 +140,7 @@ The rebuilt top is identical to the record runs' as well (DEF sha256
 figure of both runs to ``signoff.csv``.
 
 The project's own checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ended ``10 passed, 0 failed``. Its own steps:
 
@@ -89,7 +173,7 @@ Flat timing, slack in ns::
     flat timing: PASS
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` wrote GDS (the top with the lanes merged, and without them),
 LEF, Liberty at three corners, netlists with and without supply pins, slow
@@ -108,7 +192,7 @@ pins) equal those written from the release's netlists, and the gate-level
 simulations read them.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The kit's extra DRC rules at the top, which a release leaves out above
   10,000 cells; at the lane they were run once on the same layout and found

@@ -19,8 +19,12 @@ standard cells against 839,697 um2; both levels are laid out again around
 the smaller lane. Both levels are signed off: the sign-off command's whole
 runs on the 1.1 layouts end in SIGNOFF PASS at the lane and at the top, with
 nothing on the pending list, and the project's own checks pass on the same
-layouts. Release 1.1 is the commit that `runs/release.rst` names, rebuilt
-there from a clean clone by `make signoff`.
+layouts. Release 1.1 is commit 0e6d4df (tag `v1.1`): a clean clone of it,
+placed where the sign-off command's lock check applies and rebuilt by
+`make signoff`, gave SIGNOFF PASS at both levels, whole and as a release,
+with every own check and the hand-off views, and layouts identical to those
+of the record runs (`runs/release.rst`). The README and records after it add
+the records of that run and a stronger merger bench.
 
 Release 1.0 is commit bfecaeb (tag `v1.0`): a clean clone of it, rebuilt by
 `make signoff`, gave SIGNOFF PASS at both levels, whole and as a release.
@@ -91,7 +95,8 @@ Closed, for release 1.1:
   skew, hold-buffer area, scan shift through every chain, gate-level BIST,
   known outputs after reset in four states, and the unit benches (20 runs,
   among them the dispatcher and merger bench, now free of its same-edge
-  race, and a bench of the clock gate).
+  race and judging the merger's round robin with two to four lanes
+  waiting, and a bench of the clock gate), built by the team's simulator.
 - Hand-off views of both levels (`make views`) with the top's timing view
   held to flat timing within 25 ps (`runs/views.rst`), test definitions
   written from the 1.1 netlists (`tests/defs/`) and integration notes
@@ -104,9 +109,7 @@ above 10,000 cells as a release does (at the 1.0 lane they were run once on
 the final layout and found no marker, in 2 h 45 min, `runs/closure.rst`; they
 were not run on the 1.1 lane). The density rules are not checked, since the
 layouts carry no metal fill; `doc/integration.rst` gives each layer's density
-and the fill that integration must add. The dispatcher and merger bench
-hardly reaches the case where a second lane waits as a burst ends, so a
-wrong round-robin start passes it (`runs/unit_benches.rst`).
+and the fill that integration must add.
 
 ## Using the repository
 
