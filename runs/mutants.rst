@@ -151,3 +151,29 @@ is 102 (the inverted ``quotient_pending`` match). The fifth is new:
 
 The two mutants proved to change no output (23 and control 97) are replaced
 in the draw as the check allows.
+
+The top's draw of release 1.1 (T17, ``signoff run signoff/stirc.toml --record
+-j 10``) catches 27 of 30 and 16 of 20, against 28 and 17 in 1.0, and meets
+both bars. Its survivors lie in the lanes' RTL, which the top's bench reaches
+through the dispatcher:
+
+============ ================================================================
+mutant       change
+============ ================================================================
+7            the divider's remainder select, one bit of ``coefficients``
+             stuck at 1 (``u_lane1``)
+14           the clock inverted at the clock pin of the solver's weight 3
+             gate (``u_lane1``)
+29           one bit of ``bit_length``'s result inverted (``u_lane1``)
+control 92   ``tag.op == OP_QUOTIENT`` stuck at 0 in weight 4's write
+             (``u_lane2``)
+control 102  ``!element_valid`` stuck at 0 in ``element_fill`` (``u_lane3``)
+control 105  ``tag.op == OP_QUOTIENT`` stuck at 0 in weight 3's write
+             (``u_lane2``)
+control 106  the lane's ``scan_mode`` stuck at 1 in its reset bypass
+             (``u_lane0``)
+============ ================================================================
+
+They were not analyzed further. The design benches are locked as 1.0 has
+them, so no test can be added to the top's draw; the solver's own unit bench
+is the place for a test of the weight writes.
