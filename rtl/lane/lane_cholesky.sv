@@ -8,6 +8,7 @@ module lane_cholesky (
   output logic [4:0]   cov_index,
   input  logic [59:0]  cov_data,
   output logic         done,
+  output logic         weights_ready,
   output logic [287:0] weights,
   output logic [5:0]   shift,
   output logic [119:0] whitened
@@ -1018,6 +1019,11 @@ module lane_cholesky (
     .bits          (divide_bits),
     .length        (divide_length)
   );
+
+  // The weights are final once the whitened sums drain: the prefilter may
+  // start then, since the scale is final two cycles later, before its first
+  // write. Outside a solve the weights stand too.
+  assign weights_ready = phase == PHASE_DRAIN || phase == PHASE_SCALE || phase == PHASE_IDLE;
 
   // peak, shift and the whitened channel
   logic [33:0]        peak_value;

@@ -20,7 +20,9 @@ module lane_control (
   input  logic        cov_done,
   output logic        solve_start,
   input  logic        solve_done,
+  input  logic        weights_ready,
   output logic        pre_start,
+  input  logic        pre_issued,
   input  logic        pre_done,
   output logic        vit_start,
   input  logic        vit_ready,
@@ -41,8 +43,7 @@ module lane_control (
     COVARIANCE,
     SOLVE,
     WAIT_STAGE_B,
-    PREFILTER,
-    WAIT_VITERBI
+    PREFILTER
   } state_t;
 
   state_t     state;
@@ -52,6 +53,11 @@ module lane_control (
   logic [6:0] carrier;
   logic [15:0] tag;
   logic       launched;
+  logic       stage_b_pending;
+  logic       pre_finished;
+  logic [6:0] out_carrier;
+  logic [2:0] out_tsc;
+  logic [15:0] out_tag;
 
   assign beat = smp_valid && smp_ready;
 
@@ -78,8 +84,11 @@ module lane_control (
           state_next = WAIT_HEADER;
         end
       end
+      // the previous burst's stage B must have taken its offset first
       LAUNCH_ESTIMATE: begin
-        state_next = ESTIMATE;
+        if (!stage_b_pending) begin
+          state_next = ESTIMATE;
+        end
       end
       ESTIMATE: begin
         if (est_done) begin
@@ -91,10 +100,12 @@ module lane_control (
           state_next = SOLVE;
         end
       end
+      // the prefilter starts once the weights are final, while the solver
+      // still forms the whitened channel and its scale
       SOLVE: begin
-        if (solve_done && !vit_fwd_busy) begin
+        if (weights_ready && !vit_fwd_busy) begin
           state_next = PREFILTER;
-        end else if (solve_done) begin
+        end else if (weights_ready) begin
           state_next = WAIT_STAGE_B;
         end
       end
@@ -103,15 +114,10 @@ module lane_control (
           state_next = PREFILTER;
         end
       end
+      // the next burst is taken once the prefilter has issued its last
+      // burst-memory read; stage B's start waits for the prefilter's end
       PREFILTER: begin
-        if (pre_done && vit_ready) begin
-          state_next = WAIT_HEADER;
-        end else if (pre_done) begin
-          state_next = WAIT_VITERBI;
-        end
-      end
-      WAIT_VITERBI: begin
-        if (vit_ready) begin
+        if (pre_issued) begin
           state_next = WAIT_HEADER;
         end
       end
@@ -153,7 +159,21 @@ module lane_control (
     end
   end
 
-  assign header = {tag, 1'b0, offset, 1'b0, tsc, 1'b0, carrier};
+  // stage B's header, held from the prefilter's start, because the next
+  // burst's header beat may come before stage B starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_carrier <= '0;
+      out_tsc <= '0;
+      out_tag <= '0;
+    end else if (pre_start) begin
+      out_carrier <= carrier;
+      out_tsc <= tsc;
+      out_tag <= tag;
+    end
+  end
+
+  assign header = {out_tag, 1'b0, offset, 1'b0, out_tsc, 1'b0, out_carrier};
 
   // sample counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,20 +208,30 @@ module lane_control (
     end
   end
 
-  // unit starts
+  // unit starts: each unit starts in the cycle its predecessor is done
+  assign est_start = state == LAUNCH_ESTIMATE && !stage_b_pending;
+  assign cov_start = state == ESTIMATE && est_done;
+  assign solve_start = state == COVARIANCE && cov_done;
+  assign pre_start = (state == SOLVE || state == WAIT_STAGE_B) && state_next == PREFILTER;
+
+  // stage B starts when the prefilter is done and the Viterbi unit is ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_start <= 1'b0;
-      cov_start <= 1'b0;
-      solve_start <= 1'b0;
-      pre_start <= 1'b0;
+      stage_b_pending <= 1'b0;
+      pre_finished <= 1'b0;
       vit_start <= 1'b0;
     end else begin
-      est_start <= state == LAUNCH_ESTIMATE;
-      cov_start <= state == ESTIMATE && est_done;
-      solve_start <= state == COVARIANCE && cov_done;
-      pre_start <= (state == SOLVE || state == WAIT_STAGE_B) && state_next == PREFILTER;
-      vit_start <= (state == PREFILTER || state == WAIT_VITERBI) && state_next == WAIT_HEADER;
+      vit_start <= 1'b0;
+      if (pre_start) begin
+        stage_b_pending <= 1'b1;
+        pre_finished <= 1'b0;
+      end else if (stage_b_pending && (pre_done || pre_finished) && vit_ready) begin
+        stage_b_pending <= 1'b0;
+        pre_finished <= 1'b0;
+        vit_start <= 1'b1;
+      end else if (pre_done) begin
+        pre_finished <= 1'b1;
+      end
     end
   end
 
@@ -213,7 +243,7 @@ module lane_control (
       sts_drop <= 1'b0;
     end else begin
       launched <= vit_start;
-      sts_idle <= state == WAIT_HEADER && vit_idle && !vit_start && !launched;
+      sts_idle <= state == WAIT_HEADER && !stage_b_pending && vit_idle && !vit_start && !launched;
       sts_drop <= beat && smp_last && (state == WAIT_HEADER || state == DISCARD || (state == RECEIVE && sample_count != LAST_SAMPLE));
     end
   end

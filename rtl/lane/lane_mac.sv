@@ -16,6 +16,7 @@ module lane_mac #(
   input  logic [47:0]  rd_data0,
   input  logic [47:0]  rd_data1,
   output logic         cov_done,
+  output logic         pre_issued,
   output logic         pre_done,
   output logic         pf_wen,
   output logic [7:0]   pf_addr,
@@ -127,6 +128,9 @@ module lane_mac #(
   logic [10:0] request_last;
 
   assign request_last = request_product + 11'(MAC_COUNT - 1);
+
+  // the prefilter's last burst-memory read is requested in this cycle
+  assign pre_issued = state == PRE_RUN && request_product + 11'(MAC_COUNT) > 11'(LAST_PRODUCT);
 
   // sequencer and burst memory requests
   always_comb begin
@@ -666,5 +670,10 @@ module lane_mac #(
       end
     end
   end
+
+  // the solver's scale may still settle when the prefilter starts; it must
+  // be final by the first write and hold until the burst's last
+  shift_held: assert property (@(posedge clk) disable iff (!rst_n)
+    symbol != 8'd0 && symbol <= 8'(LAST_SYMBOL) |-> $stable(amount));
 
 endmodule

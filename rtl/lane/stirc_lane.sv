@@ -1,5 +1,12 @@
+// The MAC count is the product's: the 96-carrier product has one MAC a lane,
+// and the 128-carrier derivative's design files define STIRC_MAC_COUNT as 2.
+// The top instantiates the lane without a parameter override.
 module stirc_lane #(
+`ifdef STIRC_MAC_COUNT
+  parameter int MAC_COUNT = `STIRC_MAC_COUNT
+`else
   parameter int MAC_COUNT = 1
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,7 +56,9 @@ module stirc_lane #(
   logic         cov_done;
   logic         solve_start;
   logic         solve_done;
+  logic         weights_ready;
   logic         pre_start;
+  logic         pre_issued;
   logic         pre_done;
   logic         vit_start;
   logic         vit_ready;
@@ -134,7 +143,9 @@ module stirc_lane #(
     .cov_done      (cov_done),
     .solve_start   (solve_start),
     .solve_done    (solve_done),
+    .weights_ready (weights_ready),
     .pre_start     (pre_start),
+    .pre_issued    (pre_issued),
     .pre_done      (pre_done),
     .vit_start     (vit_start),
     .vit_ready     (vit_ready),
@@ -177,6 +188,7 @@ module stirc_lane #(
     .rd_data0  (ant0_dout),
     .rd_data1  (ant1_dout),
     .cov_done  (cov_done),
+    .pre_issued(pre_issued),
     .pre_done  (pre_done),
     .pf_wen    (pf_wen),
     .pf_addr   (pf_wr_addr),
@@ -195,6 +207,7 @@ module stirc_lane #(
     .cov_index (cov_index),
     .cov_data  (cov_data),
     .done      (solve_done),
+    .weights_ready (weights_ready),
     .weights   (weights),
     .shift     (shift),
     .whitened  (whitened)
@@ -232,6 +245,11 @@ module stirc_lane #(
   assign burst_men = burst_wen || est_rd_en || mac_rd_en;
   assign burst_ren = est_rd_en || mac_rd_en;
   assign burst_mem_addr = burst_addr | est_rd_addr | mac_rd_addr;
+
+  // The burst memories have one port, addressed by the OR of the requests,
+  // so no two requests may share a cycle.
+  burst_port_exclusive: assert property (@(posedge clk) disable iff (!lane_rst_n)
+    !(burst_wen && (est_rd_en || mac_rd_en)) && !(est_rd_en && mac_rd_en));
   assign pref_men = pf_wen || pf_ren;
   assign pref_addr = pf_wr_addr | pf_rd_addr;
 
