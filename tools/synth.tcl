@@ -27,11 +27,16 @@ set_dont_use -quiet {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner* sg13g2_sighold
 set_register_policy keep
 set_keep_registers
 
+# the file list: the product's defines as '-D NAME=VALUE' lines, then the sources
 set sources {}
+set defines {}
 set list [open $::env(SYNTH_FILES)]
 foreach line [split [read $list] "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend sources [string trim $line]
+  set line [string trim $line]
+  if {[regexp {^-D\s*(\S+)$} $line -> define]} {
+    lappend defines -define $define
+  } elseif {$line ne ""} {
+    lappend sources $line
   }
 }
 close $list
@@ -46,7 +51,7 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     lappend boxes -blackbox $module
   }
 }
-read_rtl -top $top {*}$parameters {*}$boxes {*}$sources
+read_rtl -top $top {*}$defines {*}$parameters {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
