@@ -1,0 +1,7 @@
+include = ["signoff/stirc128_lane.limits.toml", "signoff/lane_common.toml"]
+design = "designs/stirc128_lane.json"
+
+[files]
+synth = "build/stirc128/stirc_lane/synth/stirc_lane.v"
+def = "build/stirc128/stirc_lane/flow/results/ihp-sg13g2/stirc_lane/base/6_final.def"
+gds = "build/stirc128/stirc_lane/flow/results/ihp-sg13g2/stirc_lane/base/6_final.gds"

@@ -1,0 +1,97 @@
+# The top's modes, macro, inserted ports, allowances and crossings, which both
+# products' tops share; each product's top configuration includes this file
+# and names its lane's views and layout in [vars].
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stirc/func.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/stirc/jtag.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/stirc/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stirc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/stirc/capture.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "stirc_lane"
+lef = "$lane_views/stirc_lane.lef"
+gds = "$lane_views/stirc_lane.gds"
+lib = { slow = "$lane_views/stirc_lane_slow.lib", typical = "$lane_views/stirc_lane_typ.lib", fast = "$lane_views/stirc_lane_fast.lib" }
+# the product's lane sign-off, which must pass on the same GDS and RTL
+report = "$lane_report"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain leaves a lane for the top's flops (on clk) and where it passes from ring flops to core flops (on the ring clock); each passes data on the falling edge of the clock of the flop before it, and its reset is tied off"
+
+# crossings between the core, ring and TAP domains
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+reason = "the core reset is asserted asynchronously and released through the two-flop synchronizer u_rst_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.stage1", "u_rst_ring.stage2"]
+reason = "the ring reset is asserted asynchronously and released through the two-flop synchronizer u_rst_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage2"]
+reason = "the synchronized core reset clears u_ring.u_core_sync at once, and the ring domain sees its release two ring cycles later, so that the ring node answers accesses with an error status while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_regs.ack", "u_bist.done", "u_tap.start_q"]
+reason = "the ring request and acknowledge toggles and the BIST start and done flags each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_addr", "u_ring.req_op", "u_ring.req_data"]
+reason = "the request fields are set in the ring domain before the request toggles and hold until the acknowledge is seen there, and the core reads them only when u_regs.u_req_sync shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ans_data", "u_regs.ans_status"]
+reason = "the answer is set in the core domain before the acknowledge toggles and holds until the next request, and the ring node takes it only when u_ring.u_ack_sync shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail", "u_bist.passed"]
+reason = "the BIST flags are set before done rises and hold until the next start, and the TAP captures them only once u_tap.u_done_sync shows done"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "TRST resets and releases the TAP controller and instruction register directly, as IEEE 1149.1 expects, because a synchronizer would swallow the first TCK edges; TMS is held high while TRST rises, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in the scan modes scan_mode bypasses the reset synchronizers, so rst_n and ring_rst_n reach every register as tester inputs, timed against clk like the other scan inputs"
