@@ -170,10 +170,43 @@ proc trace_chain {net expected_end} {
   }
 }
 
+# a setting of the level's flow configuration, following its includes of
+# other configurations (named from a folder variable, as $(DIR)../x/config.mk)
+proc config_lines {file} {
+  set lines {}
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^include \$\([A-Za-z0-9_]+\)(\S+/config\.mk)$} $line -> relative]} {
+      lappend lines {*}[config_lines [file join [file dirname $file] $relative]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $in
+  return $lines
+}
+
 proc routing_layer {name} {
-  set value [exec sh -c "grep -E '^export $name *=' $::env(CHECK_CONFIG) | tail -1 | sed 's/.*= *//'"]
+  set value ""
+  foreach line [config_lines $::env(CHECK_CONFIG)] {
+    if {[regexp "^export $name *= *(.*)\$" $line -> found]} {
+      set value $found
+    }
+  }
   return [string trim $value]
 }
+
+# the product's outline terms (its outline.mk, in the environment)
+foreach term {LANE_GROWTH STIRC_CHANNEL_UM STIRC_COLUMNS_UM STIRC_STRIP_UM STIRC_ASPECT} {
+  if {![info exists ::env($term)]} {
+    check 0 "outline term $term given"
+    set ::env($term) 0
+  }
+}
+set aspect $::env(STIRC_ASPECT)
+set channel_term $::env(STIRC_CHANNEL_UM)
+set columns_term $::env(STIRC_COLUMNS_UM)
+set strip_term $::env(STIRC_STRIP_UM)
 
 if {$level eq "lane"} {
   set target $::env(CHECK_UTILIZATION)
@@ -214,6 +247,16 @@ if {$level eq "lane"} {
     }
     check $covered "$name has a 20 um keep-out on its pin side"
   }
+
+  # The lane's outline is the one that fits the top: core width W and height
+  # H with W = aspect (4 H + 3 channel + strip) - columns, up to the snapping
+  # of the height to whole rows (aspect x 4 rows of width) and of the width to sites.
+  set core_width [um [$core dx]]
+  set core_height [um [$core dy]]
+  set fitted [expr {$aspect * (4 * $core_height + 3 * $channel_term + $strip_term) - $columns_term}]
+  check [expr {abs($core_width - $fitted) <= 4 * $aspect * 3.78 + 0.48}] \
+    [format "lane core %.1f x %.1f um fits the top's terms (width %.1f from the height, within %.1f)" \
+      $core_width $core_height $fitted [expr {4 * $aspect * 3.78 + 0.48}]]
 
   check_pins "smp_*" west
   check_pins "bist_*" west
@@ -336,8 +379,8 @@ if {$level eq "lane"} {
   check [expr {$worst_hop > 0.0 && $worst_hop <= 150.0}] \
     [format "no scan hop over 150 um (longest %.1f um, %s)" $worst_hop $worst_pair]
 } else {
-  check [expr {abs($die_width / $die_height - 1.6) <= 0.02}] \
-    [format "die aspect %.3f within 1.6 +- 0.02" [expr {$die_width / $die_height}]]
+  check [expr {abs($die_width / $die_height - $aspect) <= 0.02}] \
+    [format "die aspect %.3f within %s +- 0.02" [expr {$die_width / $die_height}] $aspect]
 
   # lanes stacked north to south in one column, u_lane0 at the south, channels at most 25 um
   set lanes {}
@@ -354,7 +397,41 @@ if {$level eq "lane"} {
     set above [[lindex $lanes $index] getBBox]
     set channel [um [expr {[$above yMin] - [$below yMax]}]]
     check [expr {$channel > 0 && $channel <= 25.0}] [format "channel under u_lane%d %.1f um (at most 25)" $index $channel]
+    check [expr {abs($channel - $channel_term) < 0.01}] \
+      [format "channel under u_lane%d %.1f um as the outline term %s um" $index $channel $channel_term]
     check [expr {[$above xMin] == [$below xMin]}] "u_lane$index in the column of u_lane0"
+  }
+
+  # The die is the one that the lane's outline and the terms give: width lane
+  # + columns and height four lanes + three channels + the south strip, the
+  # shorter side lengthened to the aspect, then snapped to whole rows (the
+  # height) and sites (the width). A column or strip wider than that shows here.
+  if {[llength $lanes] == 4} {
+    set lane_box [[lindex $lanes 0] getBBox]
+    set lane_width [um [$lane_box dx]]
+    set lane_height [um [$lane_box dy]]
+    set width [expr {$lane_width + $columns_term}]
+    set height [expr {4 * $lane_height + 3 * $channel_term + $strip_term}]
+    if {$width > $aspect * $height} {
+      set height [expr {$width / $aspect}]
+    }
+    check [expr {$die_height >= $height - 0.01 && $die_height <= $height + 3.78 + 0.01}] \
+      [format "die height %.2f um from the lane and the terms (%.2f, up to one row more)" $die_height $height]
+    check [expr {abs($die_width - $aspect * $die_height) <= 0.48}] \
+      [format "die width %.2f um is the aspect times the height (%.2f, within a site)" $die_width [expr {$aspect * $die_height}]]
+    set west [um [expr {[$lane_box xMin] - [$die xMin]}]]
+    set east [um [expr {[$die xMax] - [$lane_box xMax]}]]
+    set strip [um [expr {[$lane_box yMin] - [$die yMin]}]]
+    set north [um [expr {[$die yMax] - [[[lindex $lanes 3] getBBox] yMax]}]]
+    puts [format "columns west %.1f east %.1f um, south strip %.1f um, north margin %.1f um" $west $east $strip $north]
+    check [expr {$west + $east >= $columns_term && abs($west - $east) <= 120.0}] \
+      [format "columns west %.1f and east %.1f um: together at least %s, the lanes centred to the 60 um strap pitch" \
+        $west $east $columns_term]
+    # the strip term is all the height beside the lanes and channels: the
+    # south strip and the margin above the lanes, which sit at the core's north edge
+    check [expr {$strip + $north >= $strip_term && $north <= 25.0}] \
+      [format "south strip %.1f um and north margin %.1f um: together at least %s, the margin at most 25" \
+        $strip $north $strip_term]
   }
 
   check_pins "smp_*" west

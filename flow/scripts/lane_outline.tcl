@@ -1,9 +1,10 @@
 # lane outline from the netlist's area at the partition utilization
 #
 # Every flop is counted at the area of its scan twin, which replaces it after
-# the floorplan. The aspect keeps the die 1.6:1 with four lanes stacked north to
-# south: die width = lane width + 390 um of top columns, die height = four
-# lanes + three 20 um channels + a 160 um south strip.
+# the floorplan. The aspect keeps the die at STIRC_ASPECT (1.6:1) with four
+# lanes stacked north to south: die width = lane width + STIRC_COLUMNS_UM of top
+# columns, die height = four lanes + three channels of STIRC_CHANNEL_UM + a
+# south strip of STIRC_STRIP_UM (the product's outline terms).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,13 +35,14 @@ foreach inst [$block getInsts] {
 # at synthesis to 55.2% placed and 56.6% routed. The standard cells are
 # counted with 4.5% more area, so that the outline sits about a point and a
 # half below the target at synthesis and as far above it once routed.
-set growth 1.045
+set growth $::env(LANE_GROWTH)
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
 
-# W = 1.6 * (4 H + 3 * 20 + 160) - 390 and W * H = core area
-set slope 6.4
-set offset [expr {1.6 * (3 * 20.0 + 160.0) - 390.0}]
+# W = aspect * (4 H + 3 * channel + strip) - columns and W * H = core area
+set aspect $::env(STIRC_ASPECT)
+set slope [expr {4.0 * $aspect}]
+set offset [expr {$aspect * (3 * $::env(STIRC_CHANNEL_UM) + $::env(STIRC_STRIP_UM)) - $::env(STIRC_COLUMNS_UM)}]
 set height [expr {(-$offset + sqrt($offset * $offset + 4.0 * $slope * $core_area)) / (2.0 * $slope)}]
 set width [expr {$core_area / $height}]
 

@@ -1,5 +1,6 @@
-# lanes in one column, u_lane0 at the south, 20 um apart, centred between the
-# west and east columns and above the south strip
+# lanes in one column, u_lane0 at the south, STIRC_CHANNEL_UM apart (the
+# product's outline term), centred between the west and east columns and above
+# the south strip
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +20,7 @@ if {[llength $lanes] != 4} {
 set master [[lindex $lanes 0 1] getMaster]
 set lane_width [$master getWidth]
 set lane_height [$master getHeight]
-set channel [expr {round(20.0 * $dbu)}]
+set channel [expr {round($::env(STIRC_CHANNEL_UM) * $dbu)}]
 set stack [expr {4 * $lane_height + 3 * $channel}]
 
 # The lane's TopMetal1 supply straps repeat every 60 um, and the top's own

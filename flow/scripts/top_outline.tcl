@@ -1,5 +1,7 @@
-# die from the lane's outline: four lanes in one column with 20 um channels,
-# a west and an east column of top logic and a south strip, 1.6:1 overall
+# die from the lane's outline: four lanes in one column with channels of
+# STIRC_CHANNEL_UM, a west and an east column of top logic of STIRC_COLUMNS_UM in
+# all and a south strip of STIRC_STRIP_UM, at STIRC_ASPECT overall (the
+# product's outline terms)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,10 +19,10 @@ if {$lane_master eq ""} {
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 
-set channel 20.0
-set columns 390.0
-set strip 160.0
-set aspect 1.6
+set channel [expr {double($::env(STIRC_CHANNEL_UM))}]
+set columns [expr {double($::env(STIRC_COLUMNS_UM))}]
+set strip [expr {double($::env(STIRC_STRIP_UM))}]
+set aspect [expr {double($::env(STIRC_ASPECT))}]
 
 set width [expr {$lane_width + $columns}]
 set height [expr {4 * $lane_height + 3 * $channel + $strip}]

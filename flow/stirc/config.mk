@@ -30,8 +30,11 @@ export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fas
 export NUM_CORES ?= 8
 
 # floorplan
-# The outline script sizes the die from the lane's outline, and the macro
-# script places the lanes and the regions of the top's own logic.
+# The outline script sizes the die from the lane's outline and the product's
+# outline terms, and the macro script places the lanes and the regions of the
+# top's own logic.
+STIRC_OUTLINE ?= $(TOP_CONFIG_DIR)outline.mk
+include $(STIRC_OUTLINE)
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
 export MAKE_TRACKS = $(TOP_SCRIPTS)/lane_tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl

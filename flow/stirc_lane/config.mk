@@ -31,8 +31,10 @@ export NUM_CORES ?= 8
 
 # floorplan
 # The outline script replaces this target by a die and core of its own, sized
-# from the netlist's cell and macro area.
+# from the netlist's cell and macro area and the product's outline terms.
 export CORE_UTILIZATION = 53
+STIRC_OUTLINE ?= $(LANE_CONFIG_DIR)../stirc/outline.mk
+include $(STIRC_OUTLINE)
 export PRE_FLOORPLAN_TCL = $(LANE_SCRIPTS)/lane_outline.tcl
 export MAKE_TRACKS = $(LANE_SCRIPTS)/lane_tracks.tcl
 export POST_FLOORPLAN_TCL = $(LANE_SCRIPTS)/scan_swap.tcl
