@@ -15,13 +15,43 @@ SHELL := /bin/bash
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; \
   elif [ ! -e build ]; then mkdir -p build; fi)
 
+# products: stirc, the 96-carrier product, with one MAC a lane, and
+# stirc128, the 128-carrier derivative, with two. Both are built from the same
+# RTL, constraints and scripts; a product's design files set its defines and
+# its flow configurations its outline. `make PRODUCT=stirc128 ...` builds the
+# derivative under build/stirc128.
+PRODUCT ?= stirc
+PRODUCTS := stirc stirc128
+ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
+$(error PRODUCT is one of $(PRODUCTS))
+endif
+LANE_NAME := $(PRODUCT)_lane
+TOP_NAME := $(PRODUCT)
+LANE_DESIGN := designs/$(LANE_NAME).json
+TOP_DESIGN := designs/$(TOP_NAME).json
+
+ifeq ($(PRODUCT),stirc)
 OUT ?= build
+else
+OUT ?= build/$(PRODUCT)
+endif
 NUM_CORES ?= 8
 MAC_COUNTS ?= 1 2 3
 
+# the product's RTL defines, from its lane design file
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1])).get("defines", []))' $(LANE_DESIGN))
+ifneq ($(RTL_DEFINES),$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1])).get("defines", []))' $(TOP_DESIGN)))
+$(error $(LANE_DESIGN) and $(TOP_DESIGN) set different defines)
+endif
+
+# the product's outline terms, for the outline scripts and the floorplan check
+include flow/$(PRODUCT)/outline.mk
+
 LANE_BUILD := $(abspath $(OUT))/stirc_lane
 LANE_SYNTH := $(LANE_BUILD)/synth
-LANE_CONFIG := $(abspath flow/stirc_lane/config.mk)
+LANE_CONFIG := $(abspath flow/$(LANE_NAME)/config.mk)
+# a derivative's configuration includes the product's, so both count
+LANE_CONFIG_FILES := $(sort $(LANE_CONFIG) $(abspath flow/stirc_lane/config.mk))
 LANE_WORK := $(LANE_BUILD)/flow
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/stirc_lane/base
 LANE_STAMPS := $(LANE_BUILD)/stamps
@@ -80,15 +110,16 @@ $(LANE_SYNTH)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(LANE_STAMPS)/synth.sum: $(LANE_SYNTH)/files.f $(LANE_SDC) FORCE
-	$(call content_stamp,$(LANE_RTL) $(LANE_SDC_FILES) $(TOOLS_DIR)/synth.tcl,"$(SYNTH_EXE) $(SYNTH_THREADS) $(SRAM_MACROS)")
+	$(call content_stamp,$(LANE_RTL) $(LANE_SDC_FILES) $(TOOLS_DIR)/synth.tcl,"$(SYNTH_EXE) $(SYNTH_THREADS) $(SRAM_MACROS) $(RTL_DEFINES)")
 
 # A copy of the sources is synthesized, so that the equivalence check reads
-# exactly the RTL that the netlist came from.
+# exactly the RTL that the netlist came from. The product's defines head the
+# file list.
 define rtl_snapshot
 	rm -rf $(1)/sources
 	mkdir -p $(1)/sources
 	cp --parents $$(cat $(2)) $(1)/sources/
-	sed 's|^|$(1)/sources/|' $(2) > $(1)/sources.f
+	{ for define in $(RTL_DEFINES); do echo "-D $$define"; done; sed 's|^|$(1)/sources/|' $(2); } > $(1)/sources.f
 endef
 
 $(LANE_SYNTH)/stirc_lane.v: $(LANE_STAMPS)/synth.sum
@@ -108,7 +139,7 @@ synth: synth-lane synth-top
 # by the flow's own do- targets when its stamp changes.
 define flow_stage
 $(LANE_STAMPS)/$(1).sum: $(2) FORCE
-	$$(call content_stamp,$(2) $(LANE_CONFIG),$(FLOW_SETTINGS))
+	$$(call content_stamp,$(2) $(LANE_CONFIG_FILES),$(FLOW_SETTINGS))
 
 $(LANE_RESULTS)/$(1).odb: $(LANE_STAMPS)/$(1).sum
 	$$(ORFS) $(3)
@@ -121,7 +152,7 @@ $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/1_synth.sum
 	$(ORFS) do-1_synth
 
 $(LANE_STAMPS)/1_synth.sum: $(LANE_SYNTH)/stirc_lane.v $(LANE_SDC) FORCE
-	$(call content_stamp,$(LANE_SYNTH)/stirc_lane.v $(LANE_SDC_FILES) $(LANE_CONFIG),$(FLOW_SETTINGS))
+	$(call content_stamp,$(LANE_SYNTH)/stirc_lane.v $(LANE_SDC_FILES) $(LANE_CONFIG_FILES),$(FLOW_SETTINGS))
 
 $(eval $(call flow_stage,2_1_floorplan,$(LANE_RESULTS)/1_synth.odb \
   $(LANE_SCRIPTS)/lane_outline.tcl $(LANE_SCRIPTS)/lane_tracks.tcl $(LANE_SCRIPTS)/scan_swap.tcl,do-2_1_floorplan))
@@ -216,7 +247,7 @@ checks-lane: $(LANE_BUILD)/checks/global.pass $(LANE_BUILD)/checks/detailed.pass
   $(LANE_BUILD)/checks/floorplan_3_5_place_dp.pass
 
 # floorplan and scan targets of a stage's database
-$(LANE_BUILD)/checks/floorplan_%.pass: $(LANE_RESULTS)/%.odb $(LANE_SCRIPTS)/check_floorplan.tcl $(LANE_CONFIG)
+$(LANE_BUILD)/checks/floorplan_%.pass: $(LANE_RESULTS)/%.odb $(LANE_SCRIPTS)/check_floorplan.tcl $(LANE_CONFIG_FILES)
 	@mkdir -p $(dir $@)
 	rm -f $@
 	CHECK_DB=$< CHECK_LEVEL=lane CHECK_CONFIG=$(LANE_CONFIG) CHECK_UTILIZATION=53 \

@@ -4,7 +4,8 @@
 # CI runs alone on the machine, so the mutant runs take most of its cores
 CI_JOBS ?= 12
 
-CI_STEPS = ci-function-lane ci-function-top ci-lane ci-floorplan-lane ci-early-lane ci-early-top ci-bist-fault ci-unit
+CI_STEPS = ci-function-lane ci-function-top ci-function-derivative ci-lane ci-floorplan-lane ci-early-lane ci-early-top \
+  ci-bist-fault ci-unit
 
 .PHONY: ci $(CI_STEPS)
 
@@ -18,12 +19,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# RTL, bench and mutants at both levels
+# RTL, bench and mutants at both levels of the product
 ci-function-lane:
-	signoff run signoff/stirc_lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_lane -j $(CI_JOBS)
+	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_lane -j $(CI_JOBS)
 
 ci-function-top:
-	signoff run signoff/stirc.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_top -j $(CI_JOBS)
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci/function_top -j $(CI_JOBS)
+
+# the 128-carrier derivative's design, bench and coverage at both levels, with
+# its two MACs; its mutants and layout are left to make signoff
+ci-function-derivative:
+	signoff run signoff/stirc128_lane.toml --only lock,design,bench,coverage --out $(OUT)/ci/function_lane128 -j $(CI_JOBS)
+	signoff run signoff/stirc128.toml --only lock,design,bench,coverage --out $(OUT)/ci/function_top128 -j $(CI_JOBS)
 
 # the placed lane held to the floorplan and scan targets
 ci-floorplan-lane: $(LANE_RESULTS)/3_3_place_gp.odb
@@ -32,10 +39,10 @@ ci-floorplan-lane: $(LANE_RESULTS)/3_3_place_gp.odb
 
 # constraints and taps before routing: the lane on its placed DEF, the top on its netlist
 ci-early-lane: $(LANE_BUILD)/3_3_place_gp.def
-	signoff run signoff/stirc_lane.toml --early $< --out $(OUT)/ci/early_lane -j 4
+	signoff run signoff/$(LANE_NAME).toml --early $< --out $(OUT)/ci/early_lane -j 4
 
 ci-early-top: $(TOP_SYNTH)/stirc.v
-	signoff run signoff/stirc.toml --early $< --out $(OUT)/ci/early_top -j 4
+	signoff run signoff/$(TOP_NAME).toml --early $< --out $(OUT)/ci/early_top -j 4
 
 # BIST finds a stuck-at cell planted in a copy of the memory model
 ci-bist-fault:
@@ -44,37 +51,50 @@ ci-bist-fault:
 # the unit testbenches
 ci-unit: unit
 
-# the whole rebuild to GDS, the sign-off command at both levels, then as a
-# release, the project's own checks and the hand-off views; each step runs
-# even when an earlier one fails
+# the whole rebuild to GDS of both products, side by side: for each, the
+# sign-off command at both levels, then as a release, the project's own checks
+# and the hand-off views; each step runs even when an earlier one fails. Each
+# product's log is $(SIGNOFF_LOG_DIR)/PRODUCT.log.
 SIGNOFF_STEPS = signoff-lane signoff-top release-lane release-top checks-flat checks-lane \
   check-chains-top floorplan-top-final gate views
+SIGNOFF_LOG_DIR ?= build/logs
+SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-product $(SIGNOFF_STEPS)
 
 signoff:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory PRODUCT=$$product CI_JOBS=$(SIGNOFF_JOBS) signoff-product \
+	    > $(SIGNOFF_LOG_DIR)/$$product.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for product in $(PRODUCTS); do echo "== $$product"; tail -n 1 $(SIGNOFF_LOG_DIR)/$$product.log; done; \
+	test $$failed -eq 0
+
+signoff-product:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
+	  echo "== $(PRODUCT) $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "sign-off step failed: $$step"; fi; \
+	  else failed=$$((failed + 1)); echo "sign-off step failed: $(PRODUCT) $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$(PRODUCT): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-lane: lane views-lane
-	signoff run signoff/stirc_lane.toml -j $(CI_JOBS)
+	signoff run signoff/$(LANE_NAME).toml -j $(CI_JOBS)
 
 signoff-top: gds-top
-	signoff run signoff/stirc.toml -j $(CI_JOBS)
+	signoff run signoff/$(TOP_NAME).toml -j $(CI_JOBS)
 
 # A release allows nothing open and leaves out extra benches; the top's
 # release reads the lane's report of the step above.
 release-lane: lane views-lane
-	signoff run signoff/stirc_lane.toml --release --out $(OUT)/release/stirc_lane -j $(CI_JOBS)
+	signoff run signoff/$(LANE_NAME).toml --release --out $(OUT)/release/stirc_lane -j $(CI_JOBS)
 
 release-top: gds-top
-	signoff run signoff/stirc.toml --release --out $(OUT)/release/stirc -j $(CI_JOBS)
+	signoff run signoff/$(TOP_NAME).toml --release --out $(OUT)/release/stirc -j $(CI_JOBS)
 
 floorplan-top-final: $(TOP_RESULTS)/6_final.odb
 	CHECK_DB=$< CHECK_LEVEL=top CHECK_CONFIG=$(TOP_CONFIG) CHECK_UTILIZATION=53 \

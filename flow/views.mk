@@ -1,5 +1,9 @@
 # hand-off views of the lane and the top, from their final routed databases
 #
+# Each product's views lie in its own build folder, and their Liberty libraries
+# carry the product's name (stirc_lane_slow, stirc128_lane_slow); the cells
+# are stirc_lane and stirc in both.
+#
 # Included after the lane's and the top's parts of the Makefile, whose result
 # folders it reads. Every router session takes VIEWS_THREADS threads.
 #
@@ -72,7 +76,7 @@ $(VIEWS_BUILD)/$(1)/$(1)_fast.spef: $(VIEWS_BUILD)/$(1)/$(1)_slow.spef
 $(foreach c,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(1)/$(1)_$(c).lib): $(VIEWS_BUILD)/$(1)/$(1)_%.lib: \
     $(VIEWS_BUILD)/$(1)/database.sum $(VIEWS_BUILD)/$(1)/$(1)_slow.spef flow/scripts/views_timing.tcl $(wildcard constraints/$(1)/*.sdc)
 	VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$(call views_libs_$(1),$$*)" VIEW_SPEF=$(VIEWS_BUILD)/$(1)/$(1)_slow.spef \
-	  VIEW_SDC=$(abspath constraints/$(1)/func.sdc) TIMING_VIEW=1 VIEW_LIBRARY=$(1)_$$* VIEW_LIB=$$@ \
+	  VIEW_SDC=$(abspath constraints/$(1)/func.sdc) TIMING_VIEW=1 VIEW_LIBRARY=$(subst stirc,$(PRODUCT),$(1))_$$* VIEW_LIB=$$@ \
 	  $$(call route_script,flow/scripts/views_timing.tcl,$(VIEWS_BUILD)/$(1)/timing_$$*.log) > /dev/null
 
 # one file a mode, flat, as the mode's constraints apply to this layout

@@ -7,7 +7,8 @@
 TOP_BUILD := $(abspath $(OUT))/stirc
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_STAMPS := $(TOP_BUILD)/stamps
-TOP_CONFIG := $(abspath flow/stirc/config.mk)
+TOP_CONFIG := $(abspath flow/$(TOP_NAME)/config.mk)
+TOP_CONFIG_FILES := $(sort $(TOP_CONFIG) $(abspath flow/stirc/config.mk))
 TOP_WORK := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/stirc/base
 TOP_SCRIPTS := flow/scripts
@@ -32,7 +33,7 @@ $(TOP_SYNTH)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(TOP_STAMPS)/synth.sum: $(TOP_SYNTH)/files.f FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl,"$(SYNTH_EXE) $(SYNTH_THREADS) $(SRAM_MACROS)")
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl,"$(SYNTH_EXE) $(SYNTH_THREADS) $(SRAM_MACROS) $(RTL_DEFINES)")
 
 $(TOP_SYNTH)/stirc.v: $(TOP_STAMPS)/synth.sum
 	$(call rtl_snapshot,$(TOP_SYNTH),$(TOP_SYNTH)/files.f)
@@ -46,14 +47,14 @@ synth-top: $(TOP_SYNTH)/stirc.v
 # $(call top_stage,STAGE,INPUTS,ORFS_TARGETS)
 define top_stage
 $(TOP_STAMPS)/$(1).sum: $(2) FORCE
-	$$(call content_stamp,$(2) $(TOP_CONFIG),$(FLOW_SETTINGS) "$(3)")
+	$$(call content_stamp,$(2) $(TOP_CONFIG_FILES),$(FLOW_SETTINGS) "$(3)")
 
 $(TOP_RESULTS)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	$$(TOP_ORFS) $(3)
 endef
 
 $(TOP_STAMPS)/1_synth.sum: $(TOP_SYNTH)/stirc.v $(TOP_LANE_VIEWS) FORCE
-	$(call content_stamp,$(TOP_SYNTH)/stirc.v $(TOP_LANE_VIEWS) $(TOP_SDC_FILES) $(TOP_CONFIG),$(FLOW_SETTINGS))
+	$(call content_stamp,$(TOP_SYNTH)/stirc.v $(TOP_LANE_VIEWS) $(TOP_SDC_FILES) $(TOP_CONFIG_FILES),$(FLOW_SETTINGS))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/1_synth.sum
 	@mkdir -p $(TOP_RESULTS)

@@ -5,7 +5,8 @@ import pathlib
 import re
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-COMMITTED = ROOT / "tests" / "defs"
+# the product's committed definitions: tests/defs, or a derivative's folder below it
+COMMITTED = ROOT / os.environ.get("GATE_COMMITTED_DEFS", "tests/defs")
 
 CHAIN_FILES = {"stirc_lane": "stirc_lane_chains.def", "stirc": "stirc_chains.def"}
 BIST_FILE = "stirc_bist.def"

@@ -3,7 +3,8 @@
 # Each runs on whatever netlists the flow left last; GATE_LANE_NETLIST and
 # GATE_TOP_NETLIST take others. The simulators' and synthesis' commands come
 # from tools/tools.mk, and every check fails without them. The checks read
-# the committed test definitions in tests/defs, or those in GATE_DEFS.
+# the product's committed test definitions (tests/defs, and tests/defs/stirc128
+# for the derivative), or those in GATE_DEFS.
 
 GATE_CHECKS := gate-bist gate-bist-fault gate-bist-bench gate-bist-two-state gate-scan gate-known gate-known-netlist \
   test-defs-check
@@ -14,6 +15,18 @@ export GATE_SIMULATOR = $(FOUR_STATE_SIM)
 export GATE_TWO_STATE_SIM = $(TWO_STATE_SIM)
 export GATE_CELL_MODELS = $(CELL_MODELS)
 export GATE_BUILD = $(abspath $(OUT))/gate
+
+# the product's netlists, design file, defines and committed definitions
+export GATE_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+export GATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+export GATE_DESIGN := $(TOP_DESIGN)
+export GATE_LIMITS := signoff/$(TOP_NAME).limits.toml
+export GATE_RTL_DEFINES := $(RTL_DEFINES)
+ifeq ($(PRODUCT),stirc)
+export GATE_COMMITTED_DEFS := tests/defs
+else
+export GATE_COMMITTED_DEFS := tests/defs/$(PRODUCT)
+endif
 
 gate: $(GATE_CHECKS)
 

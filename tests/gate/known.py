@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -23,7 +24,7 @@ def main():
     folder = netlists.BUILD / args.name
     folder.mkdir(parents=True, exist_ok=True)
     print(f"commit {netlists.commit()}")
-    design = json.loads((netlists.ROOT / "designs" / "stirc.json").read_text())
+    design = json.loads((netlists.ROOT / os.environ.get("GATE_DESIGN", "designs/stirc.json")).read_text())
     design_files = [netlists.CLOCK_GATE_MODEL, *(netlists.ROOT / name for name in design["files"])]
 
     if args.drop:

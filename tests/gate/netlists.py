@@ -133,7 +133,8 @@ def simulate(folder, sources, top, plusargs, timeout):
     folder.mkdir(parents=True, exist_ok=True)
     files = folder / "files.f"
     words = command("GATE_SIMULATOR", files=files, top=top) + plusargs
-    lines = ["+define+FUNCTIONAL", f"+incdir+{ROOT / 'tests' / 'gate'}", f"+incdir+{folder}", *map(str, sources)]
+    defines = [f"+define+{define}" for define in os.environ.get("GATE_RTL_DEFINES", "").split()]
+    lines = ["+define+FUNCTIONAL", *defines, f"+incdir+{ROOT / 'tests' / 'gate'}", f"+incdir+{folder}", *map(str, sources)]
     files.write_text("".join(f"{line}\n" for line in lines))
     log = folder / "run.log"
     started = time.time()

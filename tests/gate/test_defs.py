@@ -4,6 +4,7 @@
 import argparse
 import filecmp
 import fnmatch
+import os
 import pathlib
 import re
 import subprocess
@@ -15,7 +16,7 @@ import netlists
 
 GENERATOR = "tests/gate/test_defs.py"
 TAP_RTL = defs.ROOT / "rtl" / "top" / "stirc_tap.sv"
-LIMITS = defs.ROOT / "signoff" / "stirc.limits.toml"
+LIMITS = defs.ROOT / os.environ.get("GATE_LIMITS", "signoff/stirc.limits.toml")
 CONSTRAINTS = defs.ROOT / "constraints" / "stirc"
 
 # the lane's fail flags, lowest bit first, and the memory that sets each
