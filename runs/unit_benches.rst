@@ -243,3 +243,62 @@ merger that starts at the lane served differs only when that lane offers a
 new burst together with others to an idle merger, because at the end of a
 burst the merger leaves the lane that sent it out of the choice. The 29 such
 decisions of the phase are what catch it.
+
+Stage A sequencing checks
+-------------------------
+
+The lane's stage A now starts each unit on its predecessor's done and takes
+the next burst's header once the prefilter has requested its last
+burst-memory read, which the MAC array flags on ``pre_issued``.
+``lane_mac_tb`` connects that output and fails a prefilter run unless
+``pre_issued`` is high for exactly one cycle, the cycle before the run's last
+``rd_en`` (a read is requested one cycle ahead of its ``rd_en``), and before
+``pre_done``. It also fails on ``pre_issued`` outside a prefilter run,
+covariance runs included, and unless all 54 prefilter runs were judged.
+
+Three copies of the MAC array were built and run as ``make unit`` does, each
+at MAC counts 1, 2 and 3. Every one of the nine runs ended in ``BENCH FAIL``,
+and the real RTL passes at all three counts.
+
+========================================= ======================================================
+``pre_issued`` in the copy                first error
+========================================= ======================================================
+one cycle early                           ``pre_issued high for 1 cycles, last at cycle 943,
+                                          last read at 945`` (MAC count 2), 54 errors
+one cycle late (registered)               ``last at cycle 945, last read at 945`` (MAC count 2),
+                                          54 errors
+without its ``state == PRE_RUN`` term     ``pre_issued high for 8 cycles``, then
+                                          ``pre_issued during the covariance``
+========================================= ======================================================
+
+The two assertions added with this sequencing were each seen to fire on a
+copy of the lane RTL. The lane bench was built by Verilator with the kit's
+memory models, the clock gate model, ``PORTABLE_BENCH`` and the lane's design
+files, once with ``STIRC_MAC_COUNT`` set to 2 and once without it (one MAC),
+and run with ``+run=normal``.
+
+``shift_held`` was tested with a solver whose ``weights_ready`` is also true
+in ``PHASE_SUM``, so the prefilter starts before the scale settles.
+``burst_port_exclusive`` was tested with a MAC array whose ``pre_issued``
+comes two cycles early, so the sequencer takes the next header two cycles
+before the prefilter's last read request.
+
+================================ ========= ===============================================================
+copy                             MAC count result of ``+run=normal``
+================================ ========= ===============================================================
+unchanged                        1         pass, 2,484 cycles a burst, latency 2,829
+unchanged                        2         pass, 1,576 cycles a burst, latency 1,921
+``weights_ready`` in PHASE_SUM   1, 2      ``Assertion failed in stirc_lane_tb.dut.u_mac.shift_held``
+header two cycles early          1, 2      ``Assertion failed in stirc_lane_tb.dut.burst_port_exclusive``
+header one cycle early           1, 2      pass, 2,483 and 1,575 cycles a burst
+================================ ========= ===============================================================
+
+Each failing run stopped at the first failed assertion with exit status 1.
+A header taken only one cycle early does not collide, because the header beat
+writes nothing and the first sample is written two cycles after the header is
+taken, by which time the last read has been issued. That copy was run with
+``+run=normal`` only, and none of the copies was run with the lane bench's
+other runs.
+
+With the check added, ``make unit`` passes 20 of 20 runs (22 s with three
+build jobs).

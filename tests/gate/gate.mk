@@ -24,8 +24,10 @@ export GATE_LIMITS := signoff/$(TOP_NAME).limits.toml
 export GATE_RTL_DEFINES := $(RTL_DEFINES)
 ifeq ($(PRODUCT),stirc)
 export GATE_COMMITTED_DEFS := tests/defs
+export GATE_REWRITE := make test-defs
 else
 export GATE_COMMITTED_DEFS := tests/defs/$(PRODUCT)
+export GATE_REWRITE := make PRODUCT=$(PRODUCT) test-defs
 endif
 
 gate: $(GATE_CHECKS)

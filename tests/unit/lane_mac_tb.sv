@@ -20,6 +20,7 @@ module lane_mac_tb #(
   logic [47:0]  rd_data0;
   logic [47:0]  rd_data1;
   logic         cov_done;
+  logic         pre_issued;
   logic         pre_done;
   logic         pf_wen;
   logic [7:0]   pf_addr;
@@ -43,6 +44,12 @@ module lane_mac_tb #(
   int           errors;
   int           worst_cov;
   int           worst_pre;
+  int           cycle;
+  logic         pre_running;
+  int           issued_cycles;
+  int           issued_at;
+  int           last_read_at;
+  int           judged_runs;
 
   lane_mac #(
     .MAC_COUNT(MAC_COUNT)
@@ -62,6 +69,7 @@ module lane_mac_tb #(
     .rd_data0(rd_data0),
     .rd_data1(rd_data1),
     .cov_done(cov_done),
+    .pre_issued(pre_issued),
     .pre_done(pre_done),
     .pf_wen(pf_wen),
     .pf_addr(pf_addr),
@@ -112,6 +120,44 @@ module lane_mac_tb #(
     if (rst_n && rd_en && in_pre && rd_addr > 8'd155) begin
       $display("ERROR: prefilter read at %0d outside the burst", rd_addr);
       errors++;
+    end
+  end
+
+  // pre_issued is high for exactly one cycle of each prefilter run, the one
+  // before its last rd_en, and never outside the run
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cycle = 0;
+      pre_running = 1'b0;
+      judged_runs = 0;
+    end else begin
+      cycle++;
+      if (pre_start) begin
+        pre_running = 1'b1;
+        issued_cycles = 0;
+        issued_at = -1;
+        last_read_at = -1;
+      end
+      if (pre_issued && !pre_running) begin
+        $display("ERROR: pre_issued %s", in_cov ? "during the covariance" : "outside the prefilter");
+        errors++;
+      end
+      if (pre_running && pre_issued) begin
+        issued_cycles++;
+        issued_at = cycle;
+      end
+      if (pre_running && rd_en) begin
+        last_read_at = cycle;
+      end
+      if (pre_running && pre_done) begin
+        if (issued_cycles != 1 || issued_at + 1 != last_read_at || issued_at >= cycle) begin
+          $display("ERROR: pre_issued high for %0d cycles, last at cycle %0d, last read at %0d, pre_done at %0d",
+                   issued_cycles, issued_at, last_read_at, cycle);
+          errors++;
+        end
+        pre_running = 1'b0;
+        judged_runs++;
+      end
     end
   end
 
@@ -227,6 +273,10 @@ module lane_mac_tb #(
       check_store(c, "after the prefilter");
     end
 
+    if (judged_runs != int'(count[0])) begin
+      $display("ERROR: pre_issued judged on %0d of %0d prefilter runs", judged_runs, count[0]);
+      errors++;
+    end
     $display("lane_mac MAC_COUNT %0d: %0d cases, worst %0d cycles covariance, %0d cycles prefilter",
              MAC_COUNT, count[0], worst_cov, worst_pre);
     if (errors == 0) begin
