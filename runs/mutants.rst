@@ -174,6 +174,118 @@ control 106  the lane's ``scan_mode`` stuck at 1 in its reset bypass
              (``u_lane0``)
 ============ ================================================================
 
-They were not analyzed further. The design benches are locked as 1.0 has
-them, so no test can be added to the top's draw; the solver's own unit bench
-is the place for a test of the weight writes.
+The design benches are locked, so the seven are answered in the unit
+benches. Each mutant was applied by hand, in the same expression, to a copy of
+the RTL as it stands after the lane change that added ``weights_ready``
+(536f3e7). The unit benches and the nine runs of the lane bench were built on
+that copy as ``tests/unit/unit.mk`` builds them. Four of the mutants change an
+output of their unit and now fail a unit bench, and three change no output.
+
+============ ============================== ==================================
+mutant       what changes                   answer
+============ ============================== ==================================
+7            the solver's ``whitened``      solver bench, new drain check,
+             during a solve                 174 of 218 solves fail
+14           the solver's ``weights``,      solver bench, new low-phase
+             half a cycle early             check, 1,225 errors
+29           ``shift`` and ``whitened``     solver bench as it was, 5 of 218
+             for a peak below 64            solves fail
+control 92   nothing                        weight 4 never takes a quotient
+control 102  nothing                        the element buffer is full
+                                            whenever the term could act
+control 105  nothing                        weight 3 never takes a quotient
+control 106  the lane's reset release,      new ``rst_sync_tb``, 8 errors,
+             two edges early                and 8 of the lane bench's 9 runs
+============ ============================== ==================================
+
+The first failing line of each::
+
+    7    case 0 at 2869117: reciprocals and divider 06000060000600006000200040000 at the drain, expected 06000060000600006000000040000
+    14   case 3 at 10458538: w[3] changed in the low phase
+    29   case 0 at done: mismatch
+           shift got -7 want -8
+    106  ERROR power-up reset, released: rst_n_out 1, expected 0 at 32072
+
+- 7, one bit of ``coefficients`` stuck at 1 in the divider's remainder
+  select: the top bit of the remainder is set in every cycle in which the
+  divider is active with no division under way. A division loads its
+  remainder at its start, so every reciprocal is right. The remainder lies in
+  bits 33 to 19 of the coefficient register, though, which drives
+  ``whitened`` until the scale overwrites it. The Viterbi unit loads
+  ``whitened`` only at its start, after the scale, so no port of the lane sees
+  the mutant. The solver bench now reads the register as ``weights_ready``
+  rises: bits 113 to 0 must hold reciprocals 0 to 3 and what the division of
+  D[7] leaves (count 0, the mantissa, and 2^29 modulo the mantissa). The
+  vector generator derives them from the model's D. The mutant fails in every
+  solve whose last remainder is below 2^14.
+- 14, the clock inverted at the weight 3 gate: the gate's latch then samples
+  the enable while the clock is high, and weight 3 loads at the falling edge
+  the value that it would load at the next rising edge. Inside the solver,
+  every read of weight 3 in the cycle of its write takes the bypass
+  (``lower_value`` or the accumulator), and weight 3 is written only before
+  the drain, while the prefilter reads the weights only once
+  ``weights_ready`` is high. No port of the lane sees it in a two-state
+  simulation, but the solver's ``weights`` port changes half a cycle early.
+  The solver bench now samples every output 1 ns after each rising and each
+  falling edge, and both samples of a cycle must agree. The mutant changes
+  ``w[3]`` in the low phase from case 3 on (cases 0 to 2 have zero weights).
+  In silicon it would also make every path into weight 3 a half-cycle path.
+- 29, one bit of ``bit_length``'s result inverted: the bit is inverted at the
+  multiplexer for bit 5 of the magnitude, so ``magnitude_bits`` is wrong only
+  for magnitudes below 32 (0 gives 4 and 4 gives 0). The peak's length can
+  then change only for a peak below 64, and the shift with it. The solver
+  bench catches it as it was. The three all-zero cases give a shift of -7
+  instead of -8, and two of the cases with tiny channels (47 and 50) give a
+  wrong shift and whitened channel.
+- 92 and 105, the quotient term of ``writes_weight`` stuck at 0 in the write
+  of weight 4 and of weight 3: a quotient carries ``last`` only in row 7, and
+  its destination is its row, so the only quotient that writes a weight
+  writes weight 7. The tags pass unchanged from the issue through ``tag1``
+  and ``tag2`` to ``tag3``, or are cleared, so the removed term is 0 for
+  weights 3 and 4 in every reachable state, and their write enables and
+  selects never change. The proof of the mutants check would have had to reach
+  the issue logic three registers back. A probe in a copy of the RTL saw 347
+  quotients with ``last`` over the solver bench and the nine lane runs, all
+  to weight 7, and both mutants pass every unit and lane run.
+- 102, ``!element_valid`` stuck at 0 in ``element_fill``: the term decides a
+  fill only while the loader is in LOAD_CHANNEL with ``load_row`` above 0 and
+  the element buffer empty. The loader enters LOAD_CHANNEL with element
+  (7, 7) in the buffer and ``load_row`` at 0. ``initial_write`` moves it to
+  row 1 in the cycle after the first diagonal operation of column 7 issues,
+  and that operation takes the element from ``tag2`` one cycle later, when
+  ``load_row`` is already 1, so the take and the next fill coincide. Every
+  later take is a fill in the same cycle, until row 7 sends the loader idle.
+  A start clears the loader, the phase and the tags together, so the order is
+  the same after any start. The probe found the mutant's ``element_fill``
+  equal to the RTL's in every cycle of the same runs (7 channel fills a
+  solve), and the mutant passes every unit and lane run.
+- 106, the lane's ``scan_mode`` stuck at 1 in its reset bypass: the lane's
+  logic takes ``rst_n`` straight from its pin and leaves reset as the pin
+  rises, instead of on the second rising edge after it. In the top, lane 0's
+  pin comes from the top's own synchronizer, so that lane leaves reset two
+  edges before the others, which the top's bench cannot see behind the
+  table-valid bit. The lane bench sees it, because every run except
+  scan_reset expects ``smp_ready`` low on the first two edges after the
+  release. The new unit bench ``tests/unit/rst_sync_tb.sv`` checks the
+  synchronizer alone. In functional mode the output must fall with the pin,
+  stay low on the first rising edge after the release and rise on the second,
+  for a power-up reset, a reset of several cycles, one shorter than a cycle
+  and one held across the change from scan mode. In scan mode it must follow
+  the pin with no edge in between. The pin is changed 1 ns after a falling
+  edge and judged 1 ns later, and the output again 1 ns after each rising
+  edge, so a two-state simulation sees the early release. The mutant fails at
+  each of the four functional releases.
+
+The solver bench also connects ``weights_ready``. It must be high after
+reset and low from the edge that takes ``start``. At its rise the weights must
+equal the model's final weights, and from then until the next start it must
+stay high with the weights unchanged, with ``done`` never ahead of it. Three
+bad copies of the solver failed this check: ``weights_ready`` also high in
+PHASE_SUM (not yet final at the rise, from case 3 on), low in PHASE_IDLE (low
+after reset and after every solve), and tied high (high after the start).
+``rst_sync_tb`` also fails a synchronizer with one stage, one with
+``scan_mode`` stuck at 0 and one whose second stage is not reset.
+
+``make unit`` passes 21 of 21 with the new bench. The top's draw counts only
+the top's bench, so its score stays at 27 of 30 and 16 of 20, and the mutants
+check was not run again.

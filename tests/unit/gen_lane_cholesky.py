@@ -1,8 +1,11 @@
 """Writes input and expected vectors for the solver's unit testbench from the lane model.
 
 Each input line holds {covariance entries 25..0, channel, diag_load}, each expected line
-{whitened, shift (8 bits), weights}, as hex. Most cases come from bursts through the lane
-model; the rest are chosen to reach the clamps and saturation points of the solver.
+{drain state, whitened, shift (8 bits), weights}, as hex. The drain state is the low 114 bits
+of the whitened channel's register while the whitened sums drain, before the scale overwrites
+it: reciprocals 0 to 3, each {length, reciprocal}, above the divider's {remainder, mantissa,
+count} from the division of D[7]. Most cases come from bursts through the lane model; the
+rest are chosen to reach the clamps and saturation points of the solver.
 """
 
 import argparse
@@ -107,6 +110,17 @@ def pack_inputs(r0, r1, channel, diag_load):
     return f"{value:0488x}"
 
 
+def drain_state(d):
+    state = 0
+    for i in range(4):
+        recip, length = model.reciprocal(d[i])
+        state |= ((length << 16) | recip) << (34 + 20 * i)
+    # the restoring division leaves 2^29 mod the mantissa, with its count at 0
+    mantissa = d[7] << (15 - model.bitlen(d[7]))
+    state |= (((1 << 29) % mantissa) << 19) | (mantissa << 4)
+    return state
+
+
 def pack_expected(solution):
     weights = 0
     for i, (re, im) in enumerate(solution["w"]):
@@ -114,8 +128,8 @@ def pack_expected(solution):
     whitened = 0
     for k, (re, im) in enumerate(solution["c"]):
         whitened |= ((wrap(im, 12) << 12) | wrap(re, 12)) << (24 * k)
-    value = (whitened << (288 + 8)) | (wrap(solution["shift"], 8) << 288) | weights
-    return f"{value:0104x}"
+    value = (drain_state(solution["d"]) << 416) | (whitened << (288 + 8)) | (wrap(solution["shift"], 8) << 288) | weights
+    return f"{value:0133x}"
 
 
 def burst_case(rng, index):

@@ -13,12 +13,13 @@ module lane_cholesky_tb;
   logic [4:0]   cov_index;
   logic [59:0]  cov_data;
   logic         done;
+  logic         weights_ready;
   logic [287:0] weights;
   logic [5:0]   shift;
   logic [119:0] whitened;
 
   logic [1951:0] inputs [MAX_CASES];
-  logic [415:0]  expected [MAX_CASES];
+  logic [529:0]  expected [MAX_CASES];
   logic [59:0]   store [26];
 
   string directory;
@@ -27,6 +28,13 @@ module lane_cholesky_tb;
   int    cycles;
   int    worst_cycles;
   int    file;
+
+  // output monitor
+  int           current;
+  logic         took_start;
+  logic         solving;
+  logic [287:0] standing;
+  logic [420:0] settled;
 
   lane_cholesky dut (
     .clk      (clk),
@@ -38,6 +46,7 @@ module lane_cholesky_tb;
     .cov_index(cov_index),
     .cov_data (cov_data),
     .done     (done),
+    .weights_ready(weights_ready),
     .weights  (weights),
     .shift    (shift),
     .whitened (whitened)
@@ -54,7 +63,7 @@ module lane_cholesky_tb;
   end
 
   task automatic check_outputs(input int index, input string moment);
-    logic [415:0] want;
+    logic [529:0] want;
     want = expected[index];
     if (weights !== want[287:0] || shift !== want[293:288] || whitened !== want[415:296]) begin
       failures++;
@@ -76,6 +85,74 @@ module lane_cholesky_tb;
       end
     end
   endtask
+
+  function automatic logic [420:0] outputs();
+    return {cov_index, done, weights_ready, weights, shift, whitened};
+  endfunction
+
+  task automatic fail(input string text);
+    failures++;
+    if (failures <= 10) begin
+      $display("case %0d at %0t: %s", current, $realtime, text);
+    end
+  endtask
+
+  // weights_ready falls with the edge that takes start and rises once every
+  // weight is final, and the weights then stand until the next start. At its
+  // rise the whitened register still holds reciprocals 0 to 3 and the state of
+  // the last division, because the scale is written later.
+  initial begin
+    current = -1;
+    solving = 1'b0;
+    standing = '0;
+    forever begin
+      @(posedge clk);
+      took_start = start;
+      #1;
+      if (rst_n) begin
+        if (took_start) begin
+          solving = 1'b1;
+          if (weights_ready !== 1'b0) begin
+            fail("weights_ready high after start");
+          end
+        end else if (solving && weights_ready === 1'b1) begin
+          solving = 1'b0;
+          standing = weights;
+          if (weights !== expected[current][287:0]) begin
+            fail("weights_ready rose before the weights were final");
+          end
+          if (whitened[113:0] !== expected[current][529:416]) begin
+            fail($sformatf("reciprocals and divider %h at the drain, expected %h", whitened[113:0], expected[current][529:416]));
+          end
+        end else if (!solving) begin
+          if (weights_ready !== 1'b1) begin
+            fail("weights_ready fell without a start");
+          end
+          if (weights !== standing) begin
+            fail("weights changed while weights_ready was high");
+          end
+        end
+        if (solving && done) begin
+          fail("done before weights_ready");
+        end
+      end
+
+      // every output is a flop on the rising edge, so it holds through the low phase
+      settled = outputs();
+      @(negedge clk);
+      #1;
+      if (rst_n && outputs() !== settled) begin
+        for (int i = 0; i < 8; i++) begin
+          if (weights[i * 36 +: 36] !== settled[126 + i * 36 +: 36]) begin
+            fail($sformatf("w[%0d] changed in the low phase", i));
+          end
+        end
+        if (weights === settled[413:126]) begin
+          fail("an output changed in the low phase");
+        end
+      end
+    end
+  end
 
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
@@ -108,6 +185,7 @@ module lane_cholesky_tb;
       channel = inputs[index][391:8];
       diag_load = inputs[index][7:0];
       @(negedge clk);
+      current = index;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
