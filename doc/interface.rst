@@ -275,6 +275,12 @@ port                     dir   function
 ``scan_out[11:0]``       out   scan chain outputs
 ======================== ===== ========================================================================
 
+The lane's ``rst_n`` is asserted asynchronously and released through the
+lane's own two-flop synchronizer, so ``smp_ready`` and ``sts_idle`` rise
+together on the third ``clk`` edge after ``rst_n`` rises. With ``scan_mode``
+high the synchronizer is bypassed, and both rise on the first edge after the
+release, however short the reset.
+
 The ``bist_`` commands reach the memory pins one cycle after the lane pins.
 The read data are compared in the collar three cycles after the command
 reaches the lane pins, and a mismatch sets the memory's flag. ``bist_sel``

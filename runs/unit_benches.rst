@@ -302,3 +302,74 @@ other runs.
 
 With the check added, ``make unit`` passes 20 of 20 runs (22 s with three
 build jobs).
+
+Lane short-reset bench
+----------------------
+
+``tests/unit/stirc_lane_reset_tb.sv`` (``stirc_lane_reset_tb``) holds the
+lane in scan mode with shift off (``scan_mode`` high, ``scan_en`` low), where
+the lane runs functionally and ``rst_n`` bypasses its synchronizer. It pulses
+``rst_n`` low for less than one clock cycle, with no clock edge inside the
+pulse, at every cycle of a window around the start of stage B, and the lane
+bench has no such run.
+
+The reference is the handover edge, after which ``smp_ready`` rises at the end
+of stage A. An undisturbed burst (vector 5) fixes that edge at 2,327 edges
+after its last beat at one MAC and 1,419 at two. Each pass then sends a burst
+to be checked and vector 5 again, and cuts vector 5 in the cycle after the
+edge ``handover + offset``, for offsets -4 to 19. Stage B starts
+(``vit_start`` high) at offset 7 at both MAC counts, so the window covers the
+prefilter's last cycles, the handover to the Viterbi unit and the first steps
+of its forward pass. Every pass checks the following:
+
+- the edges up to the handover fall where the undisturbed burst put them;
+- ``smp_ready``, ``sts_idle`` and ``dec_valid`` are low at once after the
+  reset is asserted, just before it is released, and between the release and
+  the next edge;
+- ``smp_ready`` and ``sts_idle`` are both high on the first edge after the
+  release, with ``dec_valid`` low;
+- the header waiting at the pins is taken in that first ready cycle;
+- the next burst comes out bit exact against ``tests/cases/decisions.hex``,
+  under random decision back-pressure, with every stalled word held.
+
+Throughout the run ``sts_idle`` must be low while the lane holds a burst,
+from the second cycle after its header is taken until its last word is
+taken, because the output is registered. No word may come out of a cut
+burst, and ``sts_drop`` must never pulse. The run ``+pulse=narrow`` asserts the reset at 30% of the cycle and releases it at
+60%. ``+pulse=wide`` asserts it 0.2 ns after the edge and releases it 0.1 ns
+before the next one. Both runs have 24 resets and 26 bursts, and a watchdog
+stops a run at 300,000 cycles.
+
+Interface (Clocks and resets) states that scan mode bypasses the
+synchronizer but gives no edge count for the release. The bench takes the
+rule of the lane bench's scan reset run, which is that the first edge after
+the release loads both outputs high.
+
+The bench was built by Verilator (``--binary --timing``) with the kit's
+memory models, the clock gate model and the lane's design files, once with
+``STIRC_MAC_COUNT`` set to 2 and once without it (one MAC), and run from the
+project root with ``+period_ns=7.518``. A copy of the RTL was then built in
+which ``launched`` in ``lane_control`` has lost its reset and loads
+``vit_start`` in a clocked block without reset. A reset in the cycle after
+stage B's start leaves that copy's ``launched`` high, so ``sts_idle`` rises
+one edge late. Every run of the copy failed at offset 8 alone, with
+``ERROR offset 8: first clk edge after reset release gives smp_ready 1
+sts_idle 0, expected 1 1``. All eight runs of the lane bench pass on the same
+copy at one MAC.
+
+========================== ========= ================= =============== ============
+RTL                        MAC count ``+pulse=narrow`` ``+pulse=wide`` cycles a run
+========================== ========= ================= =============== ============
+as designed                1         pass, 0.52 s      pass, 0.38 s    125,447
+as designed                2         pass, 0.24 s      pass, 0.29 s    80,041
+``launched`` without reset 1         fail, 1 error     fail, 1 error   125,447
+``launched`` without reset 2         fail, 1 error     fail, 1 error   80,041
+========================== ========= ================= =============== ============
+
+The two runs take under 1 s together at one MAC, against the 40 s that
+sign-off allows. Two further copies showed that the other checks fail. A
+copy whose ``sts_idle`` ignores the Viterbi unit's idle flag failed both runs
+at cycle 2,499 (``sts_idle 1 while the lane holds 1 bursts``). A copy of the
+bench that expects the decisions of the next vector failed both runs at the
+first word of the undisturbed burst. The bench also passes both runs in the
+simulator's two-state build at one MAC.

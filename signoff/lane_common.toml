@@ -1,6 +1,13 @@
 # The lane's modes, port budgets, crossings and inserted ports, which both
 # products' lanes share; each product's lane configuration includes this file.
 
+# resets shorter than a cycle in scan mode, swept over stage B's start,
+# which the design bench reaches only at random points
+[[extra_bench]]
+top = "stirc_lane_reset_tb"
+files = ["tests/unit/stirc_lane_reset_tb.sv"]
+plusargs = ["+pulse=narrow", "+pulse=wide"]
+
 # The lane is over 10,000 cells, so the kit's extra rules are left to the release run.
 [decks]
 extra_rules = false

@@ -12,7 +12,7 @@ UNIT_LANE_RUNS := normal pressure malformed bist wrong_code stress reset scan_re
 UNIT_RUNS ?= bist_tb.default clock_gate_tb.default dispatch_merge_tb.default lane_cholesky_tb.default \
   lane_estimate_tb.default lane_mac_tb.mac1 lane_mac_tb.mac2 lane_mac_tb.mac3 lane_viterbi_tb.default \
   ring_regs_tb.default rst_sync_tb.default \
-  $(addprefix stirc_lane_tb.,$(UNIT_LANE_RUNS)) tap_tb.default
+  $(addprefix stirc_lane_tb.,$(UNIT_LANE_RUNS)) stirc_lane_reset_tb.narrow stirc_lane_reset_tb.wide tap_tb.default
 
 .PHONY: unit
 
@@ -38,6 +38,7 @@ unit_rtl.lane_viterbi_tb := $(filter rtl/lane/lane_viterbi%,$(UNIT_LANE_FILES)) 
 unit_rtl.ring_regs_tb := $(filter %/stirc_ring.sv %/stirc_regs.sv %/rst_sync.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
 unit_rtl.rst_sync_tb := $(filter %/rst_sync.sv,$(UNIT_LANE_FILES))
 unit_rtl.stirc_lane_tb := $(UNIT_LANE_FILES) $(UNIT_SRAM_FILES) $(UNIT_CELL_FILES)
+unit_rtl.stirc_lane_reset_tb := $(unit_rtl.stirc_lane_tb)
 unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
 
 # vectors, plusargs and run folder where a bench needs them
@@ -49,12 +50,14 @@ unit_vectors.lane_viterbi_tb := viterbi
 unit_plusargs.lane_cholesky_tb.default := +vectors=$(UNIT_BUILD)/vectors/cholesky
 unit_plusargs.lane_viterbi_tb.default := +cases=$(UNIT_BUILD)/vectors/viterbi
 $(foreach run,$(UNIT_LANE_RUNS),$(eval unit_plusargs.stirc_lane_tb.$(run) := +run=$(run)))
+$(foreach run,narrow wide,$(eval unit_plusargs.stirc_lane_reset_tb.$(run) := +pulse=$(run)))
 
 # The estimator and MAC array benches read their vectors from the folder they
 # run in, and the lane bench reads tests/cases from the checkout.
 unit_folder.lane_estimate_tb := $(UNIT_BUILD)/vectors/mac
 unit_folder.lane_mac_tb := $(UNIT_BUILD)/vectors/mac
 unit_folder.stirc_lane_tb := $(CURDIR)
+unit_folder.stirc_lane_reset_tb := $(CURDIR)
 
 unit_pass.lane_cholesky_tb := PASS
 
