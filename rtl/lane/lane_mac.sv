@@ -672,8 +672,10 @@ module lane_mac #(
   end
 
   // the solver's scale may still settle when the prefilter starts; it must
-  // be final by the first write and hold until the burst's last
+  // be final by the first write and hold until the burst's last. Each
+  // check is judged a cycle after it starts, so that a random start has
+  // been reset by then.
   shift_held: assert property (@(posedge clk) disable iff (!rst_n)
-    symbol != 8'd0 && symbol <= 8'(LAST_SYMBOL) |-> $stable(amount));
+    symbol <= 8'(LAST_SYMBOL) |=> symbol == 8'd0 || symbol > 8'(LAST_SYMBOL) || $stable(amount));
 
 endmodule

@@ -247,9 +247,10 @@ module stirc_lane #(
   assign burst_mem_addr = burst_addr | est_rd_addr | mac_rd_addr;
 
   // The burst memories have one port, addressed by the OR of the requests,
-  // so no two requests may share a cycle.
+  // so no two requests may share a cycle; judged from the second cycle, so
+  // that a random start has been reset by then.
   burst_port_exclusive: assert property (@(posedge clk) disable iff (!lane_rst_n)
-    !(burst_wen && (est_rd_en || mac_rd_en)) && !(est_rd_en && mac_rd_en));
+    lane_rst_n |=> !(burst_wen && (est_rd_en || mac_rd_en)) && !(est_rd_en && mac_rd_en));
   assign pref_men = pf_wen || pf_ren;
   assign pref_addr = pf_wr_addr | pf_rd_addr;
 
