@@ -52,15 +52,19 @@ ci-bist-fault:
 ci-unit: unit
 
 # the whole rebuild to GDS of both products, side by side: for each, the
-# sign-off command at both levels, then as a release, the project's own checks
-# and the hand-off views; each step runs even when an earlier one fails. Each
-# product's log is $(SIGNOFF_LOG_DIR)/PRODUCT.log.
-SIGNOFF_STEPS = signoff-lane signoff-top release-lane release-top checks-flat checks-lane \
-  check-chains-top floorplan-top-final gate views
+# layouts, the sign-off command at both levels, whole and as a release, the
+# project's own checks and the hand-off views. The two runs of a level go side
+# by side once its layouts are built, and the top's wait for the lane's whole
+# run, whose report they read. Each step runs even when an earlier one fails.
+# Each product's log is $(SIGNOFF_LOG_DIR)/PRODUCT.log, and each step's
+# $(SIGNOFF_LOG_DIR)/PRODUCT/STEP.log.
+SIGNOFF_PARALLEL = signoff-lane+release-lane signoff-top+release-top
+SIGNOFF_STEPS = layouts $(SIGNOFF_PARALLEL) checks-flat checks-lane check-chains-top floorplan-top-final gate views
 SIGNOFF_LOG_DIR ?= build/logs
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff signoff-product $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-product layouts signoff-lane signoff-top release-lane release-top checks-flat checks-lane \
+  check-chains-top floorplan-top-final gate views
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
@@ -73,14 +77,24 @@ signoff:
 	test $$failed -eq 0
 
 signoff-product:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $(PRODUCT) $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "sign-off step failed: $(PRODUCT) $$step"; fi; \
+	@mkdir -p $(SIGNOFF_LOG_DIR)/$(PRODUCT); passed=0; failed=0; \
+	for group in $(SIGNOFF_STEPS); do \
+	  steps=$${group//+/ }; pids=""; \
+	  for step in $$steps; do \
+	    echo "== $(PRODUCT) $$step"; \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG_DIR)/$(PRODUCT)/$$step.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  set -- $$steps; \
+	  for pid in $$pids; do \
+	    if wait $$pid; then passed=$$((passed + 1)); echo "passed: $(PRODUCT) $$1"; \
+	    else failed=$$((failed + 1)); echo "sign-off step failed: $(PRODUCT) $$1"; fi; \
+	    tail -n 1 $(SIGNOFF_LOG_DIR)/$(PRODUCT)/$$1.log; shift; \
+	  done; \
 	done; \
 	echo "$(PRODUCT): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+layouts: lane views-lane gds-top
 
 signoff-lane: lane views-lane
 	signoff run signoff/$(LANE_NAME).toml -j $(CI_JOBS)
