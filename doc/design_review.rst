@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. The clock gating of release 1.1 (Specification,
 Clock gating) was reviewed the same way against the plan and the RTL, with
 the 1.0 and 1.1 lanes run in lockstep on the lane bench and on random
-traffic at 1, 2 and 3 MACs (no output differed); its rows start with G. Each row gives the failing case that was shown,
+traffic at 1, 2 and 3 MACs (no output differed); its rows start with G.
+The plan of the 128-carrier derivative (two MACs a lane) was reviewed
+against its budgets before its RTL changes; its rows start with D. Each row gives the failing case that was shown,
 its severity, the fix that went into the specification, and the test or run
 that covers it. A row marked open has no passing test or run yet.
 
@@ -75,4 +77,24 @@ G4      The plan said every gated group loses its hold   low      Clock gating c
 G5      The chain definitions were not written again     medium   tests/defs are written from the final netlists   make gate (test-defs-check, scan shift
         from the netlist after the lane gained and lost           of each release, and make gate compares them.    through all 48 chains)
         flops.
+D1      At two MACs the lane's bench would read 1,600    high     Stage A gives up 24 cycles: each unit starts in  both design benches at one and two MACs in
+        cycles a burst and the top's 1,604, over the              the cycle its predecessor is done; the prefilter RTL simulation before any layout (1,576
+        goal: the covariance (293) and the prefilter              starts once the solver's weights are final, as   lane, 1,580 top; 2,484 and 2,488 at one
+        (628) keep fixed lead-in and drain cycles, the            the whitened sums drain, its scale settling      MAC), and the goals of the four whole sign-
+        sequencer adds 5 cycles to the 157 beats and the          before its first write; the next header is taken off runs; assertion shift_held (the scale
+        dispatcher 4 at the top.                                  once the prefilter has requested its last burst- holds across a burst's writes)
+                                                                  memory read, with stage B's header held. One RTL
+                                                                  serves both products; the 96-carrier product is
+                                                                  laid out and signed off again.
+D2      The receive cannot overlap the estimate: each    medium   Cycles taken elsewhere (D1); the next burst is   lane bench at one and two MACs, bit exact;
+        burst memory has one port, addressed by the OR            taken only after the prefilter's last read       assertion burst_port_exclusive in the lane,
+        of the writer's and readers' addresses, and the           request, and the next estimate waits for stage   live in every bench, seen to fire with the
+        lane cannot stall inside a burst (beat 90                 B's start.                                       header taken two cycles early
+        written at 0x5A while word 63 is read at 0x3F                                                              (runs/unit_benches.rst)
+        sends both to 0x7F).
+D3      The derivative's limits carry no die-area goal,  low      The floorplan check holds every outline term of  floorplan check at both levels of both
+        so its die could grow unseen.                             both products: lane utilization, the lane's      products, seen to fail on a widened column
+                                                                  width against the top's terms, each channel, the (runs/derivative.rst); the outline recorded
+                                                                  die against the lane and the terms, the columns  at RTL freeze (Specification, Derivative)
+                                                                  and the south strip.
 ======= ================================================ ======== ================================================ ===========================================

@@ -8,40 +8,55 @@ signals on the die edge, and its supply enters through ten TopMetal2 taps.
 What is seen at the ports and registers is specified in Interface, and the
 floorplan, clocking and budgets are derived in Specification.
 
-Release 1.1 adds clock gates inside the lane (Specification, Clock gating),
-which lower the lane's power and cell area, and both levels are floorplanned
-again around the smaller lane. The ports, modes, constraints and test access
-are those of release 1.0. Figures of both releases are given side by side,
-and each table or paragraph names the run that gave it:
+Release 1.1 added clock gates inside the lane (Specification, Clock gating),
+which lowered the lane's power and cell area. Release 1.2 takes 24 cycles a
+burst off the lane's stage A (Specification, Cycle budget) and comes as two
+products from the same sources: ``stirc``, the 96-carrier product with one
+MAC a lane, and ``stirc128``, the 128-carrier derivative with two
+(Specification, Derivative). Both have the ports, modes, constraints and test
+access of release 1.0, and the same cell names, so a chip holds one of them.
+Figures of 1.1 and of both products of 1.2 are given side by side, and each
+table or paragraph names the run that gave it. Release 1.0's figures stand
+beside 1.1's in this document as release 1.1 has it (commit 0e6d4df).
 
-======= ==== ============== ====================================================== ======================================
-release run  check          command                                                inputs
-======= ==== ============== ====================================================== ======================================
-1.0     T15  top sign-off   ``signoff run signoff/stirc.toml --record -j 8``       top layout of commit 40c10b2
-1.0     R06  lane sign-off  ``signoff run signoff/stirc_lane.toml --record -j 6``  lane layout of commit c5670ca, bench of
-                                                                                   commit 11423cf
-1.0     F03  flat checks    ``make checks-flat``                                   both layouts of 1.0, flat
-1.0     --   gate runs      ``make gate``                                          routed netlists of both 1.0 layouts
-1.0     --   tables         ``make doc-tables`` at commit 567ae06                  DEF and GDS of both 1.0 layouts
-1.1     T17  top sign-off   ``signoff run signoff/stirc.toml --record -j 10``      top layout of commit fc928b4, with the
-                                                                                   flow settings of commit 413c033
-1.1     R10  lane sign-off  ``signoff run signoff/stirc_lane.toml --record -j 8``  lane layout of commit fc928b4
-1.1     F04  flat checks    ``make checks-flat``                                   both layouts of 1.1, flat
-1.1     --   gate runs      ``make gate``                                          routed netlists of both 1.1 layouts
-1.1     --   tables         ``make doc-tables`` at commit fc928b4                  DEF and GDS of both 1.1 layouts
-======= ==== ============== ====================================================== ======================================
+======= ==== ============== ========================================================== ======================================
+release run  check          command                                                    inputs
+======= ==== ============== ========================================================== ======================================
+1.1     T17  top sign-off   ``signoff run signoff/stirc.toml --record -j 10``          top layout of commit fc928b4, with the
+                                                                                       flow settings of commit 413c033
+1.1     R10  lane sign-off  ``signoff run signoff/stirc_lane.toml --record -j 8``      lane layout of commit fc928b4
+1.1     F04  flat checks    ``make checks-flat``                                       both layouts of 1.1, flat
+1.1     --   tables         ``make doc-tables`` at commit fc928b4                      DEF and GDS of both 1.1 layouts
+1.2     T18  top sign-off   ``signoff run signoff/stirc.toml --record -j 6``           top layout of commit bcb3770
+1.2     R11  lane sign-off  ``signoff run signoff/stirc_lane.toml --record -j 6``      lane layout of commit bcb3770
+1.2     F05  flat checks    ``make checks-flat``                                       both layouts of 1.2, flat
+1.2,    T19  top sign-off   ``signoff run signoff/stirc128.toml --record -j 6``        top layout of commit bcb3770
+128                                                                                    (``make PRODUCT=stirc128``)
+1.2,    R12  lane sign-off  ``signoff run signoff/stirc128_lane.toml --record -j 6``   lane layout of commit bcb3770
+128
+1.2,    F06  flat checks    ``make PRODUCT=stirc128 checks-flat``                      both layouts of the derivative, flat
+128
+1.2     --   gate runs,     ``make gate doc-tables``, ``make PRODUCT=stirc128 gate     routed netlists, DEF and GDS of each
+             tables         doc-tables``                                               product's layouts
+======= ==== ============== ========================================================== ======================================
 
 The pin and density tables are written by ``make doc-tables``
 (``flow/doc.mk``), which reads the final DEF and GDS as they stand. Each script
 stops with an error on a file that it can't read in full, and writes no table
 then (tried on a pin in another orientation, a wrong pin count and a file that
-is not GDS). The tables included below describe the 1.1 layouts.
+is not GDS). The tables included below describe the 1.2 layouts of each
+product.
 
 Hand-off
 --------
 
-``make views`` writes the views of each level into ``build/views/stirc`` and
-``build/views/stirc_lane``, and reads each back.
+``make views`` writes the views of each level of the 96-carrier product into
+``build/views/stirc`` and ``build/views/stirc_lane``, and ``make
+PRODUCT=stirc128 views`` the derivative's into ``build/stirc128/views/``, and
+each is read back. The files have the same names in both products; the
+Liberty libraries carry the product's name (``stirc_slow`` or
+``stirc128_slow``, ``stirc_lane_slow`` or ``stirc128_lane_slow``), which is
+how a chip team tells the views apart once they leave their folders.
 
 ================================ ======================================================
 item                             file
@@ -54,9 +69,12 @@ netlists                         ``stirc.v``, with supplies ``stirc.pg.v``
 parasitics                       ``stirc_slow.spef``, ``stirc_fast.spef``
 constraints, one file a mode     ``stirc_func.sdc``, ``_jtag``, ``_bist``, ``_shift``,
                                  ``_capture``
-scan chains of the top (ScanDEF) ``build/stirc/stirc_chains.def``
-scan chains of the lane          ``build/stirc_lane/scan_chains.txt``
-pins and taps                    ``doc/pins.inc``, every pin shape in ``doc/pins.csv``
+scan chains of the top           ``tests/defs/stirc_chains.def``, the derivative's in
+                                 ``tests/defs/stirc128/``
+scan chains of the lane          ``tests/defs/stirc_lane_chains.def``, the derivative's in
+                                 ``tests/defs/stirc128/``
+pins and taps                    ``doc/pins.inc``, every pin shape in ``doc/pins.csv``;
+                                 ``doc/stirc128_pins.inc`` and ``.csv``
 BIST definition                  Interface (Test access port, Memory BIST)
 ================================ ======================================================
 
@@ -68,23 +86,25 @@ core is inset by 19.20 um on the west and east edges and 22.68 um on the south
 and north edges. The four lanes stand in one column, each lane above the
 previous one with a 20 um channel, so ``u_lane3`` ends at the north edge of
 the core. The top's own logic fills the west column, the east column and the
-south strip. The smaller lane of 1.1 moves the north and east edges of the die
-inward and leaves the columns and the strip as they were. Positions are those
-of the top's DEF (T15, T17), and a lane's position is its south-west corner.
+south strip. The lane's outline follows its cells, and the die follows the
+lane: the 1.2 lane of the product is 4.8 um wider than 1.1's within the same
+die, and the derivative's lane, with its second MAC unit, moves the north and
+east edges of the die outward. Positions are those of the top's DEF (T17,
+T18, T19), and a lane's position is its south-west corner.
 
-============================== ======================= =======================
-figure (um)                    1.0                     1.1
-============================== ======================= =======================
-die                            4,106.40 x 2,566.62     3,985.44 x 2,491.02
-lane                           3,613.44 x 585.90       3,492.48 x 567.00
-``u_lane0``                    199.20, 140.34          199.20, 140.34
-``u_lane1``                    199.20, 746.24          199.20, 727.34
-``u_lane2``                    199.20, 1,352.14        199.20, 1,314.34
-``u_lane3``                    199.20, 1,958.04        199.20, 1,901.34
-west column, core width        180.0                   180.0
-east column, core width        274.6                   274.6
-south strip, core height       117.7                   117.7
-============================== ======================= =======================
+============================== ======================= ======================= =======================
+figure (um)                    1.1                     1.2                     1.2, 128 carriers
+============================== ======================= ======================= =======================
+die                            3,985.44 x 2,491.02     3,985.44 x 2,491.02     4,082.40 x 2,551.50
+lane                           3,492.48 x 567.00       3,497.28 x 567.00       3,600.00 x 582.12
+``u_lane0``                    199.20, 140.34          199.20, 140.34          199.20, 140.34
+``u_lane1``                    199.20, 727.34          199.20, 727.34          199.20, 742.46
+``u_lane2``                    199.20, 1,314.34        199.20, 1,314.34        199.20, 1,344.58
+``u_lane3``                    199.20, 1,901.34        199.20, 1,901.34        199.20, 1,946.70
+west column, core width        180.0                   180.0                   180.0
+east column, core width        274.6                   269.8                   264.0
+south strip, core height       117.7                   117.7                   117.7
+============================== ======================= ======================= =======================
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the south
 edge, each a 0.20 x 0.72 um shape at the die edge. Samples enter at the middle
@@ -95,18 +115,17 @@ starts. The north edge has no signal pins.
 
 .. include:: pins.inc
 
-The tables describe the 1.1 layout. They come from ``make doc-tables`` at
-commit fc928b4 on the top's layout of T17. Release 1.1 keeps the pins' edges,
-layers, order and pitch, and each pin moved with the edge that it sits on. The
-west and east groups lie 37.80 um further south than in 1.0 (``smp_valid`` at
-1,312.50 um against 1,350.30 um, ``dec_valid`` at 1,265.46 um against
-1,303.26 um). On the south edge the reset, ring and TAP pins lie 0.96 um
-further west, the scan pins are where they were, and ``clk`` is at
-1,992.96 um against 2,053.44 um. The taps still divide the die width in
-quarters and thirds, so each has a new x, and the north stubs are 4.40 um
-longer (Power). Release 1.0's tables are those of tag v1.0. Its signal pins
-had not moved since commit 4e0f5b1, and its taps are the edge stubs of commit
-4352a22, which 1.1 keeps.
+The tables describe the 1.2 layout of the 96-carrier product. They come from
+``make doc-tables`` on the top's layout of T18. The pins keep the edges,
+layers, order and pitch of 1.1, and in the same die every pin and tap is
+where it was, but for the reset, ring and TAP pins at the west end of the south
+edge, which lie 0.96 um further east (``rst_n`` at 22.56 um against 21.60 um).
+The derivative's pins and taps are in
+``doc/stirc128_pins.inc`` (``make PRODUCT=stirc128 doc-tables`` on T19), on
+the same edges, layers, order and pitch: each moved with its edge, so the west
+and east groups lie 30.24 um further north (``smp_valid`` at 1,342.74 um,
+``dec_valid`` at 1,295.70 um) and ``clk`` is at 2,041.44 um. Release 1.1's
+tables are those of its commit (0e6d4df).
 
 Routing layers and keep-outs
 ----------------------------
@@ -131,18 +150,18 @@ The TopMetal2 straps are 25 um wide at an 80 um pitch for each rail, 15 um
 apart, and run east to west over the whole die. The southernmost and the
 northernmost strap are VSS. These two edge straps are cut for 30 um round each
 VDD tap. Chip-level TopMetal2 must keep at least the kit's 5 um space to these
-wide straps (rule TM2.bR). The straps are those of the top's DEF (T15, T17):
+wide straps (rule TM2.bR). The straps are those of the top's DEF (T17, T18, T19):
 
-===================================== ======================= =======================
-TopMetal2 straps                      1.0                     1.1
-===================================== ======================= =======================
-VSS straps                            32                      31
-VSS straps, x (um)                    44.38 to 4,069.38       44.38 to 3,949.38
-VDD straps                            31                      30
-VDD straps, x (um)                    54.38 to 4,079.38       54.38 to 3,959.38
-south VSS strap from the south edge   20.18 um                20.18 um
-north VSS strap from the north edge   41.44 um                45.84 um
-===================================== ======================= =======================
+===================================== ======================= ======================= =======================
+TopMetal2 straps                      1.1                     1.2                     1.2, 128 carriers
+===================================== ======================= ======================= =======================
+VSS straps                            31                      31                      32
+VSS straps, x (um)                    44.38 to 3,949.38       44.38 to 3,949.38       44.38 to 4,009.38
+VDD straps                            30                      30                      31
+VDD straps, x (um)                    54.38 to 3,959.38       54.38 to 3,959.38       54.38 to 4,019.38
+south VSS strap from the south edge   20.18 um                20.18 um                20.18 um
+north VSS strap from the north edge   45.84 um                45.84 um                26.32 um
+===================================== ======================= ======================= =======================
 
 The block draws no fill-exclusion (``nofill``) shapes, so fill may be drawn
 over the whole die except on TopMetal2 (Fill and density).
@@ -158,37 +177,36 @@ edge strap. The VDD stubs run to the first VDD strap inside it and pass the
 VSS edge strap through a 30 um gap, which leaves the kit's 5 um space (rule
 TM2.bR) on each side.
 
-============ ======== ========
-stub (um)    1.0      1.1
-============ ======== ========
-VSS, south   20.18    20.18
-VSS, north   41.44    45.84
-VDD, south   60.18    60.18
-VDD, north   81.44    85.84
-============ ======== ========
+============ ======== ======== ===================
+stub (um)    1.1      1.2      1.2, 128 carriers
+============ ======== ======== ===================
+VSS, south   20.18    20.18    20.18
+VSS, north   45.84    45.84    26.32
+VDD, south   60.18    60.18    60.18
+VDD, north   85.84    85.84    66.32
+============ ======== ======== ===================
 
 Sign-off's static IR check places an ideal source on each tap shape and draws
 the workload's current, with all four lanes on back-to-back bursts. At the
-typical corner the block draws 213.5 mW in 1.0 (T15), with each lane counted
-at the 51.15 mW of its own run (R06), and 103.3 mW in 1.1 (T17), with each
-lane at 23.58 mW (R10).
+typical corner the block draws 103.3 mW in 1.1 (T17), with each lane counted
+at the 23.58 mW of its own run (R10), 101.8 mW in 1.2 (T18, lanes at
+23.14 mW, R11), and 116.8 mW in the derivative (T19, lanes at 26.87 mW, R12).
 
-================================= ========= ========= ========= ========= ==========================
-release                           1.0                 1.1
---------------------------------- ------------------- ------------------- --------------------------
-figure                            VDD       VSS       VDD       VSS       run
-================================= ========= ========= ========= ========= ==========================
-current a rail, full load         178 mA    178 mA    86 mA     86 mA     top sign-off (T15, T17),
-                                                                          power
-current a tap, average            36 mA     36 mA     17 mA     17 mA     from the above
-current a tap at 1.25 times       44 mA     44 mA     22 mA     22 mA     from the above
-drop, top, taps to lane pins      2.98 mV,  2.99 mV,  3.94 mV,  1.53 mV,  top sign-off (T15, T17), ir
-                                  0.248%    0.249%    0.329%    0.127%
-drop, lane, from its pins         0.30 mV,  0.30 mV,  0.25 mV,  0.27 mV,  lane sign-off (R06, R10), ir
-                                  0.025%    0.025%    0.021%    0.023%
-drop of the block, full load      0.273%    0.274%    0.349%    0.150%    sum of the two levels
-drop of the block at 1.25 times   0.34%     0.34%     0.44%     0.19%     the above times 1.25
-================================= ========= ========= ========= ========= ==========================
+================================= ======== ========= ======== ========= ======== ========= ==========================
+release                           1.1                1.2                1.2, 128 carriers
+--------------------------------- ------------------ ------------------ ------------------ --------------------------
+figure                            VDD      VSS       VDD      VSS       VDD      VSS       run
+================================= ======== ========= ======== ========= ======== ========= ==========================
+current a rail, full load         86 mA    86 mA     85 mA    85 mA     97 mA    97 mA     top sign-off (T17, T18,
+                                                                                           T19), power
+current a tap, average            17 mA    17 mA     17 mA    17 mA     19 mA    19 mA     from the above
+current a tap at 1.25 times       22 mA    22 mA     21 mA    21 mA     24 mA    24 mA     from the above
+drop, top, taps to lane pins      0.329%   0.127%    0.49%    0.12%     0.18%    0.14%     top sign-off, ir
+drop, lane, from its pins         0.021%   0.023%    0.026%   0.027%    0.028%   0.025%    lane sign-off (R10, R11,
+                                                                                           R12), ir
+drop of the block, full load      0.349%   0.150%    0.51%    0.15%     0.21%    0.16%     sum of the two levels
+drop of the block at 1.25 times   0.44%    0.19%     0.64%    0.19%     0.26%    0.20%     the above times 1.25
+================================= ======== ========= ======== ========= ======== ========= ==========================
 
 The check does not give the current through each tap, so the per-tap figures
 are the average. The two worst points lie at different places, so their sum
@@ -197,12 +215,14 @@ is an upper bound.
 The requirement allows 2% on each rail at 1.25 times full load, 24 mV of
 1.2 V. Specification (Power grid) shares it between the lane (0.6% at full
 load) and the top (1.0%), which leaves nothing for the chip's grid. Measured,
-the block uses 0.34% on each rail at 1.25 times in 1.0, which leaves 1.66%
-(19.9 mV) on each rail for the chip's grid from the supply pads to the taps.
-In 1.1 it uses 0.44% on VDD and 0.19% on VSS, which leaves 1.56% (18.7 mV) on
-VDD and 1.81% (21.7 mV) on VSS. Both hold provided the block's own drop stays
-as measured. In 1.1 the top's worst VDD point is a buffer of the lanes' clock
-trunk in the channel between ``u_lane1`` and ``u_lane2``.
+the 1.2 product uses 0.64% on VDD and 0.19% on VSS at 1.25 times, which leaves
+1.36% (16.3 mV) on VDD and 1.81% (21.7 mV) on VSS for the chip's grid from the
+supply pads to the taps; the derivative uses 0.26% and 0.20%, which leaves
+1.74% (20.9 mV) and 1.80% (21.6 mV). Both hold provided the block's own drop
+stays as measured. The top's worst VDD point lies on the lanes' clock trunk in
+the channels, whose buffers draw the most current far from the taps (in the
+1.2 product ``lane_trunk_u_lane2_2``, in the channel under ``u_lane2``); there
+it is 0.49%, against 0.329% in 1.1, within the top's 1.0%.
 
 Clocks
 ------
@@ -220,22 +240,23 @@ the block should see the clock edge when the block's port registers do (Timing
 at the ports), and any difference comes out of the port budgets.
 
 Figures are clock arrival from the ``clk`` pin without the derates, flat over
-the top and the four lanes (24,006 sinks in both releases), from ``make
-checks-flat`` (F03, F04). In 1.1 the lane's tree passes through its clock
-gates, and the flops behind them are counted as sinks, not the gates.
+the top and the four lanes (24,006 sinks in 1.1, 24,098 in 1.2 and 24,618 in
+the derivative), from ``make checks-flat`` (F04, F05, F06). The lane's tree
+passes through its clock gates, and the flops behind them are counted as
+sinks, not the gates.
 
-================================ ======== ======== ======== ======== ==========
-release                          1.0               1.1
--------------------------------- ----------------- ----------------- ----------
-figure (ns)                      slow     fast     slow     fast     limit
-================================ ======== ======== ======== ======== ==========
-insertion, earliest sink         3.083    1.372    2.986    1.355    --
-insertion, latest sink           3.380    1.494    3.406    1.512    5.1
-skew over the block              0.297    0.122    0.420    0.157    0.8
-latest lane clock pin            1.336    0.634    1.288    0.606    1.8
-skew over the top's registers    0.131    0.055    0.221    0.115    0.3
-insertion inside a lane          2.044    0.860    2.118    0.906    2.8
-================================ ======== ======== ======== ======== ==========
+================================ ======== ======== ======== ======== ======== ======== ==========
+release                          1.1               1.2               1.2, 128 carriers
+-------------------------------- ----------------- ----------------- ----------------- ----------
+figure (ns)                      slow     fast     slow     fast     slow     fast     limit
+================================ ======== ======== ======== ======== ======== ======== ==========
+insertion, earliest sink         2.986    1.355    3.103    1.385    3.125    1.395    --
+insertion, latest sink           3.406    1.512    3.414    1.574    3.361    1.510    5.1
+skew over the block              0.420    0.157    0.310    0.188    0.236    0.115    0.8
+latest lane clock pin            1.288    0.606    1.311    0.618    1.310    0.620    1.8
+skew over the top's registers    0.221    0.115    0.138    0.134    0.135    0.073    0.3
+insertion inside a lane          2.118    0.906    2.103    0.890    2.051    0.873    2.8
+================================ ======== ======== ======== ======== ======== ======== ==========
 
 The ring clock (``ring_clk``, 20 MHz) and the TAP clock (``jtag_tck``,
 10 MHz) are asynchronous to ``clk`` and to each other, and each clocks only
@@ -255,22 +276,20 @@ is 0 ns, so hold assumes that external data change no earlier than the
 reference edge. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs
 with a 20 fF load.
 
-============ ======== ======== ======== ========== ======== ======== ======== ==========
-release      1.0                                   1.1
------------- ------------------------------------- -------------------------------------
-clock (ns)   slow     typical  fast     farthest   slow     typical  fast     farthest
-                                        register,                             register,
-                                        slow                                  slow
-============ ======== ======== ======== ========== ======== ======== ======== ==========
-clk          3.330    2.137    1.454    0.048      3.389    2.174    1.494    0.177
-ring_clk     0.931    0.578    0.377    0.009      0.864    0.537    0.353    0.023
-jtag_tck     0.562    0.342    0.214    0.017      0.633    0.384    0.238    0.021
-============ ======== ======== ======== ========== ======== ======== ======== ==========
+============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
+release      1.1                            1.2                            1.2, 128 carriers
+------------ ------------------------------ ------------------------------ ------------------------------
+clock (ns)   slow   typical fast   farthest slow   typical fast   farthest slow   typical fast   farthest
+============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
+clk          3.389  2.174   1.494  0.177    3.524  2.283   1.583  0.072    3.451  2.231   1.549  0.053
+ring_clk     0.864  0.537   0.353  0.023    0.812  0.510   0.342  0.006    0.843  0.528   0.350  0.031
+jtag_tck     0.633  0.384   0.238  0.021    0.462  0.294   0.199  0.011    0.581  0.356   0.227  0.013
+============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
 
-These mean arrivals, over 195, 59 and 10 port registers in both releases,
-come from the top's sign-off runs (T15, T17, clocks check, func mode). The
-farthest register is the largest distance of one port register's arrival
-from the mean.
+These mean arrivals, over 195, 59 and 10 port registers in every release,
+come from the top's sign-off runs (T17, T18, T19, clocks check, func mode).
+The farthest register is the largest distance of one port register's arrival
+from the mean, at the slow corner.
 
 ================ =========================================== ========= ===================== ==================
 interface        ports                                       clock     func, jtag, bist      shift, capture
@@ -300,26 +319,24 @@ rising edge. ``scan_mode`` is static in every mode. The reset budgets are
 ``set_max_delay`` from the pin without clock latency, because each reset is
 asserted asynchronously and released through a synchronizer.
 
-The top's sign-off runs find the tightest port paths below (T15, T17, slack
-in ns). Sample inputs end at the dispatcher's first register and ``dec_ready``
-at the merger's valid register. In 1.1 the worst hold of the whole level at
-the fast corner is the sample input path of the table, and in 1.0 it lies
-between two of the top's registers (+0.089 ns).
+The top's sign-off runs find the tightest port paths below (T17, T18, T19,
+slack in ns, func mode). Sample inputs end at the dispatcher's first
+registers and ``dec_ready`` at the merger's valid register.
 
-======================= ====== ========================= =========================
-path                    corner 1.0                       1.1
-======================= ====== ========================= =========================
-input setup             slow   +1.119 (``smp_valid``)    +1.089 (``smp_valid``)
-output setup            slow   +1.569 (TDO output)       +1.571 (``jtag_tdo_en``)
-input hold              slow   +0.249 (``dec_ready``)    +0.371 (``smp_data[56]``)
-input hold              fast   not recorded              +0.102 (``smp_data[76]``)
-output hold             fast   +0.168 (``dec_last``)     +0.166 (``dec_valid``)
-======================= ====== ========================= =========================
+============== ====== ========================= ========================= =========================
+path           corner 1.1                       1.2                       1.2, 128 carriers
+============== ====== ========================= ========================= =========================
+input setup    slow   +1.089 (``smp_valid``)    +1.206 (``smp_valid``)    +1.253 (``smp_valid``)
+output setup   slow   +1.571 (``jtag_tdo_en``)  +1.575 (``jtag_tdo``)     +1.570 (``jtag_tdo``)
+input hold     fast   +0.102 (``smp_data[76]``) +0.091 (``dec_ready``)    +0.100 (``smp_last``)
+output hold    fast   +0.166 (``dec_valid``)    +0.204 (``ring_out_data`` +0.191 (``dec_data[0]``)
+                                                [0])
+============== ====== ========================= ========================= =========================
 
-Flat timing (``make checks-flat``) gives the ``dec_ready`` path +0.098 ns at
-the fast corner in 1.0 (F03), its worst hold. In 1.1 the worst hold of flat
-timing is +0.067 ns, inside a lane between a burst register and an antenna
-memory's data input, in every mode (F04).
+In 1.2 the worst hold of the whole top at the fast corner is the input path
+of the table in both products. Flat timing (``make checks-flat``) gives the
+worst hold +0.067 ns in 1.1 (F04), +0.021 ns in 1.2 (F05, shift and capture)
+and +0.071 ns in the derivative (F06), all inside a lane.
 
 Resets
 ------
@@ -379,36 +396,38 @@ Scan
 ~~~~
 
 The block has 48 chains. Chain ``k`` enters at ``scan_in[k]`` straight into
-chain ``k % 12`` of lane ``k / 12`` (480 flops, 479 in chain 0). From the
+chain ``k % 12`` of lane ``k / 12`` (481 or 482 flops in the 1.2 product,
+492 or 493 in the derivative). From the
 lane's ``scan_out`` it crosses a lockup latch beside the lane
 (``scan_lockup_k``, on ``clk``), continues through a segment of 22 to 26 of
 the top's flops and leaves at ``scan_out[k]``. Where a segment holds ring
 flops they come first, and a second lockup latch on the ring clock
 (``scan_lockup_ring_k``) leads from them to the core flops, so every chain
-ends on a core flop. Ten chains hold ring flops in 1.0 and thirteen in 1.1,
-so the block has 58 lockup latches in 1.0 and 61 in 1.1 (``sg13g2_dllrq_1``).
+ends on a core flop. Thirteen chains held ring flops in 1.1 and ten in both
+products of 1.2, so the block has 61 lockup latches in 1.1 and 58 in 1.2
+(``sg13g2_dllrq_1``).
 A latch is transparent while its clock is low, so it adds no shift cycle, and
 in both scan modes the ring clock is ``clk``. The TAP's 49 flops are not
 scanned.
 
-The chains hold 501 to 506 flops in both releases
-(``tests/defs/stirc_chains.def``, which ``make gate`` checks against the routed
-netlists). In the flow's final report of the 1.0 top
-(``build/stirc/6_final.timing.rpt``) the longest hop between two flops is
-93.7 um. Hops from a lockup latch reach 4.5 mm and hops into a ``scan_out``
-port 5.1 mm, and both are timed in the shift mode, which the top's sign-off
-run passes (T15, T17). That report was not written for the 1.1 top. Its
-layout run gives 107.6 um as the longest hop between two flops when it orders
-the chains at global placement.
+The chains hold 501 to 506 flops in 1.1, 502 to 507 in the 1.2 product and
+514 to 519 in the derivative (``tests/defs/stirc_chains.def`` and
+``tests/defs/stirc128/stirc_chains.def``, which ``make gate`` checks against
+the routed netlists). Hops from a lockup latch reach 4.5 mm and hops into a
+``scan_out`` port 5.1 mm, and both are timed in the shift mode, which the
+top's sign-off runs pass (T17, T18, T19). When the top's layout run orders the
+chains at global placement, it gives 107.6 um (1.1), 90.5 um (1.2) and
+115.7 um (derivative) as the longest hop between two of the top's flops; the
+lanes' floorplan checks give 102.5 um and 136.4 um inside the 1.2 lanes.
 
 Shift runs at 25 MHz on ``clk`` with ``scan_mode`` and ``scan_en`` high and
 ``jtag_trst_n`` low. In both scan modes the reset synchronizers are bypassed,
 so ``rst_n`` and ``ring_rst_n`` reach the flops directly and must be held
 high while shifting. A shift of all 48 chains through the routed netlists
 passes, with every flop and latch in its defined place (``make gate``, both
-releases).
+releases and products).
 
-In 1.1 most register groups of a lane are clocked through integrated clock
+Since 1.1 most register groups of a lane are clocked through integrated clock
 gates, 65 a lane. The gates' test enable is ``scan_en``, so every flop behind
 a gate shifts while ``scan_en`` is high. The gates need nothing from
 integration beyond holding ``scan_en`` high for the whole of every shift. In
@@ -435,10 +454,12 @@ the TAP (Interface, Test access port):
 On an idle core a run holds ``smp_ready`` low for 2,581 ``clk`` cycles, of
 which the six March elements take 2,560. From the first Shift-IR edge of
 BIST_START to the TCK edge that samples the done bit the testbench counts
-3,006 ``clk`` cycles against 50,000, in both releases, on the RTL (top
+3,006 ``clk`` cycles against 50,000, in every release and in both products,
+on the RTL (top
 sign-off, bench) and on the routed netlists (``make gate``). Bursts in flight
 when the start arrives are finished first, which adds up to about one
-burst's latency (2,850 cycles from its last sample) to the count.
+burst's latency (2,833 cycles from its last sample in the 1.2 product, 1,925
+in the derivative) to the count.
 
 Fill and density
 ----------------
@@ -446,26 +467,33 @@ Fill and density
 The block carries filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``)
 alone, and no fill shapes on any layer. Density is measured on the drawn
 shapes, with the kit's limits beside it (rules AFil.g to AFil.g3, GFil.g,
-Mn.j, Mn.k, MFil.h, MFil.k, TM1.c, TM1.d, TM2.c and TM2.d). The table below
-describes the 1.1 layouts, from ``make doc-tables`` at commit fc928b4 on the
-lane of R10 and the top of T17. Release 1.0's table, on the lane of commit
-c5670ca and the top of commit 40c10b2, is that of tag v1.0.
+Mn.j, Mn.k, MFil.h, MFil.k, TM1.c, TM1.d, TM2.c and TM2.d). The tables below
+describe the 1.2 layouts, from ``make doc-tables`` on the lane of R11 and the
+top of T18, and ``make PRODUCT=stirc128 doc-tables`` on the lane of R12 and
+the top of T19. Release 1.1's table is that of its commit (0e6d4df).
+
+The 96-carrier product:
 
 .. include:: density.inc
 
-In both releases only GatPoly and TopMetal2 meet the kit's global limits.
-Integration must add fill on Activ, Metal1 to Metal5 and TopMetal1, over the
-lanes as well as the top, and no fill on TopMetal2 over the block, whose
-straps already hold 60.2% in 1.0 and 60.1% in 1.1 against a maximum of 70%.
-The lane alone is lower than 800 um, so windows are given for the top only.
+The 128-carrier derivative:
+
+.. include:: stirc128_density.inc
+
+In every release and product only GatPoly and TopMetal2 meet the kit's global
+limits. Integration must add fill on Activ, Metal1 to Metal5 and TopMetal1,
+over the lanes as well as the top, and no fill on TopMetal2 over the block,
+whose straps already hold 60.1% in 1.1 and 1.2 and 59.8% in the derivative
+against a maximum of 70%. The lane alone is lower than 800 um, so windows are
+given for the top only.
 
 Not checked
 -----------
 
-- The kit's extra DRC rules were not run at the top in either release.
-  Sign-off leaves them out of a design of more than 10,000 cells, as in every
-  release run, so R10 left them out of the 1.1 lane as well. A lane run with
-  them on the 1.0 layout found no marker (2 h 45 min, run record "Closure").
+- The kit's extra DRC rules were not run at the top in any release, nor on
+  the lanes since 1.0. Sign-off leaves them out of a design of more than
+  10,000 cells, as in every release run. A lane run with them on the 1.0
+  layout found no marker (2 h 45 min, run record "Closure").
 - The density rules were not checked, and no fill is drawn, so the timing, IR
   and DRC results above are without fill.
 - No chip grid was modelled on the taps. The IR figures assume an ideal

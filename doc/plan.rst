@@ -169,22 +169,35 @@ cycles a burst and a burst's last decision leaves within 2,000 cycles of its
 last sample; at 1 MAC they are 2,600 and 3,200 and the product drops to 96
 carriers; at 3 they are 1,200 and 2,000. One burst every 2,398 cycles a lane
 would serve 32 carriers (eight timeslots of 576.9 us at 133 MHz).
-``MAC_COUNT`` is 1 (Sizing), so the budgets of 1 MAC apply.
+``MAC_COUNT`` is 1 in the 96-carrier product (Sizing), so the budgets of 1 MAC
+apply there, and 2 in the 128-carrier derivative (Derivative).
 
-=========================== ================================ =============
-step                        work                             cycles, 1 MAC
-=========================== ================================ =============
-receive                     157 beats                        157
-estimate                    7 passes of 17 reads, 2 lags     127
-covariance                  26 complex MACs x 22 positions   579
-solve                       LDL, two substitutions, c        390
-prefilter                   8 complex MACs x 156 symbols     1,250
-Viterbi forward pass        148 steps, two cycles a step     302
-traceback and output        144 reads, 16 words              about 190
-=========================== ================================ =============
+=========================== ================================ ============= ==============
+step                        work                             cycles, 1 MAC cycles, 2 MACs
+=========================== ================================ ============= ==============
+receive                     157 beats                        157           157
+estimate                    7 passes of 17 reads, 2 lags     127           127
+covariance                  26 complex MACs x 22 positions   579           293
+solve                       LDL, two substitutions, c        390           390
+prefilter                   8 complex MACs x 156 symbols     1,250         628
+Viterbi forward pass        148 steps, two cycles a step     302           302
+traceback and output        144 reads, 16 words              about 190     about 190
+=========================== ================================ ============= ==============
 
-Stage A is the first five rows and stage B the last two. The measured
-figures are in the README.
+Stage A is the first five rows and stage B the last two. The steps of stage
+A follow each other without a cycle between them: each unit starts in the
+cycle in which the one before it is done. Three overlaps take cycles off the
+sum. The prefilter starts once the solver's weights are final, as the
+whitened sums drain, 14 cycles before the solve is done: the solver's scale
+settles two cycles later and is first used at the prefilter's first write,
+about eight cycles after its start. The next burst's header is taken once
+the prefilter has requested its last burst-memory read, seven cycles before
+the prefilter is done; stage B's header is held from the prefilter's start,
+and the next estimate waits until stage B has started. The receive cannot
+overlap the estimate, because each burst memory has one port, written on
+every beat, and the lane cannot stall inside a burst. A lane then takes a
+burst every 2,484 cycles at 1 MAC and 1,576 at 2; the dispatcher adds 4 at
+the top. The measured figures are in the README.
 
 Top level
 ---------
@@ -462,3 +475,82 @@ buses, and not by the top's own cells.
 Four lanes of 5,759 flops and the top's 1,073 scan flops (the TAP's 49 flops
 are not scanned) are 24,109 flops (release 1.1 has the same count), so 48 chains of about 480 lane flops and 22
 top flops each stay below 600.
+
+Release 1.2 re-synthesizes the lane with the sequencing of Cycle budget:
+39,803 cells (sign-off's size check), 5,782 flops and 899,324 um2 with the
+memories at one MAC. Its outline by the same rule is a core of 3,481.9 x 551.9 um and
+a die of 3,497.3 x 567.0 um, and the top's die stays 3,985.4 x 2,491.0 um.
+
+Derivative
+----------
+
+The 128-carrier derivative, ``stirc128``, is the same design at two MACs a
+lane, built and signed off from the same sources beside the 96-carrier
+product ``stirc``. It serves all 128 carriers: a lane takes a burst every
+1,600 cycles at most, and a burst's last decision leaves within 2,000 cycles
+of its last sample (Cycle budget). Everything else is the product's: the
+modules, the design benches and their vectors, the modes, clocks, port names,
+constraints, scripts and targets.
+
+============ ========= ============================ ===================================
+product      level     module                       sign-off configuration
+============ ========= ============================ ===================================
+``stirc``    top       ``stirc``, one MAC a lane    ``signoff/stirc.toml``
+``stirc``    partition ``stirc_lane``, one MAC      ``signoff/stirc_lane.toml``
+``stirc128`` top       ``stirc``, two MACs a lane   ``signoff/stirc128.toml``
+``stirc128`` partition ``stirc_lane``, two MACs     ``signoff/stirc128_lane.toml``
+============ ========= ============================ ===================================
+
+The top instantiates the lane with no parameter override. The lane's
+``MAC_COUNT`` defaults to ``STIRC_MAC_COUNT`` where that is defined, and to 1
+where it is not; only the derivative's design files
+(``designs/stirc128.json``, ``designs/stirc128_lane.json``) define it, as 2.
+The build takes a product's defines from its lane design file and heads every
+synthesized file list with them. What differs in the layout lives in each
+product's flow configuration: ``flow/stirc128_lane/config.mk`` and
+``flow/stirc128/config.mk`` include the product's and name the derivative's
+outline terms (``flow/stirc128/outline.mk``), which are the product's: 53%,
+1.045 growth allowance, 20 um channels, 390 um of columns, a 160 um strip,
+1.6:1.
+
+The second MAC unit adds 5,147 cells and 130 flops to the synthesized lane
+(sign-off's size check: 44,950 cells against 39,803; 5,912 flops against
+5,782; 955,055 um2 against 899,324 um2 with the memories). The scan flops are 4 x 5,912
+and the top's 1,073, 24,721 in all, so 48 chains of 514 to 519 flops.
+
+Outline at RTL freeze. The outline rule gives the derivative's lane a core of
+3,584.6 x 567.0 um and a die of 3,600.0 x 582.1 um (2,095,632 um2), 51.2% at
+synthesis and 55.5% routed, and the top a die of 4,082.4 x 2,551.5 um
+(10,416,244 um2), 1.600:1, with the lanes at x = 199.2 um and 20 um channels.
+The columns are 199.2 um (west) and 283.2 um (east) wide at the die, and the
+south strip 140.3 um under a 22.7 um margin above ``u_lane3``. The floorplan
+check holds every term of both products' outlines, so the die follows the
+lane's cells and cannot grow unseen; these areas are the derivative's die-area
+goals from its freeze on.
+
+Pins and taps stand on the same edges, layers, order and pitch as in the
+product, and each moves with its edge: the derivative's table is
+``doc/stirc128_pins.inc``. The ten TopMetal2 taps divide the wider die in
+quarters and thirds as before; the north stubs are 26.32 um (VSS) and
+66.32 um (VDD) long, the south ones 20.18 and 60.18 um.
+
+Power. A lane at two MACs draws 26.87 mW on its bench's workload (against the
+estimate of 37 mW: the second unit adds little, because the array's clock
+gates keep each unit's registers still outside its phase), and the top 117
+mW with all four lanes on back-to-back bursts. The shares of the static drop
+stay as in Power grid: 0.6% for the lane and 1.0% for the top, at full load.
+The derivative uses 0.028% in the lane and 0.18% (VDD) and 0.14% (VSS) at
+the top, which leaves the chip about 1.7% of the 2% at 1.25 times full load.
+
+Clock arrival, flat over the top and the lanes (24,618 sinks): insertion
+3.125 to 3.361 ns at the slow corner and 1.395 to 1.510 ns at the fast
+corner, skew 0.236 and 0.115 ns, the latest lane clock pin at 1.310 and 0.620
+ns. The port budgets count from the mean clock arrival at the port
+registers, as in the product.
+
+Both products' views share cell names (``stirc``, ``stirc_lane``), so a
+chip holds one product or the other. Their files lie in each product's build
+folder (``build/views`` and ``build/stirc128/views``), and their Liberty
+libraries carry the product's name (``stirc_slow`` and ``stirc128_slow``,
+``stirc_lane_slow`` and ``stirc128_lane_slow``), so a flow that reads both by
+mistake finds two libraries with one cell.

@@ -12,23 +12,29 @@ R01   lane    synthesis    met (est.)  --        --        --       --    1,247,
 R02   lane    synthesis    met (est.)  --        --        --       --    679,693      lane_size.rst, sizing.rst
 R03   lane    placement    -2.18       -443      --        --       --    --           lane_place.rst
 R04   lane    placement    +0.025      0         --        --       --    807,007      lane_place.rst
-R05   lane    routed       +0.262      0         +0.116    40       0     836,235      lane_route.rst, lane_signoff.rst
+R05   lane    routed       +0.262      0         +0.116    23       0     836,235      lane_route.rst, lane_signoff.rst
 T04   top     placement    +1.242      0         +0.072    --       --    120,324      top_place.rst
 T12   top     routed       +0.735      0         +0.109    37       0     132,589      top_route.rst, top_signoff.rst
 F01   both    routed       +0.262      0         +0.047    --       0     968,224      final.rst
-R06   lane    routed       +0.424      0         +0.099    35       0     839,697      second_pass.rst
-T13   top     routed       +1.341      0         +0.092    263      0     131,127      second_pass.rst
+R06   lane    routed       +0.424      0         +0.099    33       0     839,697      second_pass.rst
+T13   top     routed       +1.341      0         +0.092    37       0     131,127      second_pass.rst
 F02   both    routed       +0.423      0         +0.076    --       0     970,824      second_pass.rst
 T14   top     routed       +0.229      0         +0.114    24       --    133,553      closure.rst
 T15   top     routed       +0.711      0         +0.110    5        0     134,041      closure.rst
 F03   both    routed       +0.423      0         +0.098    --       0     973,738      closure.rst
-R07   lane    routed       +0.489      0         +0.011    --       0     808,270      power_area.rst
-R08   lane    routed       +0.320      0         +0.037    --       0     792,330      power_area.rst
-R09   lane    routed       +0.123      0         +0.007    --       0     779,408      power_area.rst
-R10   lane    routed       +0.405      0         +0.034    --       0     775,609      power_area.rst
-T16   top     routed       +1.161      0         +0.074    --       0     132,470      power_area.rst
-T17   top     routed       +0.865      0         +0.102    --       0     130,444      power_area.rst
+R07   lane    routed       +0.489      0         +0.011    6        0     808,270      power_area.rst
+R08   lane    routed       +0.320      0         +0.037    111      0     792,330      power_area.rst
+R09   lane    routed       +0.123      0         +0.007    161      0     779,408      power_area.rst
+R10   lane    routed       +0.405      0         +0.034    6        0     775,609      power_area.rst
+T16   top     routed       +1.161      0         +0.074    9        0     132,470      power_area.rst
+T17   top     routed       +0.865      0         +0.102    281      0     130,444      power_area.rst
 F04   both    routed       +0.477      0         +0.067    --       0     906,053      power_area.rst
+R11   lane    routed       +0.379      0         +0.077    124      0     778,962      derivative.rst
+T18   top     routed       +1.206      0         +0.070    158      0     131,695      derivative.rst
+F05   both    routed       +0.463      0         +0.021    --       0     910,657      derivative.rst
+R12   lane128 routed       +0.129      0         +0.085    89       0     842,747      derivative.rst
+T19   top128  routed       +1.253      0         +0.100    16       0     131,682      derivative.rst
+F06   both128 routed       +0.264      0         +0.071    --       0     974,429      derivative.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
 Area is standard-cell area without the memories (284,370 um2 a lane); F01
@@ -44,3 +50,25 @@ final top of release 1.0. R07 to R10 are the lane's clock-gating steps of
 release 1.1, with slack and hold from sign-off's timing check, and R10 the
 lane of release 1.1; T16 is the top around the R09 lanes, and T17 the top of
 release 1.1 around the R10 lanes, with its tree built of stronger buffers.
+
+The overflow of R07 to R10, T16 and T17 is the router's last count of the
+global route stage, taken after the repairs on the global routes (and at the
+top after the clock retune), just before detailed routing. In all six, every
+counted edge still has free tracks. The counts are from the build logs of the runs,
+each matched to its run by the routed cell area: ``build/lane_r1.log`` (R07),
+``build/lane_r2.log`` (R08), ``build/lane_r3.log`` (R09),
+``build/lane_r5.log`` (R10), ``build/top_r3.log`` (T16, whose sign-off run in
+``build/so_top_r3`` also gives its setup slack) and ``build/top_r5.log``
+(T17). The clean rebuilds of release 1.1 route R10 and T17 again with the same
+counts. No figure of these rows is missing, although the flow folders keep
+only the latest run of a level and have been rebuilt since. Three earlier
+figures had been read at other points of the stage and are now read as the
+rest: in logs of the same layouts, R05's 40 was the track count of the first
+global route (39 edges, 23 at the end of the stage), R06's 35 the track
+overflow left before the last incremental reroute (33 edges at the end), and
+T13's 263 the edge count of the first global route (37 at the end).
+
+R11, T18 and F05 are the 96-carrier product of release 1.2, R12, T19 and F06
+the 128-carrier derivative (level names ending in 128), each from its
+layout's first pass, with sign-off's figures; their overflow is the same last
+count of the global route stage, from the flow's ``5_1_grt.log``.

@@ -289,3 +289,23 @@ after reset and after every solve), and tied high (high after the start).
 ``make unit`` passes 21 of 21 with the new bench. The top's draw counts only
 the top's bench, so its score stays at 27 of 30 and 16 of 20, and the mutants
 check was not run again.
+
+Release 1.2
+-----------
+
+The stage A change of release 1.2 moved the lanes' draws (the lane's whole
+runs R11 and R12, ``signoff run signoff/NAME.toml --record -j 6``). With the
+locked design bench alone both lanes catch 25 of 30 and 19 of 20. In the
+96-carrier lane the survivors are 1, 19, 21 and 22, four of 1.1's that change
+no output, and a new one, 4, ``u_control.launched`` never reset. In the
+derivative's they are 1, 19, 24 (22's change), 11 (the second unit's
+imaginary chain never reset, which changes no output either) and 4; its 21
+was set aside by rule and drawn again. Mutant 4 changes an output when a
+reset shorter than a cycle in scan mode comes in the one cycle after stage B
+starts. The lane's new
+short-reset bench (``tests/unit/stirc_lane_reset_tb.sv``), an extra bench of
+both lanes' sign-off, catches it, so both whole runs catch 26 of 30 and pass;
+a release leaves the extra bench out and binds the design bench's 25. The
+analysis of each survivor and the three attempts at the release bar are in
+``runs/derivative.rst`` (Mutants). The tops' draws are those of 1.1, 27 of 30
+and 16 of 20 in both products, with the seven survivors above.

@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 0e6d4df (tag ``v1.1``). It was built from a clean clone
+Release 1.1 is commit 0e6d4df. It was built from a clean clone
 of that commit with an empty ``build/`` by ``make signoff``, which rebuilt
 both levels to GDS, ran the sign-off command on each level whole and then as
 a release, ran the project's own checks and built the hand-off views. The

@@ -1,0 +1,278 @@
+Release 1.2: the 128-carrier derivative beside the 96-carrier product
+=====================================================================
+
+Release 1.2 builds two products from one main: ``stirc``, the 96-carrier
+product at one MAC a lane, and ``stirc128``, the 128-carrier derivative at
+two (Specification, Derivative). This record gives the RTL step that both
+needed, the synthesis and layout of each, and the runs that judged them.
+Runs R11 (lane) and T18 (top) are the 96-carrier product's layouts, R12 and
+T19 the derivative's, and F05 and F06 their flat checks (``runs/index.rst``).
+
+Cycles first
+------------
+
+Before any layout, both locked design benches were run in RTL simulation
+(Verilator, as sign-off builds them) at one MAC and at two, the second with
+``STIRC_MAC_COUNT=2`` defined. The lane's figures are from its bench's run
+``normal``, the top's from ``test=workload``:
+
+=========================== ========== ========== ========== ==========
+cycles                      lane, 1    top, 1     lane, 2    top, 2
+=========================== ========== ========== ========== ==========
+a burst, release 1.1 RTL    2,508      2,512      1,600      1,604
+a burst, release 1.2 RTL    2,484      2,488      1,576      1,580
+latency, release 1.1 RTL    2,846      2,850      1,938      1,942
+latency, release 1.2 RTL    2,829      2,833      1,921      1,925
+goal                        2,600      2,600      1,600      1,600
+=========================== ========== ========== ========== ==========
+
+At two MACs the 1.1 RTL met the lane's goal with nothing to spare and missed
+the top's by 4 cycles. A probe of the sequencer's states on one burst at two
+MACs (a bound module, not committed) showed where the 1,600 cycles went: 157
+to receive, 1 to launch the estimate and 1 to register its start, 127 to
+estimate, 293 for the covariance, 390 to solve, 628 to prefilter, with a
+registered start between each pair of units. Of the solve's 390 cycles, the
+whitened sums take 64, their drain 3 and the scale 10, and the weights do not
+change after the backward substitution.
+
+The change (commit 536f3e7) takes 24 cycles at both counts:
+
+- each unit starts in the cycle its predecessor is done (3 cycles);
+- the solver flags its weights final from the drain of the whitened sums, and
+  the prefilter starts then (14 cycles). Its scale settles two cycles later
+  and is first used at the prefilter's first write, about eight cycles after
+  its start; an assertion holds the scale still over a burst's writes;
+- the sequencer takes the next header once the prefilter has requested its
+  last burst-memory read, and stage B's start waits for the prefilter's done
+  as before (7 cycles). Stage B's header is held from the prefilter's start,
+  because the next header beat overwrites the sequencer's copy, and the next
+  estimate waits until stage B has started. An assertion holds the burst
+  memories' single port to one request a cycle.
+
+Every run of both benches passes at both counts, bit exact. The top reads
+1,580 cycles a burst at two MACs, 20 under its goal. A copy of the MAC array
+whose ``pre_issued`` comes one cycle earlier still passed the lane bench
+(runs/unit_benches.rst), so one more cycle is there to take; it was left,
+since the goal is met with the margin asked for.
+
+Synthesis
+---------
+
+Sign-off's size check counts 39,803 cells in the 96-carrier lane (39,638 in
+1.1) and 44,950 in the derivative's. Cells and area by unit come from a
+synthesis that keeps the hierarchy, run for this record only (its totals lie
+within 2% of the flat netlists'); flops are counted in the flat netlists by
+instance name.
+
+=================== ======= ========= =========== ======= ========= ===========
+unit                1.2, one MAC                  1.2, two MACs
+------------------- ----------------------------- -----------------------------
+(synthesis)         cells   flops     area (um2)  cells   flops     area (um2)
+=================== ======= ========= =========== ======= ========= ===========
+memory wrappers     261     192       294,246     261     192       294,255
+MAC array           12,485  2,078     203,781     17,553  2,208     257,556
+solver              12,565  1,730     186,188     12,509  1,730     185,299
+Viterbi             10,510  945       144,740     10,452  945       143,595
+estimator           3,693   624       62,670      3,693   624       62,584
+sequencer           652     184       12,937      655     184       13,069
+BIST collar         281     27        3,884       292     27        3,941
+clock gates         65      --        2,005       69      --        2,128
+top level of lane   110     2         963         114     2         996
+total               40,622  5,782     911,415     45,598  5,912     963,425
+=================== ======= ========= =========== ======= ========= ===========
+
+The sequencer's 24 new flops are stage B's held header (26) and two pending
+flags, less the four registered starts. The second MAC unit adds 5,068 cells,
+130 flops and 53,775 um2 to the array, as the sizing runs of 1.0 estimated
+(runs/sizing.rst), and four clock gates. The memories are 284,369 um2 of each
+total.
+
+Outline at RTL freeze
+---------------------
+
+The lane's outline script sizes the core from the synthesized cells (scan
+flops counted at their scan twins' area, 4.5% growth) and the memories at
+53%, and chooses its height so that four lanes, three 20 um channels and a
+160 um strip make a 1.6:1 die with the top's 390 um of columns. The terms now
+stand in each product's ``outline.mk``, the same for both.
+
+================ ============================= =============================
+figure           96 carriers (R11, T18)        128 carriers (R12, T19)
+================ ============================= =============================
+lane cells       699,070 um2 with scan flops   756,712 um2 with scan flops
+lane core        3,481.9 x 551.9 um            3,584.6 x 567.0 um
+lane die         3,497.3 x 567.0 um,           3,600.0 x 582.1 um,
+                 1,982,958 um2                 2,095,632 um2
+utilization      51.2% synthesized, 55.3%      51.2% synthesized, 55.5%
+                 routed                        routed
+top die          3,985.4 x 2,491.0 um,         4,082.4 x 2,551.5 um,
+                 9,927,811 um2                 10,416,244 um2
+columns, strip   199.2 and 293.8 um, 140.3 um  199.2 and 283.2 um, 140.3 um
+================ ============================= =============================
+
+The 96-carrier lane is 4.8 um wider than 1.1's, and the top's die is the
+same. The derivative's die areas are its die-area goals from now on
+(Specification, Derivative).
+
+The floorplan check (``flow/scripts/check_floorplan.tcl``) now holds every
+term of the outline at both levels of both products. On the derivative's
+final top it passed, and it was seen to fail on two copies of that database
+with a widened column: with the die 60 um wider, it failed on the aspect
+(1.624), on the die width against 1.6 times the height, and on the columns
+(west 199.2, east 343.2 um, more than a strap pitch apart); with the die
+60.48 um wider and 37.8 um taller, so that the aspect held, it failed on the
+die height (2,589.3 um against 2,548.5 from the lane and the terms), on the
+columns and on the north margin (60.5 um above the lanes).
+
+Layout
+------
+
+Both products went through the flow once, unchanged, with their outline
+terms (``make lane views-lane gds-top``, then ``make PRODUCT=stirc128 ...``,
+7 and 6 threads side by side). Each lane took under two minutes and each top
+under two. Global routing left no edge short of tracks; the counts of edges
+over the capacity held back for detailed routing are in ``runs/index.rst``
+(R11 124, T18 158, R12 89, T19 16, all with free tracks). Detailed routing
+ended with no violation at each level. No closure step was needed: every
+check of the project and of sign-off that judges the layout passed on these
+first layouts, so there was no class of failure to close.
+
+The assertion change of commit 48fb7b8 (below) left the synthesized netlists
+byte for byte as they were, so the layouts were not redone.
+
+Sign-off
+--------
+
+Whole runs, ``signoff run signoff/NAME.toml --record``, side by side on the
+layouts above. The figures of the lanes are from their runs after commit
+48fb7b8 and with the extra bench (``-j 6``, both SIGNOFF PASS, 29 checks);
+those of the tops from their first runs (``-j 6``), whose layouts and
+figures the later changes leave as they were, and whose only failures were
+the gate-level runs and, with them, the levels check (below). Mutant figures
+count the lane's extra bench:
+
+============ =============== =============== ============== ===============
+figure       stirc_lane      stirc128_lane   stirc          stirc128
+             (R11)           (R12)           (T18)          (T19)
+============ =============== =============== ============== ===============
+setup        +0.379 ns       +0.129 ns       +1.206 ns      +1.253 ns
+hold         +0.077 ns       +0.085 ns       +0.070 ns      +0.100 ns
+power        23.14 mW        26.87 mW        101.8 mW       116.8 mW
+cell area    778,962 um2     842,747 um2     131,695 um2    131,682 um2
+IR, VDD      0.026%          0.028%          0.485%         0.177%
+IR, VSS      0.027%          0.025%          0.122%         0.136%
+mutants      26/30, 19/20    26/30, 19/20    27/30, 16/20   27/30, 16/20
+coverage     98.3% / 97.6%   98.3% / 97.6%   98.4% / 96.3%  98.4% / 96.3%
+============ =============== =============== ============== ===============
+
+The first whole runs passed every check but two. The lanes' mutant checks
+failed (Mutants, below). The tops' gate-level runs failed from random starts
+(seeds 1 and 3, every run of the derivative, half of the product's):
+``shift_held`` fired at 5 ns, the first clock edge. A lane's reset
+synchronizer can start released and miss the reset's falling edge at 0.2 ns,
+so the lane's registers are reset only at that first edge, where the new
+assertions were already judged on random values. Commit 48fb7b8 judges each
+a cycle after it starts; the top bench from random starts in Verilator failed
+with the old text (seed 1, ``burst_port_exclusive`` at 5 ns) and passes
+seeds 1 to 4 with the new, and both assertions still fire on the wrong lanes.
+
+Mutants
+-------
+
+The new RTL moved the draw of the lanes' mutant checks. In the first whole
+runs, with the locked design bench alone, the 96-carrier lane caught 25 of 30
+(85% is 26) and 19 of 20, and the derivative's lane 24 of 30 and 19 of 20. The
+survivors:
+
+=========== =========== ===========================================================
+96 carriers 128 carr.   change
+=========== =========== ===========================================================
+1           1           ``u_mac.known_low`` never reset
+4           4           ``u_control.launched`` never reset
+--          11          ``u_mac.g_unit[1].u_unit.chain_im`` never reset
+19          19          ``first_pending`` stuck at 0 in the solver
+21          21          the inverted index test in the solver's ``half_next``
+22          24          ``g <= LAST_PRODUCT`` stuck at 1 in the prefilter's valid
+control 99  control 98  the inverted ``quotient_pending`` match in the solver's stall
+=========== =========== ===========================================================
+
+Four of them are the survivors of 1.1, and change no output
+(``runs/mutants.rst``): 1, 19, 21, and 22, which matters only at three MACs,
+where a load can run past the last product; at one and two MACs the last load
+ends on it. 11 is the second unit's imaginary chain: the first position of
+every covariance loads each slot of the chain from its product as it rotates
+past, and the solver reads the chains only after the covariance is done, so
+the value left from before a reset never reaches a port.
+
+4 is new in the draw and can change an output. The flag ``launched`` follows
+stage B's start by a cycle and keeps ``sts_idle`` low until the Viterbi unit
+reports busy. Without its reset, a reset shorter than a cycle in scan mode
+(where the lane's synchronizer is bypassed), taken in the one cycle after
+stage B's start, leaves it set, and ``sts_idle`` rises one edge after
+``smp_ready`` instead of with it. The design bench applies such resets only
+at random points. The new lane bench ``tests/unit/stirc_lane_reset_tb.sv``
+sweeps them over stage B's start at every cycle and fails the mutant at one
+and two MACs (runs/unit_benches.rst). It is the lanes' extra sign-off bench,
+which sign-off counts in whole runs and leaves out of a release.
+
+With it, both lanes' whole runs after commit 48fb7b8 catch 26 of 30 and 19
+of 20 and end SIGNOFF PASS (there the derivative's draw set 21 aside by rule,
+as changing only a memory's idle pins, unused reads or scan mode, and drew
+again, and the new draw was caught). A release leaves the extra bench
+out, and with the design bench alone both lanes catch 25 of 30, 83.3%, one
+short of the bar; sign-off says so in each whole run ("83.3% by the design's
+own bench alone, which is what binds at a release"). Three attempts were made
+at the release bar:
+
+1. each survivor analysed, and the one that a port can see (4) given a test;
+   the others change no output (above);
+2. the new bench made an extra bench of both lanes, which sign-off counts
+   in a whole run but not at a release;
+3. the mutants check run again with three times the tools' time-outs
+   (``patience = 3`` in a scratch copy of the lane's configuration,
+   ``--only mutants``), in case a proof of 22, which changes no output at one
+   or two MACs, had run out of time: the draw and its verdicts came out the
+   same.
+
+The design bench is locked, and neither the design nor the draw is changed to
+remove a mutant, so the lanes' release runs end on this one bar. The
+pending list cannot carry it: the whole runs pass the check, and a row under
+which nothing fails is itself a failure there.
+
+The tops' draws are those of 1.1 (27 of 30 and 16 of 20 in both products),
+and their seven survivors are answered in ``runs/mutants.rst``.
+
+Power
+-----
+
+Sign-off's power check, at the typical corner on the design benches'
+workloads (the lane's bench run ``normal``, the top's ``test=workload``
+with all four lanes on back-to-back bursts; each lane counts in the top with
+its own run's power):
+
+======================= ========= ========= ========= ========= =========
+group (mW)              lane 1.1  lane 1.2  lane, 128 top 1.2   top, 128
+======================= ========= ========= ========= ========= =========
+clock tree              5.65      4.94      5.68      3.18      3.07
+registers               9.77      9.89      10.76     5.47      5.48
+combinational logic     4.03      4.11      6.25      0.58      0.79
+memories, lanes         4.13      4.20      4.19      92.56     107.48
+total                   23.58     23.14     26.87     101.79    116.81
+======================= ========= ========= ========= ========= =========
+
+A lane at two MACs draws 16% more than at one, not the 37 mW that scaling the
+1.1 lane by the burst rate suggested: the bench sends 16 bursts either way,
+and the gated registers and the memories work per burst, so only the clock
+tree, the free-running registers and the combinational logic follow the
+shorter run. The top's own logic draws 9.2 and 9.3 mW.
+
+Carriers served
+---------------
+
+A lane serves 32 carriers when it takes a burst every 2,398 cycles (eight
+timeslots of 576.9 us at 133 MHz). The derivative's lanes take one every
+1,580 cycles at the top, so four lanes serve all 128 carriers, with a third of
+each timeslot to spare. The 96-carrier product's lanes take one every 2,488,
+within its 2,600 at one MAC, and serve 96 carriers, as the requirements size
+that product.
+
