@@ -58,7 +58,7 @@ ci-unit: unit
 # run, whose report they read. Each step runs even when an earlier one fails.
 # Each product's log is $(SIGNOFF_LOG_DIR)/PRODUCT.log, and each step's
 # $(SIGNOFF_LOG_DIR)/PRODUCT/STEP.log.
-SIGNOFF_PARALLEL = signoff-lane+release-lane signoff-top+release-top
+SIGNOFF_PARALLEL = run-signoff-lane+run-release-lane run-signoff-top+run-release-top
 SIGNOFF_STEPS = layouts $(SIGNOFF_PARALLEL) checks-flat checks-lane check-chains-top floorplan-top-final gate views
 SIGNOFF_LOG_DIR ?= build/logs
 SIGNOFF_JOBS ?= 4
@@ -96,19 +96,40 @@ signoff-product:
 
 layouts: lane views-lane gds-top
 
+# the runs alone, on layouts already built: two make calls side by side that
+# both checked the layouts' stamps would race on the stamp files
+RUN_SIGNOFF_LANE = signoff run signoff/$(LANE_NAME).toml -j $(CI_JOBS)
+RUN_SIGNOFF_TOP = signoff run signoff/$(TOP_NAME).toml -j $(CI_JOBS)
+RUN_RELEASE_LANE = signoff run signoff/$(LANE_NAME).toml --release --out $(OUT)/release/stirc_lane -j $(CI_JOBS)
+RUN_RELEASE_TOP = signoff run signoff/$(TOP_NAME).toml --release --out $(OUT)/release/stirc -j $(CI_JOBS)
+
+.PHONY: run-signoff-lane run-signoff-top run-release-lane run-release-top
+
+run-signoff-lane:
+	$(RUN_SIGNOFF_LANE)
+
+run-signoff-top:
+	$(RUN_SIGNOFF_TOP)
+
+run-release-lane:
+	$(RUN_RELEASE_LANE)
+
+run-release-top:
+	$(RUN_RELEASE_TOP)
+
 signoff-lane: lane views-lane
-	signoff run signoff/$(LANE_NAME).toml -j $(CI_JOBS)
+	$(RUN_SIGNOFF_LANE)
 
 signoff-top: gds-top
-	signoff run signoff/$(TOP_NAME).toml -j $(CI_JOBS)
+	$(RUN_SIGNOFF_TOP)
 
 # A release allows nothing open and leaves out extra benches; the top's
 # release reads the lane's report of the step above.
 release-lane: lane views-lane
-	signoff run signoff/$(LANE_NAME).toml --release --out $(OUT)/release/stirc_lane -j $(CI_JOBS)
+	$(RUN_RELEASE_LANE)
 
 release-top: gds-top
-	signoff run signoff/$(TOP_NAME).toml --release --out $(OUT)/release/stirc -j $(CI_JOBS)
+	$(RUN_RELEASE_TOP)
 
 floorplan-top-final: $(TOP_RESULTS)/6_final.odb
 	CHECK_DB=$< CHECK_LEVEL=top CHECK_CONFIG=$(TOP_CONFIG) CHECK_UTILIZATION=53 \

@@ -81,7 +81,10 @@ top level of lane   110     2         963         114     2         996
 total               40,622  5,782     911,415     45,598  5,912     963,425
 =================== ======= ========= =========== ======= ========= ===========
 
-The sequencer's 24 new flops are stage B's held header (26) and two pending
+Against 1.1 (runs/power_area.rst, the same kind of synthesis: 40,493 cells
+and 908,799 um2, 5,759 flops), the one-MAC lane of 1.2 holds 129 more cells,
+2,616 um2 and 23 flops more, nearly all of them in the sequencer. The
+sequencer's 24 new flops are stage B's held header (26) and two pending
 flags, less the four registered starts. The second MAC unit adds 5,068 cells,
 130 flops and 53,775 um2 to the array, as the sizing runs of 1.0 estimated
 (runs/sizing.rst), and four clock gates. The memories are 284,369 um2 of each
