@@ -97,7 +97,8 @@ $(VIEWS_BUILD)/$(1)/readback.pass: $$(VIEWS_FILES_$(1)) $(VIEWS_LEFS_$(1)) $(cal
     flow/scripts/views_readback.tcl
 	rm -f $$@
 	for netlist in $(1).v $(1).pg.v; do \
-	  VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_BUILD)/$(1) VIEW_NETLIST=$(VIEWS_BUILD)/$(1)/$$$$netlist \
+	  VIEW_NAME=$(1) VIEW_LIBRARY_NAME=$(subst stirc,$(PRODUCT),$(1)) VIEW_DIR=$(VIEWS_BUILD)/$(1) \
+	    VIEW_NETLIST=$(VIEWS_BUILD)/$(1)/$$$$netlist \
 	    VIEW_LEFS="$(VIEWS_LEFS_$(1))" VIEW_LIBS="$$(call views_libs_$(1),slow)" VIEW_CORNERS="$(VIEWS_CORNERS)" \
 	    VIEW_MODES="$(VIEWS_MODES_$(1))" \
 	    $$(call route_script,flow/scripts/views_readback.tcl,$(VIEWS_BUILD)/$(1)/readback_$$$$netlist.log) \

@@ -46,13 +46,16 @@ puts "readback lef: [llength $lef_pins] signal pins, $supplies supply pins, $obs
 # constraints further down, are expected here and not warned of.
 suppress_message STA 9719
 suppress_message STA 9735
+# The libraries carry the product's name (VIEW_LIBRARY_NAME), the files and
+# the cell the level's.
+set library_name $::env(VIEW_LIBRARY_NAME)
 foreach corner $::env(VIEW_CORNERS) {
   read_liberty $directory/${name}_$corner.lib
-  set cell [get_lib_cells -quiet ${name}_$corner/$name]
+  set cell [get_lib_cells -quiet ${library_name}_$corner/$name]
   if {[llength $cell] != 1} {
-    fail "${name}_$corner.lib holds no cell $name"
+    fail "${name}_$corner.lib holds no cell $name in library ${library_name}_$corner"
   }
-  set lib_pins [lsort [lmap pin [get_lib_pins ${name}_$corner/$name/*] {get_name $pin}]]
+  set lib_pins [lsort [lmap pin [get_lib_pins ${library_name}_$corner/$name/*] {get_name $pin}]]
   set lib_pins [lsearch -all -inline -not -regexp $lib_pins {^(VDD|VSS)$}]
   if {$lib_pins ne $lef_pins} {
     fail "${name}_$corner.lib and $name.lef differ in their pins"

@@ -16,9 +16,12 @@ export GATE_TWO_STATE_SIM = $(TWO_STATE_SIM)
 export GATE_CELL_MODELS = $(CELL_MODELS)
 export GATE_BUILD = $(abspath $(OUT))/gate
 
-# the product's netlists, design file, defines and committed definitions
-export GATE_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-export GATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+# the product's netlists, design file, defines and committed definitions;
+# GATE_LANE_NETLIST and GATE_TOP_NETLIST on make's command line take others.
+# Set with := so that a product's make called from another product's (as make
+# signoff does) does not inherit the other's netlists from the environment.
+export GATE_LANE_NETLIST := $(LANE_RESULTS)/6_final.v
+export GATE_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 export GATE_DESIGN := $(TOP_DESIGN)
 export GATE_LIMITS := signoff/$(TOP_NAME).limits.toml
 export GATE_RTL_DEFINES := $(RTL_DEFINES)
