@@ -222,9 +222,12 @@ With it, both lanes' whole runs after commit 48fb7b8 catch 26 of 30 and 19
 of 20 and end SIGNOFF PASS (there the derivative's draw set 21 aside by rule,
 as changing only a memory's idle pins, unused reads or scan mode, and drew
 again, and the new draw was caught). A release leaves the extra bench
-out, and with the design bench alone both lanes catch 25 of 30, 83.3%, one
+out, and with the design bench alone the lanes catch 25 of 30, 83.3%, one
 short of the bar; sign-off says so in each whole run ("83.3% by the design's
-own bench alone, which is what binds at a release"). Three attempts were made
+own bench alone, which is what binds at a release"). The derivative's lane
+reads 24 of 30 in a run where its 21 is not set aside, as in the first whole
+run and the release run (runs/release.rst): the analysis that sets it aside
+may not finish on a design this large, as sign-off warns. Three attempts were made
 at the release bar:
 
 1. each survivor analysed, and the one that a port can see (4) given a test;

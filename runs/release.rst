@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 484c41e, which holds both products: ``stirc`` (96
+carriers, one MAC a lane) and ``stirc128`` (128 carriers, two). ``make
+signoff`` was run on a clean clone of commit 7409d45 with an empty
+``build/`` and an empty ``HOME``, placed beside the project's checkout so that
+every run's lock check applied (and passed, lock and limits unchanged). It
+built both products side by side in 88 minutes. The rebuilt DEFs of all four
+levels are identical to those of the record runs R11, T18, R12 and T19
+(sha256 b15a724774b0, a3d5e0136e0b, 5cdd4a37adce and ccecb4172f45), and every
+whole run's record check holds its main figures to ``signoff.csv``.
+
+The run found two faults of the build in the derivative's own checks, which
+commit 484c41e mends (runs/derivative.rst has no part in them): the scan
+shift of the derivative simulated the product's lane netlist, which a
+product's make inherited from the other's environment, and the views'
+read-back looked for the lane's cell in a library named after the level
+rather than the product. The two steps were then run again in the same clone
+on commit 484c41e (``make PRODUCT=stirc128 gate views`` and ``make gate
+views``); 484c41e changes no layout, sign-off configuration or RTL, so the
+sign-off runs of 7409d45 stand for it.
+
+Verdicts
+~~~~~~~~
+
+================ ============== ============== ================================================
+level            whole run      release        figures
+================ ============== ============== ================================================
+stirc_lane       SIGNOFF PASS   SIGNOFF FAIL   setup +0.379 ns, hold +0.077 ns, 23.14 mW, IR
+                 (30 checks)    (mutants)      0.027%; mutants 26 of 30 whole, 25 at the
+                                               release, 19 of 20
+stirc            SIGNOFF PASS   SIGNOFF PASS   setup +1.206 ns, hold +0.070 ns, 101.8 mW, IR
+                 (31 checks)    (31 checks)    0.485%, mutants 27 of 30 and 16 of 20
+stirc128_lane    SIGNOFF PASS   SIGNOFF FAIL   setup +0.129 ns, hold +0.085 ns, 26.87 mW, IR
+                 (30 checks)    (mutants)      0.028%; mutants 26 of 30 whole, 24 at the
+                                               release, 19 of 20
+stirc128         SIGNOFF PASS   SIGNOFF PASS   setup +1.253 ns, hold +0.100 ns, 116.8 mW, IR
+                 (31 checks)    (31 checks)    0.177%, mutants 27 of 30 and 16 of 20
+================ ============== ============== ================================================
+
+Both lanes' release runs fail on one bar alone, the mutant score of the
+locked design bench, which a release takes without the lane's extra bench
+(runs/derivative.rst, Mutants)::
+
+    signoff run signoff/stirc_lane.toml --release --out build/release/stirc_lane -j 4
+    FAIL  mutants      1 of 2 items passed, 1610 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL stirc_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/stirc128_lane.toml --release --out build/stirc128/release/stirc_lane -j 4
+    FAIL  mutants      1 of 2 items passed, 1697 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL stirc128_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The derivative's lane reads 24 here, where its mutant 21, which changes no
+output, was not set aside, against 25 in the record run R12. From the tops'
+release runs::
+
+    signoff run signoff/stirc.toml --release --out build/release/stirc -j 4
+    PASS  gatesim      22 of 22 items passed, 2351 s
+    PASS  drc          3 of 3 items passed, 2329 s
+    PASS  mutants      2 of 2 items passed, 2930 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stirc: 31 passed; not applicable: frozen, rebuilt, faults
+
+    signoff run signoff/stirc128.toml --release --out build/stirc128/release/stirc -j 4
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS stirc128: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ================================== ==================================
+step                96 carriers                        128 carriers
+=================== ================================== ==================================
+checks-flat         PASS: setup +0.463 ns, hold +0.021 PASS: setup +0.264 ns, hold +0.071
+                    ns; insertion 3.414 / 1.574 ns,    ns; insertion 3.361 / 1.510 ns,
+                    skew 0.310 / 0.188 ns; hold cells  skew 0.236 / 0.115 ns; hold cells
+                    1.37% and 2.18%                    1.28% and 1.95%
+checks-lane         PASS                               PASS
+check-chains-top    PASS: 48 chains, 1,073 top flops   PASS: 48 chains, 1,073 top flops
+floorplan-top-final PASS, every outline term           PASS, every outline term
+gate                PASS: BIST 3,006 cycles, planted   PASS on 484c41e: BIST 3,006
+                    fault found, shift of 48 chains of cycles, planted fault found, shift
+                    502 to 507, known outputs, defs    of 48 chains of 514 to 519, known
+                                                       outputs, defs
+views               PASS, top views against flat       PASS on 484c41e, top views against
+                    timing                             flat timing
+=================== ================================== ==================================
+
+``make signoff`` itself ended with ``stirc: 10 passed, 1 failed`` and
+``stirc128: 8 passed, 3 failed``: the lanes' release runs, and the
+derivative's gate and views steps of the build faults above. On commit
+484c41e both products' gate and views steps pass in the same clone (the
+product's again too, since the read-back changed for both).
+
 Release 1.1
 -----------
 

@@ -9,7 +9,11 @@ residual space-time covariance of two antennas at two samples a symbol, solves
 it for a whitening prefilter, and runs a 16-state Viterbi estimator that emits
 each coded bit with a 3-bit reliability.
 
-![top level, routed](runs/readme_top.png)
+![top level of the 96-carrier product, routed (T18)](runs/readme_top.png)
+
+The 128-carrier derivative's top, routed (T19), is `runs/readme_top128.png`;
+both pictures are the routed DEFs drawn by the open viewer and scaled to 800
+pixels.
 
 Release 1.2 builds two products from the same sources: `stirc`, the
 96-carrier product with one MAC a lane, and `stirc128`, the 128-carrier
@@ -19,14 +23,15 @@ burst at the top with 20 to spare; the 96-carrier product takes the same RTL
 and is laid out and signed off again. The records are `runs/derivative.rst`
 (this release) and `runs/release.rst` (the release runs).
 
-In the working tree, the sign-off command's whole runs of both lanes end in
-SIGNOFF PASS with nothing on the pending list, and the tops' first whole runs
-failed only their gate-level runs from random starts (and with them the
-levels check), which commit 48fb7b8 mended without changing a netlist; the
-project's own checks pass on the same layouts. The lanes' release runs are
-expected to miss one bar, the mutant score by the locked design bench alone
-(below, Closed and open). The release run of a clean clone, which judges all
-four levels again, whole and as a release, is recorded in `runs/release.rst`.
+Release 1.2 is commit 484c41e. A clean clone, placed where the sign-off
+command's lock check applies and rebuilt by `make signoff` (on commit 7409d45,
+whose layouts and sign-off inputs 484c41e leaves as they are), gave SIGNOFF
+PASS in the whole runs of all four levels, with nothing on the pending list,
+and in the release runs of both tops; the two lanes' release runs miss one
+bar, the mutant score of the locked design bench alone (Closed and open). The
+project's own checks pass on the same layouts, the derivative's gate and view
+checks after 484c41e mended two faults of the build that the run found. The
+rebuilt DEFs equal those of the record runs (`runs/release.rst`).
 
 Release 1.1 is commit 0e6d4df and release 1.0 commit bfecaeb; each was rebuilt
 from a clean clone by `make signoff` and gave SIGNOFF PASS at both levels,
@@ -41,8 +46,8 @@ Figures come from the runs named in the last column (records in `runs/`).
 The 1.1 column is from the layouts built at commit fc928b4 (lane R10, top
 T17, flat F04); the 1.2 columns from the layouts built at commit bcb3770
 (96 carriers: lane R11, top T18, flat F05; 128 carriers: lane R12, top T19,
-flat F06), with the lanes' whole runs after commit 48fb7b8 and the tops'
-first runs (`runs/derivative.rst`), unless the record names another. `MAC_COUNT` is 1 in the 96-carrier product, as the size
+flat F06), confirmed by the release run of `runs/release.rst`, unless the
+record names another. `MAC_COUNT` is 1 in the 96-carrier product, as the size
 rule gives from the first synthesis, and 2 in the derivative.
 
 | target | limit | 1.1 | 1.2, 96 carriers | 1.2, 128 carriers | runs |
@@ -74,7 +79,7 @@ rule gives from the first synthesis, and 2 in the derivative.
 | scan hops other than at lockup latches | 150 um | lane 112.1 um; top 107.6 um | lane 102.5 um; top 90.5 um | lane 136.4 um; top 115.7 um | lane floorplan check; top stitch |
 | BIST, first TAP shift to status read | 50,000 cycles | 3,006 | 3,006 (routed netlists) | 3,006 (routed netlists) | make gate |
 | each ACS in one cycle | one cycle | met | met | met | the Viterbi's metric registers take one step's add, compare and select |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | mutants.rst, derivative.rst |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (24 or 25, and 19, by the design bench alone); top 27 and 16 | mutants.rst, derivative.rst |
 | coverage, lines and branches | 90% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.4% / 96.3% | sign-off coverage |
 
 ## Closed and open
@@ -96,11 +101,11 @@ Closed, for release 1.2:
   through every chain, BIST through the TAP on the routed netlists in 3,006
   cycles, four-state known outputs after reset, and the 96-carrier product's
   power and area targets of 1.1 (23.1 mW, 778,962 um2).
-- The sign-off command's whole runs of the lanes: SIGNOFF PASS (29 checks
-  each), DRC (without the kit's extra rules), LVS, IR drop, equivalence, RTL
-  comparison, crossings, slack and the mutant bars (with the lanes' extra
-  bench) included; the tops passed every check but the gate-level runs from
-  random starts, mended since (`runs/derivative.rst`).
+- The sign-off command's whole runs: SIGNOFF PASS at each lane (30 checks)
+  and each top (31, levels among them), DRC (without the kit's extra rules),
+  LVS, IR drop, equivalence, RTL comparison, crossings, slack, the record and
+  the mutant bars (the lanes' with their extra bench) included; the tops'
+  release runs too (31 checks).
 - The top's seven mutant survivors of 1.1 answered in the unit benches, and
   the lanes' new survivor given a bench of its own (`runs/mutants.rst`,
   `runs/unit_benches.rst`); the unit benches, 23 runs, built by the team's
@@ -112,10 +117,12 @@ Open:
 
 - The lanes' release runs: the mutant bar is met in the whole runs (26 of
   30) with the lane's short-reset bench, which a release leaves out. The
-  locked design bench alone catches 25 of 30 in both products, one short of
-  85%. Of the five, four change no output and the fifth (the `launched`
-  flag losing its reset) shows only under a reset shorter than a cycle in
-  scan mode, in the one cycle after stage B starts. The design bench is
+  locked design bench alone catches 25 of 30 in the 96-carrier lane, one
+  short of 85%, and 24 of 30 in the derivative's, whose survivor 21 (which
+  changes no output) sign-off sets aside by rule in some runs and not in
+  others. Every survivor but one changes no output; that one (the
+  `launched` flag losing its reset) shows only under a reset shorter than a
+  cycle in scan mode, in the one cycle after stage B starts. The design bench is
   locked and the design is not changed to remove a mutant, so this bar stays
   missed at a release; three attempts are in `runs/derivative.rst`. The
   pending list cannot hold it, since the whole runs pass the check.
