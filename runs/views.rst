@@ -250,3 +250,15 @@ Not checked
 
 In 1.0 ``make views`` took 1 min 20 s from an empty folder, in up to 1.2 GB,
 at commit 4f4e15f on the same databases. The run of 1.1 was not timed.
+
+Release 1.2
+-----------
+
+``make views`` and ``make PRODUCT=stirc128 views`` in the clean clone of the
+release run (runs/release.rst, on commit 484c41e) wrote and read back the views
+of both levels of both products. The derivative's Liberty libraries carry its
+name (``stirc128_slow``, ``stirc128_lane_slow`` and so on), and its read-back
+found 192 lane pins at each corner as in the abstract. The tops' timing views
+against flat timing, one session a corner: the worst difference is +0.0090 ns
+in the 96-carrier product and +0.0100 ns in the derivative (slow, output
+delay of a scan output), against 0.025 ns.
