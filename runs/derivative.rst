@@ -178,6 +178,9 @@ assertions were already judged on random values. Commit 48fb7b8 judges each
 a cycle after it starts; the top bench from random starts in Verilator failed
 with the old text (seed 1, ``burst_port_exclusive`` at 5 ns) and passes
 seeds 1 to 4 with the new, and both assertions still fire on the wrong lanes.
+The release run on a clean clone (runs/release.rst) repeated all four whole
+runs on the same layouts, byte for byte: each ended SIGNOFF PASS, the tops'
+gate-level runs 22 of 22 from every start.
 
 Mutants
 -------
