@@ -57,6 +57,19 @@ module rst_sync_tb;
     end
   endtask
 
+  // a pulse on the pin between two rising edges, and the output just after
+  // its release: low through the synchronizer, high when it is bypassed
+  task automatic short_reset(input logic released, input string name);
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    #1;
+    expect_out(1'b0, {name, ", asserted"});
+    rst_n = 1'b1;
+    #1;
+    expect_out(released, {name, ", released"});
+  endtask
+
   initial begin
     // power-up reset
     #2;
@@ -82,14 +95,7 @@ module rst_sync_tb;
     expect_release("long reset");
 
     // a reset shorter than a cycle between two rising edges
-    @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    #1;
-    expect_out(1'b0, "short reset, asserted");
-    rst_n = 1'b1;
-    #1;
-    expect_out(1'b0, "short reset, released");
+    short_reset(1'b0, "short reset");
     expect_release("short reset");
 
     // scan mode: the pin reaches the output with no edge in between
@@ -98,14 +104,7 @@ module rst_sync_tb;
     expect_out(1'b1, "scan mode, entered");
     assert_pin("scan reset");
     release_pin("scan reset");
-    @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    #1;
-    expect_out(1'b0, "short scan reset, asserted");
-    rst_n = 1'b1;
-    #1;
-    expect_out(1'b1, "short scan reset, released");
+    short_reset(1'b1, "short scan reset");
 
     // a scan reset also clears the synchronizer for the return to functional mode
     assert_pin("scan reset before functional mode");
