@@ -26,20 +26,21 @@ module rst_sync_tb;
 
   // Each change of the pin is made 1 ns after a falling edge and judged 1 ns
   // later, well clear of the rising edges.
+  task automatic drive_pin(input logic value, input logic wanted, input string moment);
+    #1;
+    rst_n = value;
+    #1;
+    expect_out(wanted, moment);
+  endtask
+
   task automatic assert_pin(input string what);
     @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    #1;
-    expect_out(1'b0, {what, ", asserted"});
+    drive_pin(1'b0, 1'b0, {what, ", asserted"});
   endtask
 
   task automatic release_pin(input string what);
     @(negedge clk);
-    #1;
-    rst_n = 1'b1;
-    #1;
-    expect_out(scan_mode, {what, ", released"});
+    drive_pin(1'b1, scan_mode, {what, ", released"});
   endtask
 
   // out of functional reset on the second rising edge after the release
@@ -61,10 +62,7 @@ module rst_sync_tb;
   // its release: low through the synchronizer, high when it is bypassed
   task automatic short_reset(input logic released, input string name);
     @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    #1;
-    expect_out(1'b0, {name, ", asserted"});
+    drive_pin(1'b0, 1'b0, {name, ", asserted"});
     rst_n = 1'b1;
     #1;
     expect_out(released, {name, ", released"});
