@@ -55,16 +55,17 @@ ci-unit: unit
 # layouts, the sign-off command at both levels, whole and as a release, the
 # project's own checks and the hand-off views. The two runs of a level go side
 # by side once its layouts are built, and the top's wait for the lane's whole
-# run, whose report they read. Each step runs even when an earlier one fails.
+# run, whose report they read, beside the top's strict antenna run. Each step
+# runs even when an earlier one fails.
 # Each product's log is $(SIGNOFF_LOG_DIR)/PRODUCT.log, and each step's
 # $(SIGNOFF_LOG_DIR)/PRODUCT/STEP.log.
-SIGNOFF_PARALLEL = run-signoff-lane+run-release-lane run-signoff-top+run-release-top
+SIGNOFF_PARALLEL = run-signoff-lane+run-release-lane run-signoff-top+run-release-top+antenna-top
 SIGNOFF_STEPS = layouts $(SIGNOFF_PARALLEL) checks-flat checks-lane check-chains-top floorplan-top-final gate views
 SIGNOFF_LOG_DIR ?= build/logs
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-product layouts signoff-lane signoff-top release-lane release-top checks-flat checks-lane \
-  check-chains-top floorplan-top-final gate views
+  check-chains-top floorplan-top-final gate views antenna-top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)

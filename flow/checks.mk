@@ -71,3 +71,28 @@ hold-buffers:
 	  grep -v '^\(read\|generated-by\)' $(CHECKS_BUILD)/hold/$$name.log; \
 	done; \
 	exit $$status
+
+# antennas of the merged top. Sign-off runs the kit's antenna deck, which
+# takes a diode anywhere on a net as protection on every layer; the top's
+# nets into the lanes reach a diode only through the lanes' upper metal.
+# This run derives a copy of the deck that counts a diode only on the layers
+# that already join it, and fails on any marker.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: antenna-top
+
+$(CHECKS_BUILD)/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
+	  -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
+
+antenna-top: $(CHECKS_BUILD)/antenna/strict.drc
+	rm -f $(CHECKS_BUILD)/antenna/stirc.lyrdb
+	klayout -b -r $< -rd input=$(TOP_RESULTS)/6_final.gds -rd topcell=stirc \
+	  -rd report=$(CHECKS_BUILD)/antenna/stirc.lyrdb -rd threads=1 > $(CHECKS_BUILD)/antenna/stirc.log 2>&1
+	$(ANTENNA_PYTHON) flow/scripts/check_antenna.py $(CHECKS_BUILD)/antenna/stirc.lyrdb --name stirc \
+	  | tee $(CHECKS_BUILD)/antenna/summary.txt; exit $${PIPESTATUS[0]}

@@ -44,7 +44,8 @@ records of the clock tree, scan and sign-off are ``lane_cts.rst``,
 ``lane_scan.rst``, ``lane_signoff.rst``, ``top_signoff.rst``,
 ``flat_timing.rst``, ``gate_sims.rst``, ``second_pass.rst``,
 ``unit_benches.rst``, ``mutants.rst``, ``gate_tools.rst``, ``views.rst``,
-``closure.rst`` and ``release.rst``. T14 is the top rebuilt on the restitched
+``closure.rst``, ``release.rst`` and ``antenna.rst`` (checks on the 1.2
+layouts). T14 is the top rebuilt on the restitched
 chains, whose clock tree took the lane pins round the west column; T15 is the
 final top of release 1.0. R07 to R10 are the lane's clock-gating steps of
 release 1.1, with slack and hold from sign-off's timing check, and R10 the

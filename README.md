@@ -112,6 +112,12 @@ Closed, for release 1.2:
   simulator.
 - Hand-off views, test definitions (`tests/defs/`, `tests/defs/stirc128/`)
   and integration notes of both products (`doc/integration.rst`).
+- Antennas on the top's nets into the lanes, which sign-off's antenna deck
+  passes even with the top's diodes taken out: `make antenna-top` runs a copy
+  of the kit's deck in which a diode counts only on the layers that join it,
+  and finds no marker on either product's merged top, nor on the lanes run
+  alone; it finds 138 unprotected gates on a copy of the top without its
+  diodes (`runs/antenna.rst`).
 
 Open:
 
@@ -151,7 +157,7 @@ every check on them.
 `make signoff` rebuilds both products to GDS side by side, runs the sign-off
 command on each level, whole and as a release, runs the project's own checks
 (flat timing, insertion and skew, hold-buffer area, floorplan and chain
-checks, gate-level simulations) and builds the hand-off views; each product's
+checks, gate-level simulations, the strict antenna run of the top) and builds the hand-off views; each product's
 log is `build/logs/PRODUCT.log`. A product alone builds with
 `make PRODUCT=stirc128 ...` (the derivative, under `build/stirc128/`) or
 plain `make ...` (the 96-carrier product, under `build/`): for instance
