@@ -36,6 +36,9 @@ release run  check          command                                             
 128
 1.2,    F06  flat checks    ``make PRODUCT=stirc128 checks-flat``                      both layouts of the derivative, flat
 128
+1.2     F07  flat checks    ``make checks-flat``, sign-off's RC corners                F05's layouts
+1.2,    F08  flat checks    ``make PRODUCT=stirc128 checks-flat``, sign-off's RC       F06's layouts
+128                         corners
 1.2     --   gate runs,     ``make gate doc-tables``, ``make PRODUCT=stirc128 gate     routed netlists, DEF and GDS of each
              tables         doc-tables``                                               product's layouts
 ======= ==== ============== ========================================================== ======================================
@@ -66,7 +69,7 @@ layout, lanes as outlines        ``stirc_without_lanes.gds``, with ``stirc_lane.
 abstract                         ``stirc.lef``
 timing views                     ``stirc_slow.lib``, ``stirc_typ.lib``, ``stirc_fast.lib``
 netlists                         ``stirc.v``, with supplies ``stirc.pg.v``
-parasitics                       ``stirc_slow.spef``, ``stirc_fast.spef``
+parasitics                       ``stirc_slow.spef``, ``stirc_typ.spef``, ``stirc_fast.spef``
 constraints, one file a mode     ``stirc_func.sdc``, ``_jtag``, ``_bist``, ``_shift``,
                                  ``_capture``
 scan chains of the top           ``tests/defs/stirc_chains.def``, the derivative's in
@@ -241,7 +244,10 @@ at the ports), and any difference comes out of the port budgets.
 
 Figures are clock arrival from the ``clk`` pin without the derates, flat over
 the top and the four lanes (24,006 sinks in 1.1, 24,098 in 1.2 and 24,618 in
-the derivative), from ``make checks-flat`` (F04, F05, F06). The lane's tree
+the derivative), from ``make checks-flat``: F04 for 1.1, with the nominal
+parasitics at both corners, and F07 and F08 for 1.2, with sign-off's RC
+corners (capacitance 12% over nominal at the slow corner and 12% under at the
+fast one). The lane's tree
 passes through its clock gates, and the flops behind them are counted as
 sinks, not the gates.
 
@@ -250,12 +256,12 @@ release                          1.1               1.2               1.2, 128 ca
 -------------------------------- ----------------- ----------------- ----------------- ----------
 figure (ns)                      slow     fast     slow     fast     slow     fast     limit
 ================================ ======== ======== ======== ======== ======== ======== ==========
-insertion, earliest sink         2.986    1.355    3.103    1.385    3.125    1.395    --
-insertion, latest sink           3.406    1.512    3.414    1.574    3.361    1.510    5.1
-skew over the block              0.420    0.157    0.310    0.188    0.236    0.115    0.8
-latest lane clock pin            1.288    0.606    1.311    0.618    1.310    0.620    1.8
-skew over the top's registers    0.221    0.115    0.138    0.134    0.135    0.073    0.3
-insertion inside a lane          2.118    0.906    2.103    0.890    2.051    0.873    2.8
+insertion, earliest sink         2.986    1.355    3.208    1.342    3.226    1.349    --
+insertion, latest sink           3.406    1.512    3.558    1.508    3.504    1.449    5.1
+skew over the block              0.420    0.157    0.350    0.166    0.278    0.100    0.8
+latest lane clock pin            1.288    0.606    1.363    0.592    1.363    0.593    1.8
+skew over the top's registers    0.221    0.115    0.152    0.118    0.151    0.060    0.3
+insertion inside a lane          2.118    0.906    2.195    0.860    2.142    0.849    2.8
 ================================ ======== ======== ======== ======== ======== ======== ==========
 
 The ring clock (``ring_clk``, 20 MHz) and the TAP clock (``jtag_tck``,
@@ -335,8 +341,9 @@ output hold    fast   +0.166 (``dec_valid``)    +0.204 (``ring_out_data`` +0.191
 
 In 1.2 the worst hold of the whole top at the fast corner is the input path
 of the table in both products. Flat timing (``make checks-flat``) gives the
-worst hold +0.067 ns in 1.1 (F04), +0.021 ns in 1.2 (F05, shift and capture)
-and +0.071 ns in the derivative (F06), all inside a lane.
+worst hold +0.067 ns in 1.1 (F04), +0.025 ns in 1.2 (F07, shift and capture)
+and +0.081 ns in the derivative (F08), all inside a lane, and the worst setup
++0.275 ns in 1.2 and +0.050 ns in the derivative, both inside a lane.
 
 Resets
 ------
@@ -498,8 +505,10 @@ Not checked
   and DRC results above are without fill.
 - No chip grid was modelled on the taps. The IR figures assume an ideal
   source on each tap shape, and the current of each tap is not reported.
-- The flat timing uses one parasitics file for both corners and counts no
-  crosstalk (run record "Flat timing across the hierarchy").
+- The flat timing rescales one nominal extraction for each corner, as
+  sign-off does, and counts no crosstalk (run record "Flat timing across the
+  hierarchy"). The lane views that the top was built and signed off with
+  hold the nominal parasitics at every corner.
 - Power rests on a zero-delay simulation, so glitch power is left out. Each
   lane counts in the top's figure with the power of the lane's own bench run,
   not with its activity in the top's workload.

@@ -542,10 +542,10 @@ stay as in Power grid: 0.6% for the lane and 1.0% for the top, at full load.
 The derivative uses 0.028% in the lane and 0.18% (VDD) and 0.14% (VSS) at
 the top, which leaves the chip about 1.7% of the 2% at 1.25 times full load.
 
-Clock arrival, flat over the top and the lanes (24,618 sinks): insertion
-3.125 to 3.361 ns at the slow corner and 1.395 to 1.510 ns at the fast
-corner, skew 0.236 and 0.115 ns, the latest lane clock pin at 1.310 and 0.620
-ns. The port budgets count from the mean clock arrival at the port
+Clock arrival, flat over the top and the lanes (24,618 sinks, with
+sign-off's RC corners): insertion 3.226 to 3.504 ns at the slow corner and
+1.349 to 1.449 ns at the fast corner, skew 0.278 and 0.100 ns, the latest
+lane clock pin at 1.363 and 0.593 ns. The port budgets count from the mean clock arrival at the port
 registers, as in the product.
 
 Both products' views share cell names (``stirc``, ``stirc_lane``), so a

@@ -19,16 +19,35 @@ FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-# A corner's own SPEF is taken where the flow writes one, else the single one.
-flat_spef = $(firstword $(wildcard $(1)/6_final_$(2).spef) $(1)/6_final.spef)
+# Sign-off's RC corners: the flow extracts nominal parasitics, and sign-off
+# takes their capacitance 12% higher at the slow corner and 12% lower at the
+# fast one. Each level's SPEF is rescaled so by its capacitance unit, here and
+# in the hand-off views.
+C_SCALE_slow := 1.12
+C_SCALE_typ := 1
+C_SCALE_fast := 0.88
+FLAT_SPEFS := $(foreach level,lane top,$(foreach c,$(FLAT_CORNERS),$(CHECKS_BUILD)/spef/$(level)_$(c).spef))
+flat_spef = $(CHECKS_BUILD)/spef/$(1)_$(2).spef
+
+$(CHECKS_BUILD)/spef/lane_%.spef: FORCE
+	$(call scale_spef,$(FLAT_LANE_RESULTS)/6_final.spef,$(C_SCALE_$*),$@)
+
+$(CHECKS_BUILD)/spef/top_%.spef: FORCE
+	$(call scale_spef,$(FLAT_TOP_RESULTS)/6_final.spef,$(C_SCALE_$*),$@)
+
+# $(call scale_spef,NOMINAL,FACTOR,OUTPUT), which fails unless the nominal
+# file states its capacitance in plain picofarads
+scale_spef = @mkdir -p $(dir $(3)); \
+  sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(2) PF/' $(1) > $(3).new && \
+  grep -q '^\*C_UNIT $(2) PF$$' $(3).new && mv $(3).new $(3)
 
 # The results are read as they stand and never rebuilt from here, so every
 # session runs again on each call, and fails on a missing file.
 
 flat_session = FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_LANE_NETLIST=$(FLAT_LANE_RESULTS)/6_final.v \
-  FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_RESULTS),$(2)) \
-  FLAT_LANE_SPEF=$(call flat_spef,$(FLAT_LANE_RESULTS),$(2)) \
+  FLAT_TOP_SPEF=$(call flat_spef,top,$(2)) \
+  FLAT_LANE_SPEF=$(call flat_spef,lane,$(2)) \
   FLAT_CONSTRAINTS=$(abspath constraints/stirc) FLAT_REPORT=$(3) \
   $(call route_script,$(1),$(basename $(3)).log) > /dev/null
 
@@ -45,6 +64,8 @@ $(CHECKS_BUILD)/timing/%.rpt: FORCE
 	FLAT_MODE=$(firstword $(subst _, ,$*)) \
 	  $(call flat_session,flow/scripts/flat_timing.tcl,$(lastword $(subst _, ,$*)),$@)
 
+$(FLAT_TIMING_REPORTS): $(FLAT_SPEFS)
+
 flat-timing: $(FLAT_TIMING_REPORTS)
 	tclsh flow/scripts/check_flat_timing.tcl $(CHECKS_BUILD)/timing | tee $(CHECKS_BUILD)/timing/summary.txt; \
 	  exit $${PIPESTATUS[0]}
@@ -54,6 +75,8 @@ $(CHECKS_BUILD)/clock/clock_%.rpt: NUM_CORES = $(CHECKS_THREADS)
 $(CHECKS_BUILD)/clock/clock_%.rpt: FORCE
 	@mkdir -p $(dir $@); rm -f $@
 	$(call flat_session,flow/scripts/flat_clock.tcl,$*,$@)
+
+$(foreach c,$(FLAT_CORNERS),$(CHECKS_BUILD)/clock/clock_$(c).rpt): $(FLAT_SPEFS)
 
 flat-clock: $(foreach c,$(FLAT_CORNERS),$(CHECKS_BUILD)/clock/clock_$(c).rpt)
 	tclsh flow/scripts/check_flat_clock.tcl $(CHECKS_BUILD)/clock | tee $(CHECKS_BUILD)/clock/summary.txt; \

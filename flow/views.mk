@@ -55,9 +55,10 @@ $(VIEWS_BUILD)/%/database.sum: FORCE
 # $(call level_views,LEVEL,RESULTS): abstract, netlists, parasitics, timing
 # views and constraints of one level
 #
-# The platform's extraction rules hold one RC corner, so the slow and the fast
-# parasitics are the same extraction. Each timing view is written in a session
-# of its own from the main mode's constraints without the ports' driving cell.
+# The platform's extraction rules hold one RC corner, the typical one; the slow
+# and the fast parasitics rescale it as sign-off does. Each timing view is
+# written in a session of its own, from its corner's parasitics and the main
+# mode's constraints without the ports' driving cell.
 define level_views
 $(VIEWS_BUILD)/$(1)/$(1).v $(VIEWS_BUILD)/$(1)/$(1).pg.v $(VIEWS_BUILD)/$(1)/$(1).lef &: \
     $(VIEWS_BUILD)/$(1)/database.sum flow/scripts/views_block.tcl
@@ -65,17 +66,18 @@ $(VIEWS_BUILD)/$(1)/$(1).v $(VIEWS_BUILD)/$(1)/$(1).pg.v $(VIEWS_BUILD)/$(1)/$(1
 	VIEW_DB=$(2)/6_final.odb VIEW_DIR=$(VIEWS_BUILD)/$(1) \
 	  $$(call route_script,flow/scripts/views_block.tcl,$(VIEWS_BUILD)/$(1)/block.log) > /dev/null
 
-$(VIEWS_BUILD)/$(1)/$(1)_slow.spef: $(VIEWS_BUILD)/$(1)/database.sum flow/scripts/views_extract.tcl
+$(VIEWS_BUILD)/$(1)/$(1)_typ.spef: $(VIEWS_BUILD)/$(1)/database.sum flow/scripts/views_extract.tcl
 	@mkdir -p $(VIEWS_BUILD)/$(1)
 	VIEW_DB=$(2)/6_final.odb VIEW_RULES=$(VIEWS_RULES) VIEW_SPEF=$$@ \
 	  $$(call route_script,flow/scripts/views_extract.tcl,$(VIEWS_BUILD)/$(1)/extract.log) > /dev/null
 
-$(VIEWS_BUILD)/$(1)/$(1)_fast.spef: $(VIEWS_BUILD)/$(1)/$(1)_slow.spef
-	cp $$< $$@
+$(VIEWS_BUILD)/$(1)/$(1)_slow.spef $(VIEWS_BUILD)/$(1)/$(1)_fast.spef: $(VIEWS_BUILD)/$(1)/$(1)_%.spef: \
+    $(VIEWS_BUILD)/$(1)/$(1)_typ.spef
+	$$(call scale_spef,$$<,$$(C_SCALE_$$*),$$@)
 
 $(foreach c,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(1)/$(1)_$(c).lib): $(VIEWS_BUILD)/$(1)/$(1)_%.lib: \
-    $(VIEWS_BUILD)/$(1)/database.sum $(VIEWS_BUILD)/$(1)/$(1)_slow.spef flow/scripts/views_timing.tcl $(wildcard constraints/$(1)/*.sdc)
-	VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$(call views_libs_$(1),$$*)" VIEW_SPEF=$(VIEWS_BUILD)/$(1)/$(1)_slow.spef \
+    $(VIEWS_BUILD)/$(1)/database.sum $(VIEWS_BUILD)/$(1)/$(1)_%.spef flow/scripts/views_timing.tcl $(wildcard constraints/$(1)/*.sdc)
+	VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$(call views_libs_$(1),$$*)" VIEW_SPEF=$(VIEWS_BUILD)/$(1)/$(1)_$$*.spef \
 	  VIEW_SDC=$(abspath constraints/$(1)/func.sdc) TIMING_VIEW=1 VIEW_LIBRARY=$(subst stirc,$(PRODUCT),$(1))_$$* VIEW_LIB=$$@ \
 	  $$(call route_script,flow/scripts/views_timing.tcl,$(VIEWS_BUILD)/$(1)/timing_$$*.log) > /dev/null
 
@@ -87,7 +89,7 @@ $(foreach m,$(VIEWS_MODES_$(1)),$(VIEWS_BUILD)/$(1)/$(1)_$(m).sdc): $(VIEWS_BUIL
 	  VIEW_MODE_SDC=$(abspath constraints/$(1)/$$*.sdc) VIEW_SDC=$$@ \
 	  $$(call route_script,flow/scripts/views_sdc.tcl,$(VIEWS_BUILD)/$(1)/sdc_$$*.log) > /dev/null
 
-VIEWS_FILES_$(1) := $(addprefix $(VIEWS_BUILD)/$(1)/$(1),.v .pg.v .lef _slow.spef _fast.spef \
+VIEWS_FILES_$(1) := $(addprefix $(VIEWS_BUILD)/$(1)/$(1),.v .pg.v .lef $(foreach c,$(VIEWS_CORNERS),_$(c).spef) \
   $(foreach c,$(VIEWS_CORNERS),_$(c).lib) $(foreach m,$(VIEWS_MODES_$(1)),_$(m).sdc))
 
 # every view read back: the abstract and timing views beside the kit's, the
@@ -137,12 +139,12 @@ views-stirc: $(VIEWS_TOP)/readback.pass $(VIEWS_TOP)/stirc.gds $(VIEWS_BUILD)/gd
 
 # the top's timing views against flat timing, one session a corner
 $(VIEWS_BUILD)/check/arcs_%.rpt: $(VIEWS_TOP)/stirc_%.lib $(VIEWS_TOP)/stirc.v $(VIEWS_LANE)/stirc_lane.v \
-    $(VIEWS_TOP)/stirc_slow.spef $(VIEWS_LANE)/stirc_lane_slow.spef flow/scripts/views_arcs.tcl flow/scripts/flat_design.tcl
+    $(VIEWS_TOP)/stirc_%.spef $(VIEWS_LANE)/stirc_lane_%.spef flow/scripts/views_arcs.tcl flow/scripts/flat_design.tcl
 	@mkdir -p $(dir $@)
 	rm -f $@
 	FLAT_CORNER=$* FLAT_LIBS="$(VIEWS_CELLS_$*) $(VIEWS_SRAMS_$*)" \
 	  FLAT_TOP_NETLIST=$(VIEWS_TOP)/stirc.v FLAT_LANE_NETLIST=$(VIEWS_LANE)/stirc_lane.v \
-	  FLAT_TOP_SPEF=$(VIEWS_TOP)/stirc_slow.spef FLAT_LANE_SPEF=$(VIEWS_LANE)/stirc_lane_slow.spef \
+	  FLAT_TOP_SPEF=$(VIEWS_TOP)/stirc_$*.spef FLAT_LANE_SPEF=$(VIEWS_LANE)/stirc_lane_$*.spef \
 	  FLAT_CONSTRAINTS=$(abspath constraints/stirc) FLAT_REPORT=$@ \
 	  VIEW_LIB=$(VIEWS_TOP)/stirc_$*.lib VIEW_MODE_SDC=$(abspath constraints/stirc/func.sdc) \
 	  $(call route_script,flow/scripts/views_arcs.tcl,$(VIEWS_BUILD)/check/arcs_$*.log) > /dev/null

@@ -134,8 +134,50 @@ Unchecked
 
 Each level has one SPEF from the flow's extraction, which serves both
 corners here, where sign-off extracts with maximum RC at the slow corner and
-minimum RC at the fast one. The top's SPEF names 767 antenna diodes beside
+minimum RC at the fast one (the section below takes this up for release
+1.2). The top's SPEF names 767 antenna diodes beside
 the lane pins that the netlist leaves out, so their pin loads are missing
 (warnings STA-1647 and STA-1654). Tie cells are the only drivers without
 parasitics. Latches (the lockup latches) are no clock sinks here. Crosstalk
 is not counted.
+
+Sign-off's RC corners (F07, F08)
+--------------------------------
+
+Sign-off's SPEF files take the nominal extraction's capacitance 12% higher at
+the slow corner (``*C_UNIT 1.12 PF``) and 12% lower at the fast one (``0.88
+PF``), with the same resistance. The flat checks read the flow's nominal SPEF
+at both corners until now, so their setup figures were optimistic and their
+fast-corner hold figures somewhat pessimistic. ``make checks-flat`` now
+rescales each level's SPEF in the same way (``build/checks/spef/``) and
+fails where the nominal file does not state its capacitance in plain
+picofarads (tried on a file in femtofarads: make stops at its SPEF). The hand-off views use the same corners (``views.rst``).
+
+The layouts of release 1.2 were checked again, with nothing else changed (F05
+and F06 before, F07 and F08 after, ``make -k -j3 checks-flat`` and ``make -k
+-j3 PRODUCT=stirc128 checks-flat`` on commit a432308 with this change in the
+working tree):
+
+================================ ========= ========= ========= =========
+figure (ns)                      F05       F07       F06       F08
+================================ ========= ========= ========= =========
+setup, slow                      +0.463    +0.275    +0.264    +0.050
+hold, fast                       +0.021    +0.025    +0.071    +0.081
+insertion, latest sink, slow     3.414     3.558     3.361     3.504
+insertion, latest sink, fast     1.574     1.508     1.510     1.449
+skew, slow                       0.310     0.350     0.236     0.278
+skew, fast                       0.188     0.166     0.115     0.100
+================================ ========= ========= ========= =========
+
+Every check still passes. The derivative's worst setup path lies inside a
+lane's second MAC unit (``u_lane0/u_mac.g_unit[1].u_unit.a_im[0]`` to
+``product_im[28]``), 0.08 ns short of the lane's own sign-off slack
+(+0.129 ns, R12), which times the lane alone from its clock pin. The cause of
+that difference was not traced::
+
+    setup 0.0499 u_lane0/u_mac.g_unit[1].u_unit.a_im[0]$_DFF_PP0_/Q u_lane0/u_mac.g_unit[1].u_unit.product_im[28]$_DFF_PP0_/D
+
+The 96-carrier product's worst hold is the shift and capture path of F05
+again. The hold-buffer shares do not depend on the parasitics and are
+unchanged.
+

@@ -35,6 +35,8 @@ F05   both    routed       +0.463      0         +0.021    --       0     910,65
 R12   lane128 routed       +0.129      0         +0.085    89       0     842,747      derivative.rst
 T19   top128  routed       +1.253      0         +0.100    16       0     131,682      derivative.rst
 F06   both128 routed       +0.264      0         +0.071    --       0     974,429      derivative.rst
+F07   both    routed       +0.275      0         +0.025    --       0     910,657      flat_timing.rst
+F08   both128 routed       +0.050      0         +0.081    --       0     974,429      flat_timing.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
 Area is standard-cell area without the memories (284,370 um2 a lane); F01
@@ -72,4 +74,6 @@ T13's 263 the edge count of the first global route (37 at the end).
 R11, T18 and F05 are the 96-carrier product of release 1.2, R12, T19 and F06
 the 128-carrier derivative (level names ending in 128), each from its
 layout's first pass, with sign-off's figures; their overflow is the same last
-count of the global route stage, from the flow's ``5_1_grt.log``.
+count of the global route stage, from the flow's ``5_1_grt.log``. F07 and
+F08 are the flat checks of the same layouts again, with sign-off's RC
+corners in place of the flow's nominal parasitics at both corners.

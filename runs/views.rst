@@ -246,7 +246,10 @@ Not checked
   They are only read back without a warning.
 - DRC and LVS of ``stirc_without_lanes.gds``, LVS of the netlists with
   supplies, and the abstracts' antenna values.
-- Separate RC corners, for which the platform has no rules.
+- Separate RC corners from extraction rules of their own, for which the
+  platform has no rules. Since release 1.2 the slow and fast parasitics
+  rescale the typical extraction as sign-off does (Sign-off's RC corners,
+  below).
 
 In 1.0 ``make views`` took 1 min 20 s from an empty folder, in up to 1.2 GB,
 at commit 4f4e15f on the same databases. The run of 1.1 was not timed.
@@ -262,3 +265,42 @@ found 192 lane pins at each corner as in the abstract. The tops' timing views
 against flat timing, one session a corner: the worst difference is +0.0090 ns
 in the 96-carrier product and +0.0100 ns in the derivative (slow, output
 delay of a scan output), against 0.025 ns.
+
+Sign-off's RC corners
+---------------------
+
+Until now each level's slow and fast SPEF were the same nominal extraction,
+and every timing view was written from it. Sign-off times the slow corner
+with the extraction's capacitance 12% higher and the fast corner with it 12%
+lower. The views now follow it: ``stirc_typ.spef`` and
+``stirc_lane_typ.spef`` are the extraction, the slow and fast files rescale
+its capacitance unit to 1.12 and 0.88 pF, each corner's Liberty view is
+written from its own corner's file, the read-back reads all three, and the
+check against flat timing links the same corner's files. The flat checks
+use the same corners (``flat_timing.rst``, F07 and F08).
+
+``make views`` and ``make PRODUCT=stirc128 views`` on the 1.2 layouts (commit
+a432308 with this change in the working tree) read back every view of both
+levels of both products and pass the check. Worst difference, view minus
+flat, in ns, against 0.025 ns:
+
+====== ============ ========== ==========
+corner arc          1.2        1.2, 128
+====== ============ ========== ==========
+slow   setup        +0.0008    -0.0001
+slow   hold         +0.0001    -0.0001
+slow   output late  +0.0090    +0.0116
+slow   output early -0.0046    -0.0051
+typ    output late  +0.0025    +0.0035
+fast   output late  +0.0015    +0.0021
+fast   output early -0.0024    -0.0020
+fast   hold         -0.0001    +0.0001
+====== ============ ========== ==========
+
+The largest differences are still the late output arcs of scan outputs at the
+slow corner (``scan_out[47]`` and ``scan_out[36]``). The lane views that the
+top's layout and sign-off read (``build/stirc_lane/views``) are not these
+hand-off views and still come from the nominal extraction at every corner,
+so the top's own sign-off times its lanes' boundary paths with nominal
+parasitics; the flat checks time them with sign-off's corners.
+

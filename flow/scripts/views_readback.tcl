@@ -80,7 +80,7 @@ if {[string match *.pg.v $netlist]} {
 }
 
 # parasitics, where only tie cells and drivers without a load may lack them
-foreach corner {slow fast} {
+foreach corner $::env(VIEW_CORNERS) {
   read_spef $directory/${name}_$corner.spef
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found 0 partially unannotated drivers} $annotation]} {

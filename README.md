@@ -45,9 +45,10 @@ releases are named by commit.
 Figures come from the runs named in the last column (records in `runs/`).
 The 1.1 column is from the layouts built at commit fc928b4 (lane R10, top
 T17, flat F04); the 1.2 columns from the layouts built at commit bcb3770
-(96 carriers: lane R11, top T18, flat F05; 128 carriers: lane R12, top T19,
-flat F06), confirmed by the release run of `runs/release.rst`, unless the
-record names another. `MAC_COUNT` is 1 in the 96-carrier product, as the size
+(96 carriers: lane R11, top T18, flat F07; 128 carriers: lane R12, top T19,
+flat F08), confirmed by the release run of `runs/release.rst`, unless the
+record names another. The flat checks F07 and F08 read those layouts with
+sign-off's RC corners; 1.1's F04 read the nominal parasitics at both corners. `MAC_COUNT` is 1 in the 96-carrier product, as the size
 rule gives from the first synthesis, and 2 in the derivative.
 
 | target | limit | 1.1 | 1.2, 96 carriers | 1.2, 128 carriers | runs |
@@ -65,9 +66,9 @@ rule gives from the first synthesis, and 2 in the derivative.
 | top cells, own logic | 20,000 | 4,830, buffers and ties aside | 4,830 | 4,830 | sign-off size |
 | sign-off slack, lane | 0 ns | setup +0.405, hold +0.034 ns | setup +0.379, hold +0.077 ns | setup +0.129, hold +0.085 ns | sign-off slack (R10, R11, R12) |
 | sign-off slack, top | 0 ns | setup +0.865, hold +0.102 ns | setup +1.206, hold +0.070 ns | setup +1.253, hold +0.100 ns | sign-off slack (T17, T18, T19) |
-| flat timing, all five modes, slow and fast corners | 0 ns | setup +0.477, hold +0.067 ns | setup +0.463, hold +0.021 ns | setup +0.264, hold +0.071 ns | make checks-flat (F04, F05, F06) |
-| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 slow, 1.51 fast | 3.41 slow, 1.57 fast | 3.36 slow, 1.51 fast | make checks-flat |
-| clock skew across the block | 0.8 ns | 0.42 slow, 0.16 fast | 0.31 slow, 0.19 fast | 0.24 slow, 0.12 fast | make checks-flat |
+| flat timing, all five modes, slow and fast corners | 0 ns | setup +0.477, hold +0.067 ns | setup +0.275, hold +0.025 ns | setup +0.050, hold +0.081 ns | make checks-flat (F04, F07, F08) |
+| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 slow, 1.51 fast | 3.56 slow, 1.51 fast | 3.50 slow, 1.45 fast | make checks-flat |
+| clock skew across the block | 0.8 ns | 0.42 slow, 0.16 fast | 0.35 slow, 0.17 fast | 0.28 slow, 0.10 fast | make checks-flat |
 | partition utilization | 53% | 55.2% routed | 55.3% routed | 55.5% routed | sign-off (R10, R11, R12) |
 | die area, lane | 96 carriers: 2,124,000 um2 (ceiling) | 3,492.5 x 567.0 um, 1,980,236 um2 | 3,497.3 x 567.0 um, 1,982,958 um2 | 3,600.0 x 582.1 um, 2,095,632 um2 | sign-off goals, floorplan check |
 | die area, top | 96 carriers: 10,572,000 um2 (ceiling) | 3,985.4 x 2,491.0 um, 9,927,811 um2 | 3,985.4 x 2,491.0 um, 9,927,811 um2 | 4,082.4 x 2,551.5 um, 10,416,244 um2 | sign-off goals, floorplan check |
@@ -111,7 +112,11 @@ Closed, for release 1.2:
   `runs/unit_benches.rst`); the unit benches, 23 runs, built by the team's
   simulator.
 - Hand-off views, test definitions (`tests/defs/`, `tests/defs/stirc128/`)
-  and integration notes of both products (`doc/integration.rst`).
+  and integration notes of both products (`doc/integration.rst`). The flat
+  checks and the views' slow and fast parasitics use sign-off's RC corners
+  (capacitance 12% over and under the nominal extraction) since F07 and F08;
+  the derivative's flat setup slack is then +0.050 ns, inside a lane's
+  second MAC unit (`runs/flat_timing.rst`).
 - Antennas on the top's nets into the lanes, which sign-off's antenna deck
   passes even with the top's diodes taken out: `make antenna-top` runs a copy
   of the kit's deck in which a diode counts only on the layers that join it,
