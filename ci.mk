@@ -95,7 +95,7 @@ signoff-product:
 	echo "$(PRODUCT): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-layouts: lane views-lane gds-top
+layouts: lane views-lane gds-top views-stirc_lane
 
 # the runs alone, on layouts already built: two make calls side by side that
 # both checked the layouts' stamps would race on the stamp files
@@ -121,7 +121,7 @@ run-release-top:
 signoff-lane: lane views-lane
 	$(RUN_SIGNOFF_LANE)
 
-signoff-top: gds-top
+signoff-top: gds-top views-stirc_lane
 	$(RUN_SIGNOFF_TOP)
 
 # A release allows nothing open and leaves out extra benches; the top's
@@ -129,7 +129,7 @@ signoff-top: gds-top
 release-lane: lane views-lane
 	$(RUN_RELEASE_LANE)
 
-release-top: gds-top
+release-top: gds-top views-stirc_lane
 	$(RUN_RELEASE_TOP)
 
 floorplan-top-final: $(TOP_RESULTS)/6_final.odb

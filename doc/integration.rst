@@ -507,8 +507,8 @@ Not checked
   source on each tap shape, and the current of each tap is not reported.
 - The flat timing rescales one nominal extraction for each corner, as
   sign-off does, and counts no crosstalk (run record "Flat timing across the
-  hierarchy"). The lane views that the top was built and signed off with
-  hold the nominal parasitics at every corner.
+  hierarchy"). The lane views that the top was laid out with hold the
+  nominal parasitics at every corner; its sign-off reads the hand-off views.
 - Power rests on a zero-delay simulation, so glitch power is left out. Each
   lane counts in the top's figure with the power of the lane's own bench run,
   not with its activity in the top's workload.

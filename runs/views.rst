@@ -298,9 +298,18 @@ fast   hold         -0.0001    +0.0001
 ====== ============ ========== ==========
 
 The largest differences are still the late output arcs of scan outputs at the
-slow corner (``scan_out[47]`` and ``scan_out[36]``). The lane views that the
-top's layout and sign-off read (``build/stirc_lane/views``) are not these
-hand-off views and still come from the nominal extraction at every corner,
-so the top's own sign-off times its lanes' boundary paths with nominal
-parasitics; the flat checks time them with sign-off's corners.
+slow corner (``scan_out[47]`` and ``scan_out[36]``).
+
+The lane views that the top's layout reads (``build/stirc_lane/views``) still
+come from the nominal extraction at every corner, since a change there would
+lay the top out again. The top's sign-off now times its lanes by the
+hand-off views instead ([vars] ``lane_timing``), and ``make signoff`` builds
+the lane's hand-off views with the layouts. On the 1.2 layouts, ``signoff run
+--only slack`` with the hand-off views gives the same worst slack as the
+record runs in both products (setup +1.2055 and hold +0.0703 ns, against
++1.206 and +0.070 in T18; +1.2526 and +0.0999 ns, against +1.253 and +0.100
+in T19), because the worst paths lie in the top's own logic. 32 of the 120
+slack items differ; the largest change is the lane's minimum period arc at
+the slow corner, whose margin falls from 0.463 to 0.275 ns as in the flat
+check.
 

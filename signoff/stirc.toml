@@ -7,6 +7,7 @@ patience = 3
 [vars]
 lane_report = "build/signoff/stirc_lane/report.json"
 lane_views = "build/stirc_lane/views"
+lane_timing = "build/views/stirc_lane"
 layout = "build/stirc/flow/results/ihp-sg13g2/stirc/base"
 
 [files]

@@ -7,6 +7,7 @@ patience = 3
 [vars]
 lane_report = "build/signoff/stirc128_lane/report.json"
 lane_views = "build/stirc128/stirc_lane/views"
+lane_timing = "build/stirc128/views/stirc_lane"
 layout = "build/stirc128/stirc/flow/results/ihp-sg13g2/stirc/base"
 
 [files]

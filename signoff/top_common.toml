@@ -31,7 +31,9 @@ load_ff = 20
 name = "stirc_lane"
 lef = "$lane_views/stirc_lane.lef"
 gds = "$lane_views/stirc_lane.gds"
-lib = { slow = "$lane_views/stirc_lane_slow.lib", typical = "$lane_views/stirc_lane_typ.lib", fast = "$lane_views/stirc_lane_fast.lib" }
+# timed by the lane's hand-off views, whose slow and fast corners take
+# sign-off's RC corners; the top was laid out with the nominal ones
+lib = { slow = "$lane_timing/stirc_lane_slow.lib", typical = "$lane_timing/stirc_lane_typ.lib", fast = "$lane_timing/stirc_lane_fast.lib" }
 # the product's lane sign-off, which must pass on the same GDS and RTL
 report = "$lane_report"
 
