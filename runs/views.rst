@@ -313,3 +313,13 @@ slack items differ; the largest change is the lane's minimum period arc at
 the slow corner, whose margin falls from 0.463 to 0.275 ns as in the flat
 check.
 
+The tops' whole sign-off runs on commit 71e021e (``signoff run
+signoff/stirc.toml -j 4`` and the same for ``stirc128``, side by side, 42
+minutes, on the lanes' whole runs of the same layouts) end SIGNOFF PASS with
+31 checks each, record 20 of 20::
+
+    PASS  slack        120 of 120 items passed, 244 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS stirc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS stirc128: 31 passed; not applicable: frozen, rebuilt, faults
+

@@ -116,7 +116,9 @@ Closed, for release 1.2:
   checks and the views' slow and fast parasitics use sign-off's RC corners
   (capacitance 12% over and under the nominal extraction) since F07 and F08;
   the derivative's flat setup slack is then +0.050 ns, inside a lane's
-  second MAC unit (`runs/flat_timing.rst`).
+  second MAC unit (`runs/flat_timing.rst`). The tops' sign-off times the
+  lanes by those views; both tops' whole runs on commit 71e021e end SIGNOFF
+  PASS with the same worst slack (`runs/views.rst`).
 - Antennas on the top's nets into the lanes, which sign-off's antenna deck
   passes even with the top's diodes taken out: `make antenna-top` runs a copy
   of the kit's deck in which a diode counts only on the layers that join it,
