@@ -46,6 +46,12 @@ fails::
     antenna: nodiodes: 556 markers over 31 rules
 
 The kit's deck as shipped finds no marker on the same copy, so the top's
-diodes are what the derived deck judges. The lanes were run once by hand
+diodes are what the derived deck judges.
+
+``make antenna-top`` and ``make PRODUCT=stirc128 antenna-top`` on commit
+565f05f then ran the same on both tops from the make target, beside other
+runs, in 31 and 33 minutes::
+
+    antenna: stirc: 0 markers over 31 rules The lanes were run once by hand
 with the same deck; the make target reads the top only, whose merged GDS
 holds the lanes.
