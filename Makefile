@@ -311,4 +311,5 @@ include flow/views.mk
 include flow/doc.mk
 include tests/gate/gate.mk
 include tests/unit/unit.mk
+include tests/formal/formal.mk
 include ci.mk

@@ -5,7 +5,7 @@
 CI_JOBS ?= 12
 
 CI_STEPS = ci-function-lane ci-function-top ci-function-derivative ci-lane ci-floorplan-lane ci-early-lane ci-early-top \
-  ci-bist-fault ci-unit
+  ci-bist-fault ci-unit ci-formal
 
 .PHONY: ci $(CI_STEPS)
 
@@ -50,6 +50,8 @@ ci-bist-fault:
 
 # the unit testbenches
 ci-unit: unit
+
+ci-formal: formal
 
 # the whole rebuild to GDS of both products, side by side: for each, the
 # layouts, the sign-off command at both levels, whole and as a release, the

@@ -157,8 +157,9 @@ It runs the function checks (design, bench, coverage, mutants) of both
 levels of the 96-carrier product and the design, bench and coverage checks
 of both levels of the derivative, the lane's flow through global placement
 with its rule, floorplan and equivalence checks, the early sign-off of both
-levels, the BIST fault test and the unit benches, and ends with a line of
-counts. CI leaves to `make signoff` the derivative's mutants, its layouts and
+levels, the BIST fault test, the unit benches and the formal proof of the
+solver's `half` flag (`make formal`, with its planted fault), and ends with a
+line of counts. CI leaves to `make signoff` the derivative's mutants, its layouts and
 every check on them.
 
 `make signoff` rebuilds both products to GDS side by side, runs the sign-off
@@ -173,8 +174,8 @@ three corners, netlists, SPEF and one SDC for each mode under
 `build/views/` (`runs/views.rst`).
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts
-with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, and Python 3 with
-NumPy. Synthesis, the router, the simulator and the equivalence check are
+with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, Yosys with its
+ABC, and Python 3 with NumPy. Synthesis, the router, the simulator and the equivalence check are
 the team's tools; `tools/README.rst` gives their versions and which step
 each runs.
 
@@ -183,7 +184,7 @@ each runs.
 | `rtl/` | SystemVerilog: `lane/`, `top/`, `common/` (wrappers) |
 | `model/` | bit-exact lane model and the vector generator |
 | `tb/` | top-level testbench |
-| `tests/` | vectors (`cases/`), unit benches (the lane's is its design bench), gate-level checks, test definitions (`defs/`, the derivative's in `defs/stirc128/`), the BIST fault test |
+| `tests/` | vectors (`cases/`), unit benches (the lane's is its design bench), gate-level checks, test definitions (`defs/`, the derivative's in `defs/stirc128/`), the BIST fault test, formal proofs (`formal/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, clock and routing scripts; each product's flow configurations and outline terms |
 | `signoff/` | sign-off configurations of both products, locked limits and open items |
