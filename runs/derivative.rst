@@ -245,11 +245,47 @@ at the release bar:
 
 The design bench is locked, and neither the design nor the draw is changed to
 remove a mutant, so the lanes' release runs end on this one bar. The
-pending list cannot carry it: the whole runs pass the check, and a row under
-which nothing fails is itself a failure there.
+pending list cannot turn a release's miss into a pass: a release allows
+nothing open.
 
 The tops' draws are those of 1.1 (27 of 30 and 16 of 20 in both products),
 and their seven survivors are answered in ``runs/mutants.rst``.
+
+Survivor 21 on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.2 the project moved to a machine of the same kind. There a
+clean clone of commit 58075ea, rebuilt by ``make signoff``, gave the same
+lane DEFs, but the derivative lane's whole run caught 25 of 30, not 26: its
+survivor 21 was no longer set aside. The check's own logs show why. Each
+survivor gets an equivalence proof and the analysis that sets it aside,
+both run by ABC under a fixed CPU limit (``prlimit --cpu=20`` and
+``--cpu=19``); for 21 the second, a PDR run, was cut off while still
+working (frame 36 in its log), where on the earlier machine it had finished
+in time (R12 and the release 1.2 run). A scratch run of the mutants check
+alone with ``patience = 30`` in the lane's configuration kept the same CPU
+limits and the same verdicts (25 of 30 with the lane's extra bench, 24 with
+the design bench alone), so patience does not reach these proofs. The 96-carrier
+lane's whole run still passes (26 of 30), with its 21 a survivor too.
+
+The mutant inverts the index test of ``PHASE_DIAG`` in the logic of
+``half_next`` alone: there ``half_next`` is ``last term ? 0 : half`` as
+written and ``last term ? half : 0`` mutated, which agree whenever ``half``
+is 0. ``make formal`` proves that it is: ``tests/formal/solver_half_check.sv``,
+bound into the solver, asserts that ``half`` is 0 in every state of
+``PHASE_DIAG`` reached after reset, and ABC's ``pdr`` proves it on a model
+of the solver in which the clock gates' outputs are free inputs (so that a
+gated register may load at any step), in about 2 s. The same run on a copy of
+the solver that sets ``half`` on the way into ``PHASE_DIAG`` ends in a
+counterexample at frame 59, and the target fails unless it does. With
+``half`` unchanged the mutant changes no register of the solver, and so no
+output of the lane.
+
+The sign-off command's verdict on 21 thus follows the machine's speed. The
+derivative lane's mutant score is on the pending list as a ``tool:`` row,
+with this proof standing in, and the derivative top's level check, which
+is open while the lane is, with it. A run that sets 21 aside passes both,
+and sign-off then notes the rows as having nothing under them.
 
 Power
 -----

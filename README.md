@@ -80,7 +80,7 @@ rule gives from the first synthesis, and 2 in the derivative.
 | scan hops other than at lockup latches | 150 um | lane 112.1 um; top 107.6 um | lane 102.5 um; top 90.5 um | lane 136.4 um; top 115.7 um | lane floorplan check; top stitch |
 | BIST, first TAP shift to status read | 50,000 cycles | 3,006 | 3,006 (routed netlists) | 3,006 (routed netlists) | make gate |
 | each ACS in one cycle | one cycle | met | met | met | the Viterbi's metric registers take one step's add, compare and select |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (24 or 25, and 19, by the design bench alone); top 27 and 16 | mutants.rst, derivative.rst |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (24 or 25, and 19, by the design bench alone), 25 of 30 on the later machine (pending, `tool:`); top 27 and 16 | mutants.rst, derivative.rst |
 | coverage, lines and branches | 90% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.4% / 96.3% | sign-off coverage |
 
 ## Closed and open
@@ -103,10 +103,14 @@ Closed, for release 1.2:
   cycles, four-state known outputs after reset, and the 96-carrier product's
   power and area targets of 1.1 (23.1 mW, 778,962 um2).
 - The sign-off command's whole runs: SIGNOFF PASS at each lane (30 checks)
-  and each top (31, levels among them), DRC (without the kit's extra rules),
-  LVS, IR drop, equivalence, RTL comparison, crossings, slack, the record and
-  the mutant bars (the lanes' with their extra bench) included; the tops'
-  release runs too (31 checks).
+  and each top (31, levels among them) in the record runs and the release
+  1.2 run, DRC (without the kit's extra rules), LVS, IR drop, equivalence,
+  RTL comparison, crossings, slack, the record and the mutant bars (the
+  lanes' with their extra bench) included; the tops' release runs too (31
+  checks). On the machine that the project has run on since, the
+  96-carrier product's lane still ends SIGNOFF PASS, and the derivative's
+  lane and top end SIGNOFF OPEN on two `tool:` rows of the pending list
+  (Open).
 - The top's seven mutant survivors of 1.1 answered in the unit benches, and
   the lanes' new survivor given a bench of its own (`runs/mutants.rst`,
   `runs/unit_benches.rst`); the unit benches, 23 runs, built by the team's
@@ -138,7 +142,18 @@ Open:
   cycle in scan mode, in the one cycle after stage B starts. The design bench is
   locked and the design is not changed to remove a mutant, so this bar stays
   missed at a release; three attempts are in `runs/derivative.rst`. The
-  pending list cannot hold it, since the whole runs pass the check.
+  pending list cannot hold it for the 96-carrier lane, whose whole run
+  passes the check.
+- The derivative's whole runs, on the machine that the project has run on
+  since release 1.2: its lane catches 25 of 30, one short, because the
+  mutant check's own analysis no longer sets survivor 21 aside. That
+  analysis stops at a fixed CPU limit of about 20 s, which `patience` does
+  not raise, and on this machine it is cut off. The lane's mutant score is
+  on the pending list as a `tool:` row, with the derivative top's level
+  check, which is open while the lane is; the lane and the top end SIGNOFF
+  OPEN. Standing in, `make formal` proves that the solver's `half` flag is 0
+  in every state of `PHASE_DIAG`, so that mutant 21 changes no register
+  (`runs/derivative.rst`, Survivor 21 on another machine).
 
 Not checked: the kit's extra DRC rules at the top, which sign-off leaves out
 above 10,000 cells as a release does (at the 1.0 lane they were run once on
