@@ -1,6 +1,74 @@
 Releases
 ========
 
+Rebuild on a later machine
+--------------------------
+
+After release 1.2 the project moved to another machine of the same kind.
+``make signoff`` was run there on a clean clone of commit ffa9d2c, which holds
+release 1.2's sources and layouts with the later changes to the hand-off
+views (sign-off's RC corners), the top's sign-off by those views, the strict
+antenna run of the top in ``make signoff``, and the two pending rows of the
+derivative (``runs/derivative.rst``, Survivor 21 on another machine). The
+clone had an empty ``build/`` and an empty ``HOME`` and lay beside the
+project's checkout, so that every run's lock check applied (and passed). The
+rebuilt DEFs of all four levels are again those of R11, T18, R12 and T19
+(sha256 b15a724774b0, a3d5e0136e0b, 5cdd4a37adce and ccecb4172f45), and the
+lanes' and the 96-carrier top's figures are those of the record runs:
+
+================ ============== ============== ================================================
+level            whole run      release        figures
+================ ============== ============== ================================================
+stirc_lane       SIGNOFF PASS   SIGNOFF FAIL   setup +0.379 ns, hold +0.077 ns, 23.14 mW, IR
+                 (30 checks)    (mutants)      0.027%; mutants 26 of 30 whole, 25 at the
+                                               release, 19 of 20
+stirc            SIGNOFF PASS   SIGNOFF PASS   setup +1.206 ns, hold +0.070 ns, 101.8 mW, IR
+                 (31 checks)    (31 checks)    0.485%, mutants 27 of 30 and 16 of 20
+stirc128_lane    SIGNOFF OPEN   SIGNOFF FAIL   setup +0.129 ns, hold +0.085 ns, 26.87 mW, IR
+                 (29 passed,    (mutants)      0.028%; mutants 25 of 30 whole, 24 at the
+                 mutants open)                 release, 19 of 20
+stirc128         SIGNOFF OPEN   SIGNOFF FAIL   levels open or failed with the lane; the other
+                 (30 passed,    (levels)       30 checks pass
+                 levels open)
+================ ============== ============== ================================================
+
+From the derivative's runs::
+
+    OPEN  mutants      1 of 2 items passed, 3000 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [open: tool: ...]
+    SIGNOFF OPEN stirc128_lane (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail stirc_lane: build/signoff/stirc128_lane/report.json says OPEN [open: tool: ...]
+    SIGNOFF OPEN stirc128 (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL stirc128 (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+The derivative top's release, which passed in the release 1.2 run, now
+fails on its level check alone, since the lane's whole run that it reads is
+open. The 96-carrier product's ``make signoff`` ended ``stirc: 11 passed, 1
+failed`` (the lane's release run): its layouts, all four sign-off runs, the
+strict antenna run (0 markers over 31 rules), flat timing (setup +0.275 ns,
+hold +0.025 ns, as F07), flat clock, hold buffers, the lane and floorplan
+checks, 48 chains of 1,073 top flops, the gate-level checks (48 chains of
+502 to 507 flops shift, known outputs, the test definitions) and the views
+(top views against flat timing) passed. The derivative's ended ``stirc128: 10
+passed, 2 failed`` (the lane's and the top's release runs): its layouts, its
+lane's and top's whole runs (as open above), the strict antenna run (0
+markers), flat timing (setup +0.050 ns, hold +0.081 ns, as F08), flat clock,
+hold buffers, the lane and floorplan checks, 48 chains of 1,073 top flops,
+the gate-level checks (BIST through the TAP on the routed netlists in 3,006
+cycles, 48 chains of 514 to 519 flops shift, known outputs, the test
+definitions) and the views passed. The run took 2 h 48 min, both products
+side by side.
+
+An earlier try on commit 58075ea was stopped: the kit's extra DRC rules,
+run on both lanes beside it, took the machine's memory, and two of the
+derivative lane's sign-off runs were ended by the kernel for want of it. The
+extra-rules runs were stopped too and were not run again, since they cannot
+share the machine with ``make signoff`` and take about three hours alone.
+
 Release 1.2
 -----------
 
