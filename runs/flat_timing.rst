@@ -172,8 +172,15 @@ skew, fast                       0.188     0.166     0.115     0.100
 Every check still passes. The derivative's worst setup path lies inside a
 lane's second MAC unit (``u_lane0/u_mac.g_unit[1].u_unit.a_im[0]`` to
 ``product_im[28]``), 0.08 ns short of the lane's own sign-off slack
-(+0.129 ns, R12), which times the lane alone from its clock pin. The cause of
-that difference was not traced::
+(+0.129 ns, R12), which times the lane alone from its clock pin. It is the
+same path: the lane's sign-off names it as its own worst setup path too
+(``sta.tsv`` of the slow corner in func mode of the rebuild in
+``runs/release.rst``). In the flat run (same rebuild) the launch clock
+arrives at 3.659 ns and the capture clock at 3.182 ns a period later, with
+0.227 ns of reconvergence pessimism given back, so 0.250 ns of skew counts
+against the path. The lane's own clock arrivals on it were not read, so
+the share of that skew in the 0.08 ns is not known; the cause stays
+untraced::
 
     setup 0.0499 u_lane0/u_mac.g_unit[1].u_unit.a_im[0]$_DFF_PP0_/Q u_lane0/u_mac.g_unit[1].u_unit.product_im[28]$_DFF_PP0_/D
 
