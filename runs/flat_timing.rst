@@ -178,9 +178,16 @@ same path: the lane's sign-off names it as its own worst setup path too
 ``runs/release.rst``). In the flat run (same rebuild) the launch clock
 arrives at 3.659 ns and the capture clock at 3.182 ns a period later, with
 0.227 ns of reconvergence pessimism given back, so 0.250 ns of skew counts
-against the path. The lane's own clock arrivals on it were not read, so
-the share of that skew in the 0.08 ns is not known; the cause stays
-untraced::
+against the path; in the lane's sign-off report of the same path the launch
+clock arrives at 2.280 ns and the capture clock at 1.936 ns, with 0.096 ns
+given back, 0.248 ns. The clock is not the difference: the data path is,
+6.655 ns flat against 6.579 ns in sign-off, most of its 36 stages a few ps
+slower. The flat check reads the router's extraction (``6_final.spef``,
+scaled), where sign-off extracts the lane again with OpenROAD; for the 14
+nets driven along the path the router's file holds 3.6% more capacitance in
+all (from 1% to 22% a net, summed from the two files' ``*D_NET`` totals),
+which accounts for the slower stages. The flat figure is thus the more
+pessimistic of the two, and both pass::
 
     setup 0.0499 u_lane0/u_mac.g_unit[1].u_unit.a_im[0]$_DFF_PP0_/Q u_lane0/u_mac.g_unit[1].u_unit.product_im[28]$_DFF_PP0_/D
 

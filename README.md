@@ -129,7 +129,10 @@ Closed, for release 1.2:
   checks and the views' slow and fast parasitics use sign-off's RC corners
   (capacitance 12% over and under the nominal extraction) since F07 and F08;
   the derivative's flat setup slack is then +0.050 ns, inside a lane's
-  second MAC unit (`runs/flat_timing.rst`). The tops' sign-off times the
+  second MAC unit, on the lane sign-off's own worst path (+0.129 ns there):
+  the clock skew on it is the same in both, and the data path is slower
+  flat, since the router's extraction that the flat check reads holds about
+  4% more capacitance on its nets than sign-off's own (`runs/flat_timing.rst`). The tops' sign-off times the
   lanes by those views; both tops' whole runs on commit 71e021e end SIGNOFF
   PASS with the same worst slack (`runs/views.rst`).
 - Antennas on the top's nets into the lanes, which sign-off's antenna deck
