@@ -171,7 +171,8 @@ Open:
 Not checked: the kit's extra DRC rules at the top, which sign-off leaves out
 above 10,000 cells as a release does (at the 1.0 lane they were run once on
 the final layout and found no marker, in 2 h 45 min, `runs/closure.rst`; they
-were not run on a lane since). The density rules are not checked, since the
+were not run to the end on a lane since: a run on both 1.2 lanes beside
+`make signoff` was stopped for want of memory, `runs/release.rst`). The density rules are not checked, since the
 layouts carry no metal fill; `doc/integration.rst` gives each layer's density
 and the fill that integration must add, for both products.
 
