@@ -77,3 +77,11 @@ layout's first pass, with sign-off's figures; their overflow is the same last
 count of the global route stage, from the flow's ``5_1_grt.log``. F07 and
 F08 are the flat checks of the same layouts again, with sign-off's RC
 corners in place of the flow's nominal parasitics at both corners.
+
+The clean rebuild of commit ffa9d2c on the later machine (``release.rst``,
+Rebuild on a later machine) routed R11, T18, R12 and T19 again into the same
+DEFs (same sha256), so their rows, figures and layout pictures
+(``readme_top.png``, ``readme_top128.png``) stand for it; its flat checks
+repeated F07 and F08 (setup +0.275 and +0.050 ns, hold +0.025 and
++0.081 ns). The derivative's whole sign-off runs there end SIGNOFF OPEN on
+two pending rows (``derivative.rst``, Survivor 21 on another machine).
