@@ -51,17 +51,20 @@ ci-bist-fault:
 # the unit testbenches
 ci-unit: unit
 
-ci-formal: formal
+# the formal proofs but the solver's first_pending, which takes about six
+# minutes with its planted fault and runs in make formal and make signoff
+ci-formal: formal-half formal-known formal-known2
 
 # the whole rebuild to GDS of both products, side by side: for each, the
 # layouts, the sign-off command at both levels, whole and as a release, the
 # project's own checks and the hand-off views. The two runs of a level go side
-# by side once its layouts are built, and the top's wait for the lane's whole
-# run, whose report they read, beside the top's strict antenna run. Each step
+# by side once its layouts are built, with the solver's formal proofs beside
+# them, and the top's wait for the lane's whole run, whose report they read,
+# beside the top's strict antenna run. Each step
 # runs even when an earlier one fails.
 # Each product's log is $(SIGNOFF_LOG_DIR)/PRODUCT.log, and each step's
 # $(SIGNOFF_LOG_DIR)/PRODUCT/STEP.log.
-SIGNOFF_PARALLEL = run-signoff-lane+run-release-lane run-signoff-top+run-release-top+antenna-top
+SIGNOFF_PARALLEL = run-signoff-lane+run-release-lane+formal run-signoff-top+run-release-top+antenna-top
 SIGNOFF_STEPS = layouts $(SIGNOFF_PARALLEL) checks-flat checks-lane check-chains-top floorplan-top-final gate views
 SIGNOFF_LOG_DIR ?= build/logs
 SIGNOFF_JOBS ?= 4

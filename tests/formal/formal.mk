@@ -1,18 +1,26 @@
 # formal proofs of the project's own, with the open prover
 #
-# formal-solver-half: in the solver, half is 0 in every reachable state of
-# PHASE_DIAG (tests/formal/solver_half_check.sv). The same proof on a copy
-# of the solver with half set on the way into PHASE_DIAG must end in a
-# counterexample, or the target fails.
+# Each proves a property of one module (tests/formal/*_check.sv) and then runs
+# the same proof on a copy of the module with a planted fault, which must end
+# in a counterexample, or the target fails (prove.sh lists the faults):
+#
+# formal-half: in the solver, half is 0 in every reachable state of
+#   PHASE_DIAG (about 2 s; the fault 1 to 2 minutes).
+# formal-first: in the solver, first_pending never decides a stall (about 5
+#   minutes; the fault 1 minute).
+# formal-known, formal-known2: in the MAC unit's sequencer at one and two
+#   MACs, the residual registers load only after the known sums have loaded
+#   since reset (under a second each).
 
 FORMAL_BUILD := $(abspath $(OUT))/formal
+FORMAL_PROPERTIES := half first known known2
 
-.PHONY: formal formal-solver-half
+.PHONY: formal $(addprefix formal-,$(FORMAL_PROPERTIES))
 
-formal: formal-solver-half
+formal: $(addprefix formal-,$(FORMAL_PROPERTIES))
 
-formal-solver-half:
-	tests/formal/prove_solver_half.sh $(FORMAL_BUILD)/solver_half design
-	@tests/formal/prove_solver_half.sh $(FORMAL_BUILD)/solver_half_fault fault; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "solver half: the planted fault is found"; \
-	  else echo "solver half: the planted fault was not found (exit $$status)"; exit 1; fi
+$(addprefix formal-,$(FORMAL_PROPERTIES)): formal-%:
+	tests/formal/prove.sh $* $(FORMAL_BUILD)/$* design
+	@tests/formal/prove.sh $* $(FORMAL_BUILD)/$*_fault fault; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "$*: the planted fault is found"; \
+	  else echo "$*: the planted fault was not found (exit $$status)"; exit 1; fi

@@ -1,11 +1,10 @@
-# Model of the solver for the proof of solver_half_check.sv, read from the run
-# folder that prove_solver_half.sh fills: the solver without its two
-# concurrent assertions (which the reader does not take), its divider, the
-# free clock gate and the property. Clocks are signals of their own
-# (clk2fflogic), so the free gated clocks may rise at any step. The solver's
-# outputs are dropped, so that the model's only property is the assertion.
-read_slang --top lane_cholesky clock_gate_free.sv lane_cholesky.sv lane_cholesky_divider.sv solver_half_check.sv
-prep -top lane_cholesky
+# Passes that turn the RTL into the prover's model, for prove.sh, which puts
+# ahead of them the lines that read the sources (without their concurrent
+# assertions, which the reader does not take), a clock gate model and the
+# property, as check.sv, and elaborate the module. Clocks are signals of their
+# own (clk2fflogic), so gated clocks and latches are stepped like any signal.
+# The module's outputs are dropped, so that the model's only property is the
+# assertion.
 setundef -undriven -anyseq
 setundef -anyseq
 hierarchy -smtcheck
