@@ -152,3 +152,12 @@ $(VIEWS_BUILD)/check/arcs_%.rpt: $(VIEWS_TOP)/stirc_%.lib $(VIEWS_TOP)/stirc.v $
 views-check: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_BUILD)/check/arcs_$(c).rpt)
 	tclsh flow/scripts/check_top_liberty.tcl $(VIEWS_BUILD)/check $(VIEWS_CORNERS) | tee $(VIEWS_BUILD)/check/summary.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# clock-to-output of the views at each corner, read as they stand: the lane's
+# views that the top's layout reads, and the hand-off views of both levels
+.PHONY: view-delays
+
+view-delays:
+	python3 flow/scripts/view_delays.py $(LANE_VIEWS) stirc_lane
+	python3 flow/scripts/view_delays.py $(VIEWS_LANE) stirc_lane
+	python3 flow/scripts/view_delays.py $(VIEWS_TOP) stirc

@@ -323,3 +323,36 @@ minutes, on the lanes' whole runs of the same layouts) end SIGNOFF PASS with
     SIGNOFF PASS stirc: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS stirc128: 31 passed; not applicable: frozen, rebuilt, faults
 
+
+Clock-to-output at each corner
+------------------------------
+
+A level's timing view written in a session that holds several corners takes
+the slow corner's clock-to-output at every corner, which would hide hold
+misses at the top. Every view here comes from a session of one corner (the
+lane's views that the top's layout reads, ``Makefile``, ``lane_views.tcl``;
+the hand-off views, ``flow/views.mk``, ``views_timing.tcl``). ``make
+view-delays`` prints, for each of these, the first entry (least load and
+input slew) of the rising-edge ``cell_rise`` table from ``clk`` of every
+output pin (``flow/scripts/view_delays.py``). On the build of the clean clone
+of commit ffa9d2c (``release.rst``, Rebuild on a later machine), whose
+layouts are R11, T18, R12 and T19, ``make view-delays`` and ``make
+PRODUCT=stirc128 view-delays`` gave, in ns (least, median, largest; the
+median ratio of fast to slow in the last column):
+
+============================== ==================== ==================== ==================== =====
+views                          slow                 typical              fast                 ratio
+============================== ==================== ==================== ==================== =====
+lane, top's layout, 96         2.481 2.610 3.471    1.574 1.653 2.206    1.057 1.111 1.481    0.425
+lane, hand-off, 96             2.559 2.679 3.628    1.574 1.653 2.206    1.028 1.086 1.415    0.402
+top, hand-off, 96              3.888 4.236 6.553    2.459 2.628 3.978    1.670 1.743 2.566    0.412
+lane, top's layout, 128        2.477 2.565 3.389    1.566 1.625 2.134    1.060 1.097 1.428    0.428
+lane, hand-off, 128            2.536 2.625 3.562    1.566 1.625 2.134    1.037 1.074 1.364    0.409
+top, hand-off, 128             3.766 4.066 6.568    2.383 2.537 3.935    1.620 1.684 2.501    0.413
+============================== ==================== ==================== ==================== =====
+
+Each fast view has the fast corner's clock-to-output, about 0.41 of the slow
+one's; the hand-off views' slow and fast corners differ from the top's layout
+views by the RC scaling of sign-off's corners. The figure is a report, not a
+check. Given a copy of the lane's hand-off views with the slow file in place
+of the fast one, the script prints a ratio of 1.000 for fast.
