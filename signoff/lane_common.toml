@@ -8,7 +8,8 @@ top = "stirc_lane_reset_tb"
 files = ["tests/unit/stirc_lane_reset_tb.sv"]
 plusargs = ["+pulse=narrow", "+pulse=wide"]
 
-# The lane is over 10,000 cells, so the kit's extra rules are left to the release run.
+# The lane is over 10,000 cells: the kit's extra DRC rules are left out here,
+# as the sign-off command leaves them out of a release of this size.
 [decks]
 extra_rules = false
 
