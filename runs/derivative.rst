@@ -287,6 +287,68 @@ with this proof standing in, and the derivative top's level check, which
 is open while the lane is, with it. A run that sets 21 aside passes both,
 and sign-off then notes the rows as having nothing under them.
 
+Survivors proved to change no register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check was run again alone on this machine with sign-off 1.6d
+(``signoff run signoff/NAME.toml --only mutants -j 5``, both lanes side by
+side, 5 minutes each): the 96-carrier lane caught 26 of 30 and 19 of 20 (25
+of 30 by the design bench alone), the derivative's 25 of 30 and 19 of 20 (24
+by the design bench alone), with the same survivors as above and as in the
+rebuild of runs/release.rst; the proofs of the check still run under
+``prlimit --cpu=20`` and ``--cpu=19``, so the two ``tool:`` rows stand.
+
+Two more survivors now have a proof of their own, beside 21's, in ``make
+formal`` (``tests/formal/prove.sh``; each target also runs its proof on a
+copy with a planted fault and fails unless that ends in a counterexample):
+
+================ ================================================ ============ ===============================
+target           property                                         proved in    planted fault found
+================ ================================================ ============ ===============================
+formal-half      the solver's ``half`` is 0 in every reachable    2 s          frame 59, 56 to 123 s
+                 state of ``PHASE_DIAG`` (survivor 21)
+formal-first     the solver's ``first_pending`` never decides a   289 to 333 s frame 55, 55 to 59 s
+                 stall (survivor 19, both lanes)
+formal-known     the MAC unit's residual registers load only      0.1 s each   frame 5, under 0.1 s
+                 after the known sums have loaded since reset,
+                 at one MAC and (formal-known2) at two
+                 (survivor 1, both lanes)
+================ ================================================ ============ ===============================
+
+``first_pending`` is read at three places in the solver's issue logic, and
+only where the term is 0, the element buffer is valid and no other term of
+the stall holds; the property says that it is 0 there in every state reached
+after reset, with the solver's inputs and its gated clocks free. Mutant 19,
+which holds it at 0, then gives every stall as written, and so leaves every
+register of the solver as it is. Its planted fault keeps ``first_pending``
+set while the loader refills the element buffer.
+
+``known_low`` is read only by the residuals, which load only into
+``error_now``. The property, on the sequencer with the kit's latch-based
+clock gate modelled and its test enable (the lane's ``scan_en``) held at 0,
+as sign-off holds it, says that ``error_now`` never loads before the gated
+clock of the known sums has risen once since reset. Mutant 1, which takes
+``known_low``'s reset away, changes only the value held from a reset to that
+first load, so it reaches no register. The planted fault enables the
+residual registers' gate from ``cov_pipe[0]`` in place of ``cov_pipe[2]``.
+In a scratch run the same property with the test enable left free failed
+at frame 3, as it must: in scan mode every gate passes every edge.
+
+Not proved, and argued only in the text above:
+
+- 22 (96 carriers) and 24 (derivative), ``g <= LAST_PRODUCT`` stuck at 1: the
+  same kind of proof on the sequencer, that ``pre_pipe[2]`` never comes with
+  a product past the last, was undecided after 10 minutes at one MAC and at
+  two (frames 197 and 319). With the sequencer's inputs free, a new
+  prefilter start may follow the last request at once, and the property
+  then rests on the lane's control, which starts the prefilter once a burst;
+  the same property on the whole lane was undecided after 15 minutes.
+- 11 (derivative), the second unit's imaginary chain never reset: the chain
+  feeds ``cov_data``, a register of the sequencer, in every cycle, so the
+  mutant does change a register there, and the argument needs the solver's
+  side as well (it takes ``cov_data`` only after its start, which follows
+  ``cov_done``). No proof was written.
+
 Power
 -----
 

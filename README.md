@@ -134,7 +134,10 @@ Closed, for release 1.2:
   flat, since the router's extraction that the flat check reads holds about
   4% more capacitance on its nets than sign-off's own (`runs/flat_timing.rst`). The tops' sign-off times the
   lanes by those views; both tops' whole runs on commit 71e021e end SIGNOFF
-  PASS with the same worst slack (`runs/views.rst`).
+  PASS with the same worst slack (`runs/views.rst`). Each timing view is written in
+  a session of one corner; `make view-delays` shows each fast view with
+  about 0.41 of its slow view's clock-to-output (`runs/views.rst`,
+  Clock-to-output at each corner).
 - Antennas on the top's nets into the lanes, which sign-off's antenna deck
   passes even with the top's diodes taken out: `make antenna-top` runs a copy
   of the kit's deck in which a diode counts only on the layers that join it,
@@ -151,7 +154,10 @@ Open:
   changes no output) sign-off sets aside by rule in some runs and not in
   others. Every survivor but one changes no output; that one (the
   `launched` flag losing its reset) shows only under a reset shorter than a
-  cycle in scan mode, in the one cycle after stage B starts. The design bench is
+  cycle in scan mode, in the one cycle after stage B starts. Of the others,
+  1, 19 and 21 of both lanes are proved by `make formal` to change no
+  register; 22, 24 and 11 rest on analysis (`runs/derivative.rst`,
+  Survivors proved to change no register). The design bench is
   locked and the design is not changed to remove a mutant, so this bar stays
   missed at a release; three attempts are in `runs/derivative.rst`. The
   pending list cannot hold it for the 96-carrier lane, whose whole run
@@ -186,15 +192,17 @@ It runs the function checks (design, bench, coverage, mutants) of both
 levels of the 96-carrier product and the design, bench and coverage checks
 of both levels of the derivative, the lane's flow through global placement
 with its rule, floorplan and equivalence checks, the early sign-off of both
-levels, the BIST fault test, the unit benches and the formal proof of the
-solver's `half` flag (`make formal`, with its planted fault), and ends with a
-line of counts. CI leaves to `make signoff` the derivative's mutants, its layouts and
+levels, the BIST fault test, the unit benches and the formal proofs of the
+solver's `half` flag and of the MAC unit's known sums (each with its planted
+fault; `make formal` adds the solver's `first_pending`, about six minutes),
+and ends with a line of counts. CI leaves to `make signoff` the derivative's mutants, its layouts and
 every check on them.
 
 `make signoff` rebuilds both products to GDS side by side, runs the sign-off
 command on each level, whole and as a release, runs the project's own checks
 (flat timing, insertion and skew, hold-buffer area, floorplan and chain
-checks, gate-level simulations, the strict antenna run of the top) and builds the hand-off views; each product's
+checks, gate-level simulations, the strict antenna run of the top, `make
+formal`) and builds the hand-off views; each product's
 log is `build/logs/PRODUCT.log`. A product alone builds with
 `make PRODUCT=stirc128 ...` (the derivative, under `build/stirc128/`) or
 plain `make ...` (the 96-carrier product, under `build/`): for instance
