@@ -164,6 +164,12 @@ The top's DRC with the extra rules was not run: at over four times the lane's
 core area it would take many hours, and the sign-off runs leave those rules
 out above 10,000 cells, as a release does.
 
+Correction, after release 1.2: the top's own cells are under 10,000, with
+the lanes as black boxes, so the sign-off command runs the extra rules in
+the top's whole and release runs, 862 rules in all against the lane's 590;
+the lane runs print a note when they are left out, and no top run on record
+did (``derivative.rst``, DRC with the kit's extra rules).
+
 The team's tools
 ----------------
 

@@ -349,6 +349,53 @@ Not proved, and argued only in the text above:
   side as well (it takes ``cov_data`` only after its start, which follows
   ``cov_done``). No proof was written.
 
+DRC with the kit's extra rules
+------------------------------
+
+The sign-off command runs the kit's extra DRC rules only on designs of up to
+10,000 cells of their own, and the lanes' configurations leave them out
+(``[decks] extra_rules = false``), as a release of that size does. The
+tops, whose own cells are under 10,000 with the lanes as black boxes, run
+them in their whole and release runs: in the rebuild of ffa9d2c on this
+machine (runs/release.rst) each top ran 862 rules (the 590 of the lanes'
+runs and 272 extra ones, in six scripts ``extra0`` to ``extra5``), with no
+marker, and no top report on record bears the note that the extra rules
+were left out, which the lanes' runs print. Earlier records and the README
+had said that the extra rules were not run at the top; that was wrong.
+
+Inside the lanes, which the tops' DRC takes as black boxes checked by the
+lanes' own runs, the extra rules had been run once, on the 1.0 lane
+(runs/closure.rst). On the 1.2 lanes they now ran through the sign-off
+command on the layouts of the rebuild of ffa9d2c (DEFs equal to R11 and
+R12), from a scratch copy of the configurations with ``extra_rules = true``
+and ``patience = 8``, ``signoff run signoff/NAME.toml --only drc -j 4``,
+both lanes side by side:
+
+=============== ============ ============= ======= ============ ===============
+lane            layout       rules         markers time         largest process
+=============== ============ ============= ======= ============ ===============
+96 carriers     R11          862 (272      0       12,458 s     3.7 GB
+                             extra)                (3 h 28 min)
+128 carriers    R12          862           0       13,696 s     3.9 GB
+                                                   (3 h 48 min)
+=============== ============ ============= ======= ============ ===============
+
+Each run's report::
+
+    PASS  drc          3 of 3 items passed, 12458 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+                  RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+(13696 s for the derivative's lane), with "ran 862 KLayout rules" in its
+deck item and no item in any of its marker files. The longest script was
+``extra4``, on one core for 3 h 20 min and 3 h 41 min, beside the top's run
+below, the continuous integration run and the formal proofs.
+
+A scratch run of the 96-carrier top with ``extra_rules = true`` and ``-j 2``
+(1 h 18 min) ran the same 862 rules as its whole run and found no marker.
+Density rules were not checked, since the layouts carry no fill.
+
 Power
 -----
 

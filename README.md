@@ -113,7 +113,8 @@ Closed, for release 1.2:
   power and area targets of 1.1 (23.1 mW, 778,962 um2).
 - The sign-off command's whole runs: SIGNOFF PASS at each lane (30 checks)
   and each top (31, levels among them) in the record runs and the release
-  1.2 run, DRC (without the kit's extra rules), LVS, IR drop, equivalence,
+  1.2 run, DRC (the lanes' without the kit's extra rules, which ran
+  apart), LVS, IR drop, equivalence,
   RTL comparison, crossings, slack, the record and the mutant bars (the
   lanes' with their extra bench) included; the tops' release runs too (31
   checks). On the machine that the project has run on since, the
@@ -174,13 +175,16 @@ Open:
   in every state of `PHASE_DIAG`, so that mutant 21 changes no register
   (`runs/derivative.rst`, Survivor 21 on another machine).
 
-Not checked: the kit's extra DRC rules at the top, which sign-off leaves out
-above 10,000 cells as a release does (at the 1.0 lane they were run once on
-the final layout and found no marker, in 2 h 45 min, `runs/closure.rst`; they
-were not run to the end on a lane since: a run on both 1.2 lanes beside
-`make signoff` was stopped for want of memory, `runs/release.rst`). The density rules are not checked, since the
-layouts carry no metal fill; `doc/integration.rst` gives each layer's density
-and the fill that integration must add, for both products.
+The kit's extra DRC rules: the tops' sign-off runs include them, since the
+tops' own cells are under 10,000 with the lanes as black boxes (862 rules in
+the rebuild of ffa9d2c, and no note of their absence in any top report on
+record), which earlier versions of this README denied. The lanes' sign-off runs leave
+them out above 10,000 cells, as a release does; separate runs of the
+sign-off command's DRC with them on the 1.2 lanes (R11 and R12, 3 h 28 min
+and 3 h 48 min) found no marker (`runs/derivative.rst`, DRC with the kit's
+extra rules). Not checked: the density rules, since the layouts carry no
+metal fill; `doc/integration.rst` gives each layer's density and the fill
+that integration must add, for both products.
 
 ## Using the repository
 
