@@ -85,3 +85,10 @@ DEFs (same sha256), so their rows, figures and layout pictures
 repeated F07 and F08 (setup +0.275 and +0.050 ns, hold +0.025 and
 +0.081 ns). The derivative's whole sign-off runs there end SIGNOFF OPEN on
 two pending rows (``derivative.rst``, Survivor 21 on another machine).
+
+No layout was built after that rebuild. Later runs read its layouts: the
+lanes' DRC with the kit's extra rules on R11 and R12, no marker in 862 rules
+(``derivative.rst``, DRC with the kit's extra rules), and the views'
+clock-to-output by corner (``views.rst``, Clock-to-output at each corner).
+The mutants check alone, run again on the lanes' RTL, gave the same scores
+(``derivative.rst``, Survivors proved to change no register).
