@@ -113,9 +113,8 @@ Closed, for release 1.2:
   power and area targets of 1.1 (23.1 mW, 778,962 um2).
 - The sign-off command's whole runs: SIGNOFF PASS at each lane (30 checks)
   and each top (31, levels among them) in the record runs and the release
-  1.2 run, DRC (the lanes' without the kit's extra rules, which ran
-  apart), LVS, IR drop, equivalence,
-  RTL comparison, crossings, slack, the record and the mutant bars (the
+  1.2 run, DRC (the lanes' without the kit's extra rules, which were run
+  separately), LVS, IR drop, equivalence, RTL comparison, crossings, slack, the record and the mutant bars (the
   lanes' with their extra bench) included; the tops' release runs too (31
   checks). On the machine that the project has run on since, the
   96-carrier product's lane still ends SIGNOFF PASS, and the derivative's
