@@ -307,7 +307,7 @@ target           property                                         proved in    p
 ================ ================================================ ============ ===============================
 formal-half      the solver's ``half`` is 0 in every reachable    2 s          frame 59, 56 to 123 s
                  state of ``PHASE_DIAG`` (survivor 21)
-formal-first     the solver's ``first_pending`` never decides a   289 to 333 s frame 55, 55 to 59 s
+formal-first     the solver's ``first_pending`` never decides a   289 to 333 s frame 55, 47 to 59 s
                  stall (survivor 19, both lanes)
 formal-known     the MAC unit's residual registers load only      0.1 s each   frame 5, under 0.1 s
                  after the known sums have loaded since reset,

@@ -19,11 +19,15 @@ module mac_known_check (
   input logic known_clk,
   input logic error_clk
 );
-  // reset is held until the first clock edge; it may return at any time after
-  logic first = 1'b1;
-  always @(posedge clk) first <= 1'b0;
+  logic first;
+
+  formal_reset_start u_reset_start (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .first (first)
+  );
+
   always_comb begin
-    if (first) assume (!rst_n);
     assume (!test_enable);
   end
 

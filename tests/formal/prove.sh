@@ -12,8 +12,9 @@
 # known, known2  lane_mac at one and two MACs, the residual register's gate enabled
 #                mac_known_check.sv            by cov_pipe[0] in place of cov_pipe[2]
 #
-# The solver's clock gates are free (clock_gate_free.sv), so that a gated
-# register may load at any step. The MAC unit's are the latch-based gate
+# Every property uses the shared modules of formal_common.sv. The solver's
+# clock gates are free (clock_gate_free.sv), so that a gated register may
+# load at any step. The MAC unit's are the latch-based gate
 # (clock_gate_latch.sv), since its property is about the order of two gates'
 # edges.
 #
@@ -66,7 +67,7 @@ rm -rf "$run" && mkdir -p "$run" || fail "cannot make $run"
 for file in $sources; do
   [ -r "$root/rtl/lane/$file" ] || fail "cannot read rtl/lane/$file"
 done
-for file in "$here/$check" "$here/$gate" "$here/model.ys"; do
+for file in "$here/$check" "$here/$gate" "$here/formal_common.sv" "$here/model.ys"; do
   [ -r "$file" ] || fail "cannot read $file"
   cp "$file" "$run/" || fail "cannot copy $file"
 done
@@ -100,7 +101,7 @@ elif [ "$variant" != design ]; then
   fail "unknown variant"
 fi
 
-{ echo "read_slang --top $top $parameters $gate $sources check.sv"
+{ echo "read_slang --top $top $parameters $gate $sources formal_common.sv check.sv"
   echo "prep -top $top"
   cat "$run/model.ys"; } > "$run/script.ys" || fail "cannot write the model script"
 (cd "$run" && yosys -q -l model.log -s script.ys > /dev/null 2>&1) || fail "model build failed, see $run/model.log"

@@ -7,29 +7,8 @@
 // is 0. With this property the mutant leaves half, and so every register and
 // output of the solver, as they are.
 
-module solver_half_check (
-  input logic clk,
-  input logic rst_n,
-  input logic in_diag,
-  input logic half
-);
-  // reset is held until the first clock edge; it may return at any time after
-  logic first = 1'b1;
-  always @(posedge clk) first <= 1'b0;
-  always_comb begin
-    if (first) assume (!rst_n);
-  end
-
-  always @(posedge clk) begin
-    if (rst_n && !first) begin
-      assert (!(in_diag && half));
-    end
-  end
-endmodule
-
-bind lane_cholesky solver_half_check u_solver_half_check (
-  .clk     (clk),
-  .rst_n   (rst_n),
-  .in_diag (phase == PHASE_DIAG),
-  .half    (half)
+bind lane_cholesky formal_never u_solver_half_check (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .bad   (phase == PHASE_DIAG && half)
 );
