@@ -53,7 +53,7 @@ ci-unit: unit
 
 # the formal proofs but the solver's first_pending, which takes about six
 # minutes with its planted fault and runs in make formal and make signoff
-ci-formal: formal-half formal-known formal-known2
+ci-formal: formal-half formal-known formal-known2 formal-load formal-load2
 
 # the whole rebuild to GDS of both products, side by side: for each, the
 # layouts, the sign-off command at both levels, whole and as a release, the

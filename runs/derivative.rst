@@ -275,9 +275,10 @@ is 0. ``make formal`` proves that it is: ``tests/formal/solver_half_check.sv``,
 bound into the solver, asserts that ``half`` is 0 in every state of
 ``PHASE_DIAG`` reached after reset, and ABC's ``pdr`` proves it on a model
 of the solver in which the clock gates' outputs are free inputs (so that a
-gated register may load at any step), in about 2 s. The same run on a copy of
+gated register may load at any step), in 7.5 s. The same run on a copy of
 the solver that sets ``half`` on the way into ``PHASE_DIAG`` ends in a
-counterexample at frame 59, and the target fails unless it does. With
+counterexample at frame 52, and the target fails unless it does (figures of
+the corrected model, Undriven nets in the prover's model). With
 ``half`` unchanged the mutant changes no register of the solver, and so no
 output of the lane.
 
@@ -297,22 +298,32 @@ of 30 by the design bench alone), the derivative's 25 of 30 and 19 of 20 (24
 by the design bench alone), with the same survivors as above and as in the
 rebuild of runs/release.rst; the proofs of the check still run under
 ``prlimit --cpu=20`` and ``--cpu=19``, so the two ``tool:`` rows stand.
+A later run of the derivative lane's check alone on the machine, with one
+job (``-j 1``, 1,244 s, with only single-threaded scratch proofs beside it),
+in case the proofs' CPU time grew with the load beside them, gave the same: 25 of 30 and 19 of 20, 24 by
+the design bench alone, survivor 21 not set aside.
 
-Two more survivors now have a proof of their own, beside 21's, in ``make
-formal`` (``tests/formal/prove.sh``; each target also runs its proof on a
-copy with a planted fault and fails unless that ends in a counterexample):
+Three more survivors of each lane (1, 19, and 22 or 24) now have a proof of
+their own, beside 21's, in ``make formal`` (``tests/formal/prove.sh``; each target also runs its proof on a
+copy with a planted fault and fails unless that ends in a counterexample).
+Figures from scratch runs of ``tests/formal/prove.sh`` on commit b22fd28's
+RTL with the model of the next section (one thread each, beside ``make
+signoff``):
 
 ================ ================================================ ============ ===============================
 target           property                                         proved in    planted fault found
 ================ ================================================ ============ ===============================
-formal-half      the solver's ``half`` is 0 in every reachable    2 s          frame 59, 56 to 123 s
+formal-half      the solver's ``half`` is 0 in every reachable    7.5 s        frame 52, 16 s
                  state of ``PHASE_DIAG`` (survivor 21)
-formal-first     the solver's ``first_pending`` never decides a   289 to 333 s frame 55, 47 to 59 s
+formal-first     the solver's ``first_pending`` never decides a   365 s        frame 58, 25 s
                  stall (survivor 19, both lanes)
 formal-known     the MAC unit's residual registers load only      0.1 s each   frame 5, under 0.1 s
                  after the known sums have loaded since reset,
                  at one MAC and (formal-known2) at two
                  (survivor 1, both lanes)
+formal-load      in the lane, no prefilter load comes with a      9.6 s and    frame 1483, 11 s, and
+                 product past the last, at one MAC and            8.9 s        frame 911, 9 s
+                 (formal-load2) at two (survivors 22 and 24)
 ================ ================================================ ============ ===============================
 
 ``first_pending`` is read at three places in the solver's issue logic, and
@@ -334,20 +345,62 @@ residual registers' gate from ``cov_pipe[0]`` in place of ``cov_pipe[2]``.
 In a scratch run the same property with the test enable left free failed
 at frame 3, as it must: in scan mode every gate passes every edge.
 
+Mutants 22 (96 carriers) and 24 (derivative) hold the test
+``g <= LAST_PRODUCT`` in ``pre_valid`` at 1. The test is read only under
+``pre_pipe[2]``, so the mutant changes no register if no prefilter load comes
+with a product past the last. On the sequencer alone, with its inputs free,
+that is false: a new prefilter start just after the last request counts on
+from the last product (a proof there was undecided after 10 minutes, the
+counterexample being some 1,250 frames deep). It holds in the lane, whose
+control starts the prefilter only after a burst has been received, estimated
+and its covariance formed. ``tests/formal/mac_load_check.sv`` is bound into
+the lane, read with its control, its reset synchronizer and the MAC unit,
+the other units cut out to their port lists so that their outputs are free.
+It asserts the property together with the lemmas that make it inductive:
+the load counter plus ``MAC_COUNT`` for each load in flight equals the
+request counter; the request counter stays within ``LAST_PRODUCT`` while the
+sequencer requests, and within ``MAC_COUNT`` more while loads are in flight;
+both counters step by ``MAC_COUNT`` from ``FIRST_PRODUCT``; the control is in
+``PREFILTER`` exactly while the sequencer is in ``PRE_RUN``, and in
+``COVARIANCE`` while the sequencer forms the covariance; and a load in
+flight finds the control in ``PREFILTER``, ``WAIT_HEADER`` or at the first
+samples of ``RECEIVE``. The planted fault starts the prefilter's load counter
+at ``LAST_PRODUCT`` in place of ``FIRST_PRODUCT``; its counterexample, 1,483
+frames deep at one MAC and 911 at two, runs a whole burst through receive,
+estimate and covariance into the prefilter, which also shows that the cut
+units' outputs are free in the model. The same property on the whole lane,
+without the lemmas and the cut, was undecided after 15 minutes.
+
 Not proved, and argued only in the text above:
 
-- 22 (96 carriers) and 24 (derivative), ``g <= LAST_PRODUCT`` stuck at 1: the
-  same kind of proof on the sequencer, that ``pre_pipe[2]`` never comes with
-  a product past the last, was undecided after 10 minutes at one MAC and at
-  two (frames 197 and 319). With the sequencer's inputs free, a new
-  prefilter start may follow the last request at once, and the property
-  then rests on the lane's control, which starts the prefilter once a burst;
-  the same property on the whole lane was undecided after 15 minutes.
 - 11 (derivative), the second unit's imaginary chain never reset: the chain
   feeds ``cov_data``, a register of the sequencer, in every cycle, so the
   mutant does change a register there, and the argument needs the solver's
   side as well (it takes ``cov_data`` only after its start, which follows
   ``cov_done``). No proof was written.
+
+Undriven nets in the prover's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first model of the lane-level property was proved in 0.1 s, and so was
+its planted fault. Probes on that model (scratch properties that a state is
+never reached) showed the cause: the control reached ``ESTIMATE`` but never
+``COVARIANCE``, although the cut estimate unit's ``done`` could be 1. The
+reader leaves an undriven net undriven, and prep, run before the model's
+own passes made such nets free, took it as a constant of no value and folded
+it into the logic that reads it, so that the control's next-state logic lost
+the transition while the bound property still saw a free net. ``prove.sh``
+now makes every undriven net free right after reading, before prep. In the
+solver's models the free clock gates' outputs are such nets: the figures of
+``formal-half`` and ``formal-first`` recorded before this change (2 s and a
+fault at frame 59; 289 to 333 s and a fault at frame 55) came from models in
+which prep had folded them (10 latches and 10 inputs more than now; the MAC
+unit's models, with the latch-based gate, are the same size in both). Both
+properties, and the MAC unit's two, are proved again on the corrected model,
+with every planted fault found (table above). A probe of the earlier half
+model had shown a gated register loading after a cycle in which its gate was
+closed, so the free gates were not cut off there; the earlier proofs are
+nevertheless replaced by the new ones, not relied on.
 
 DRC with the kit's extra rules
 ------------------------------

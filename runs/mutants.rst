@@ -307,8 +307,8 @@ short-reset bench (``tests/unit/stirc_lane_reset_tb.sv``), an extra bench of
 both lanes' sign-off, catches it, so both whole runs catch 26 of 30 and pass;
 a release leaves the extra bench out and binds the design bench's 25. The
 analysis of each survivor and the three attempts at the release bar are in
-``runs/derivative.rst`` (Mutants). Survivors 1, 19 and 21 of both lanes have
-formal proofs that they change no register (``make formal``,
-``runs/derivative.rst``, Survivors proved to change no register); 22, 24 and
-11 rest on the analysis alone. The tops' draws are those of 1.1, 27 of 30
+``runs/derivative.rst`` (Mutants). Survivors 1, 19, 21 and 22 (24 in the
+derivative) of both lanes have formal proofs that they change no register
+(``make formal``, ``runs/derivative.rst``, Survivors proved to change no
+register); the derivative's 11 rests on the analysis alone. The tops' draws are those of 1.1, 27 of 30
 and 16 of 20 in both products, with the seven survivors above.

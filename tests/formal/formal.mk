@@ -1,19 +1,22 @@
 # formal proofs of the project's own, with the open prover
 #
-# Each proves a property of one module (tests/formal/*_check.sv) and then runs
-# the same proof on a copy of the module with a planted fault, which must end
+# Each proves a property of one module or of the lane (tests/formal/*_check.sv)
+# and then runs the same proof on a copy with a planted fault, which must end
 # in a counterexample, or the target fails (prove.sh lists the faults):
 #
 # formal-half: in the solver, half is 0 in every reachable state of
-#   PHASE_DIAG (about 2 s; the fault 1 to 2 minutes).
-# formal-first: in the solver, first_pending never decides a stall (about 5
-#   minutes; the fault 1 minute).
+#   PHASE_DIAG (under 10 s; the fault under a minute).
+# formal-first: in the solver, first_pending never decides a stall (about 6
+#   minutes; the fault under a minute).
 # formal-known, formal-known2: in the MAC unit's sequencer at one and two
 #   MACs, the residual registers load only after the known sums have loaded
 #   since reset (under a second each).
+# formal-load, formal-load2: in the lane at one and two MACs, with the units
+#   other than the control and the MAC unit cut out, no prefilter load comes
+#   with a product past the last (about 10 s each, and their faults).
 
 FORMAL_BUILD := $(abspath $(OUT))/formal
-FORMAL_PROPERTIES := half first known known2
+FORMAL_PROPERTIES := half first known known2 load load2
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROPERTIES))
 

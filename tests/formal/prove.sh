@@ -11,10 +11,19 @@
 #                solver_first_check.sv         the loader refills the element buffer
 # known, known2  lane_mac at one and two MACs, the residual register's gate enabled
 #                mac_known_check.sv            by cov_pipe[0] in place of cov_pipe[2]
+# load, load2    stirc_lane at one and two     the prefilter's first load counted
+#                MACs, its control and MAC     from LAST_PRODUCT in place of
+#                unit only,                    FIRST_PRODUCT
+#                mac_load_check.sv
+#
+# load and load2 take the lane as it is, with the lane's control, its reset
+# synchronizer and the MAC unit; the other units (estimate, solver, Viterbi
+# unit, BIST and memories) are cut out: each is read as its own port list with
+# no body (made here from its source), so that its outputs are free.
 #
 # Every property uses the shared modules of formal_common.sv. The solver's
-# clock gates are free (clock_gate_free.sv), so that a gated register may
-# load at any step. The MAC unit's are the latch-based gate
+# and the lane's clock gates are free (clock_gate_free.sv), so that a gated
+# register may load at any step. The MAC unit's are the latch-based gate
 # (clock_gate_latch.sv), since its property is about the order of two gates'
 # edges.
 #
@@ -35,7 +44,8 @@ case "$property" in
   half|first)
     top=lane_cholesky
     parameters=
-    sources="lane_cholesky.sv lane_cholesky_divider.sv"
+    sources="lane/lane_cholesky.sv lane/lane_cholesky_divider.sv"
+    cut=
     gate=clock_gate_free.sv
     check=solver_${property}_check.sv
     asserts=2
@@ -52,20 +62,33 @@ case "$property" in
     top=lane_mac
     parameters="-G MAC_COUNT=1"
     [ "$property" = known2 ] && parameters="-G MAC_COUNT=2"
-    sources="lane_mac.sv lane_mac_unit.sv"
+    sources="lane/lane_mac.sv lane/lane_mac_unit.sv"
+    cut=
     gate=clock_gate_latch.sv
     check=mac_known_check.sv
     asserts=1
     fault_from='.enable      (cov_pipe[2]),'
     fault_to='.enable      (cov_pipe[0]),'
     ;;
+  load|load2)
+    top=stirc_lane
+    parameters="-G MAC_COUNT=1"
+    [ "$property" = load2 ] && parameters="-G MAC_COUNT=2"
+    sources="lane/lane_mac.sv lane/lane_mac_unit.sv lane/lane_control.sv lane/stirc_lane.sv common/rst_sync.sv"
+    cut="lane/lane_estimate.sv lane/lane_cholesky.sv lane/lane_viterbi.sv lane/lane_bist.sv lane/lane_sram.sv"
+    gate=clock_gate_free.sv
+    check=mac_load_check.sv
+    asserts=2
+    fault_from="load_product <= 11'(FIRST_PRODUCT);"
+    fault_to="load_product <= 11'(LAST_PRODUCT);"
+    ;;
   *) fail "unknown property" ;;
 esac
 [ -n "$run" ] || fail "no run folder"
 
 rm -rf "$run" && mkdir -p "$run" || fail "cannot make $run"
-for file in $sources; do
-  [ -r "$root/rtl/lane/$file" ] || fail "cannot read rtl/lane/$file"
+for file in $sources $cut; do
+  [ -r "$root/rtl/$file" ] || fail "cannot read rtl/$file"
 done
 for file in "$here/$check" "$here/$gate" "$here/formal_common.sv" "$here/model.ys"; do
   [ -r "$file" ] || fail "cannot read $file"
@@ -75,19 +98,31 @@ cp "$here/$check" "$run/check.sv" || fail "cannot copy $check"
 
 # The reader does not take concurrent assertions: each is dropped, from its
 # first line to the line that ends it, and each is two lines long.
+read_files=
 for file in $sources; do
+  name=$(basename "$file")
+  read_files="$read_files $name"
   awk '/assert property/ {skip = 1} skip && /;[[:space:]]*$/ {skip = 0; next} !skip' \
-    "$root/rtl/lane/$file" > "$run/$file"
-  found=$(grep -c 'assert property' "$root/rtl/lane/$file")
-  left=$(grep -c 'assert property' "$run/$file")
-  removed=$(( $(wc -l < "$root/rtl/lane/$file") - $(wc -l < "$run/$file") ))
+    "$root/rtl/$file" > "$run/$name"
+  found=$(grep -c 'assert property' "$root/rtl/$file")
+  left=$(grep -c 'assert property' "$run/$name")
+  removed=$(( $(wc -l < "$root/rtl/$file") - $(wc -l < "$run/$name") ))
   [ "$left" -eq 0 ] && [ "$removed" -eq $(( 2 * found )) ] ||
     fail "$file: expected to drop $found concurrent assertions of 2 lines each, left $left, dropped $removed lines"
   asserts=$(( asserts - found ))
 done
 [ "$asserts" -eq 0 ] || fail "the sources hold another number of concurrent assertions than expected"
 
-source_file=${sources%% *}
+# a cut unit: its module line and port list, up to the line that closes the
+# list, and no body
+for file in $cut; do
+  awk '/^module / {on = 1} on {print} on && /^\);/ {print "endmodule"; done = 1; exit}
+       END {if (!done) exit 1}' "$root/rtl/$file" > "$run/cut_$(basename "$file")" ||
+    fail "$file: no port list that ends in a line of its own"
+  read_files="$read_files cut_$(basename "$file")"
+done
+
+source_file=$(basename "${sources%% *}")
 if [ "$variant" = fault ]; then
   count=$(grep -c -F -- "$fault_from" "$run/$source_file")
   [ "$count" -eq 1 ] || fail "the fault's line occurs $count times"
@@ -101,7 +136,11 @@ elif [ "$variant" != design ]; then
   fail "unknown variant"
 fi
 
-{ echo "read_slang --top $top $parameters $gate $sources formal_common.sv check.sv"
+# An undriven net (a free gate's clock, a cut unit's output) is made free
+# right after reading: prep would take it as a constant of no value and fold
+# it into the logic that reads it, and the model would lose behaviours.
+{ echo "read_slang --top $top $parameters $gate$read_files formal_common.sv check.sv"
+  echo "setundef -undriven -anyseq"
   echo "prep -top $top"
   cat "$run/model.ys"; } > "$run/script.ys" || fail "cannot write the model script"
 (cd "$run" && yosys -q -l model.log -s script.ys > /dev/null 2>&1) || fail "model build failed, see $run/model.log"

@@ -155,9 +155,10 @@ Open:
   others. Every survivor but one changes no output; that one (the
   `launched` flag losing its reset) shows only under a reset shorter than a
   cycle in scan mode, in the one cycle after stage B starts. Of the others,
-  1, 19 and 21 of both lanes are proved by `make formal` to change no
-  register; 22, 24 and 11 rest on analysis (`runs/derivative.rst`,
-  Survivors proved to change no register). The design bench is
+  1, 19, 21 and 22 (24 in the derivative) of both lanes are proved by
+  `make formal` to change no register; the derivative's 11 rests on
+  analysis (`runs/derivative.rst`, Survivors proved to change no
+  register). The design bench is
   locked and the design is not changed to remove a mutant, so this bar stays
   missed at a release; three attempts are in `runs/derivative.rst`. The
   pending list cannot hold it for the 96-carrier lane, whose whole run
@@ -196,8 +197,9 @@ levels of the 96-carrier product and the design, bench and coverage checks
 of both levels of the derivative, the lane's flow through global placement
 with its rule, floorplan and equivalence checks, the early sign-off of both
 levels, the BIST fault test, the unit benches and the formal proofs of the
-solver's `half` flag and of the MAC unit's known sums (each with its planted
-fault; `make formal` adds the solver's `first_pending`, about six minutes),
+solver's `half` flag, of the MAC unit's known sums and of the lane's
+prefilter loads (each with its planted fault; `make formal` adds the
+solver's `first_pending`, about six minutes),
 and ends with a line of counts. CI leaves to `make signoff` the derivative's mutants, its layouts and
 every check on them.
 
