@@ -275,7 +275,7 @@ is 0. ``make formal`` proves that it is: ``tests/formal/solver_half_check.sv``,
 bound into the solver, asserts that ``half`` is 0 in every state of
 ``PHASE_DIAG`` reached after reset, and ABC's ``pdr`` proves it on a model
 of the solver in which the clock gates' outputs are free inputs (so that a
-gated register may load at any step), in 7.5 s. The same run on a copy of
+gated register may load at any step), in 6 to 8 s. The same run on a copy of
 the solver that sets ``half`` on the way into ``PHASE_DIAG`` ends in a
 counterexample at frame 52, and the target fails unless it does (figures of
 the corrected model, Undriven nets in the prover's model). With
@@ -306,23 +306,24 @@ the design bench alone, survivor 21 not set aside.
 Three more survivors of each lane (1, 19, and 22 or 24) now have a proof of
 their own, beside 21's, in ``make formal`` (``tests/formal/prove.sh``; each target also runs its proof on a
 copy with a planted fault and fails unless that ends in a counterexample).
-Figures from scratch runs of ``tests/formal/prove.sh`` on commit b22fd28's
-RTL with the model of the next section (one thread each, beside ``make
-signoff``):
+Figures from two or three runs of each proof on the RTL of commit b22fd28 with the
+model of the next section (scratch runs of ``tests/formal/prove.sh``, ``make
+ci-formal`` and ``make formal`` of commit dc17fe0; one thread each, beside
+``make signoff``):
 
 ================ ================================================ ============ ===============================
 target           property                                         proved in    planted fault found
 ================ ================================================ ============ ===============================
-formal-half      the solver's ``half`` is 0 in every reachable    7.5 s        frame 52, 16 s
+formal-half      the solver's ``half`` is 0 in every reachable    6 to 8 s     frame 52, 16 to 25 s
                  state of ``PHASE_DIAG`` (survivor 21)
-formal-first     the solver's ``first_pending`` never decides a   365 s        frame 58, 25 s
+formal-first     the solver's ``first_pending`` never decides a   365 to 409 s frame 58, 25 s
                  stall (survivor 19, both lanes)
-formal-known     the MAC unit's residual registers load only      0.1 s each   frame 5, under 0.1 s
-                 after the known sums have loaded since reset,
+formal-known     the MAC unit's residual registers load only      0.2 s or     frame 5, under 0.1 s
+                 after the known sums have loaded since reset,    less each
                  at one MAC and (formal-known2) at two
                  (survivor 1, both lanes)
-formal-load      in the lane, no prefilter load comes with a      9.6 s and    frame 1483, 11 s, and
-                 product past the last, at one MAC and            8.9 s        frame 911, 9 s
+formal-load      in the lane, no prefilter load comes with a      8 to 11 s    frame 1483 (one MAC) and 911
+                 product past the last, at one MAC and            each         (two), 7 to 12 s
                  (formal-load2) at two (survivors 22 and 24)
 ================ ================================================ ============ ===============================
 
