@@ -378,7 +378,12 @@ Not proved, and argued only in the text above:
   feeds ``cov_data``, a register of the sequencer, in every cycle, so the
   mutant does change a register there, and the argument needs the solver's
   side as well (it takes ``cov_data`` only after its start, which follows
-  ``cov_done``). No proof was written.
+  ``cov_done``). A scratch proof of the MAC unit's half at two MACs (a
+  taint bound into each unit's imaginary chain, set by reset and cleared as
+  a slot loads a first-position product, and the assertion that every
+  slot is clear when ``cov_done`` rises) was undecided after 15 minutes, at
+  frame 336; lemmas on the chain's order within the first position would
+  be needed, and the solver's side was not written.
 
 Undriven nets in the prover's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
