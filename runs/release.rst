@@ -1,6 +1,34 @@
 Releases
 ========
 
+Rebuild of commit b22fd28
+-------------------------
+
+``make signoff`` was run again on the same machine, on a clean clone of
+commit b22fd28 (the formal proofs of the survivors 1 and 19 in ``make
+formal`` and ``make signoff``, and the views' clock-to-output report, on
+the sources and layouts of ffa9d2c), beside the project's checkout with an
+empty ``build/``, so that every lock check applied. It took 2 h 47 min and
+ended ``stirc: 12 passed, 1 failed`` and ``stirc128: 11 passed, 2 failed``,
+the failures being the same release runs as below: the two lanes' (the
+mutant bar of the design bench alone) and the derivative top's (its level
+check). The four DEFs are again those of R11, T18, R12 and T19 (sha256
+b15a724774b0, a3d5e0136e0b, 5cdd4a37adce, ccecb4172f45); every sign-off
+figure of the table below and both flat timing summaries came out the same,
+digit for digit; ``make formal`` passed in both products (the four proofs of
+that commit's ``prove.sh``, before the model correction of dc17fe0, whose
+``make formal`` is in ``runs/derivative.rst``, Survivors proved to change no
+register). The verdicts::
+
+    SIGNOFF PASS stirc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL stirc_lane (not signed off): 29 passed; failed: mutants; ...      (release)
+    SIGNOFF PASS stirc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS stirc: 31 passed; not applicable: frozen, rebuilt, faults       (release)
+    SIGNOFF OPEN stirc128_lane (not signed off): 29 passed; open: mutants; ...
+    SIGNOFF FAIL stirc128_lane (not signed off): 29 passed; failed: mutants; ... (release)
+    SIGNOFF OPEN stirc128 (not signed off): 30 passed; open: levels; ...
+    SIGNOFF FAIL stirc128 (not signed off): 30 passed; failed: levels; ...       (release)
+
 Rebuild on a later machine
 --------------------------
 

@@ -33,14 +33,14 @@ project's own checks pass on the same layouts, the derivative's gate and view
 checks after 484c41e mended two faults of the build that the run found. The
 rebuilt DEFs equal those of the record runs (`runs/release.rst`).
 
-On the machine that the project has run on since, a clean clone of commit
-ffa9d2c rebuilt by `make signoff` gave the same four DEFs and figures: the
-96-carrier product's lane and top end SIGNOFF PASS whole and its top as a
-release too; the derivative's lane and top end SIGNOFF OPEN on the pending
-rows of survivor 21 (Closed and open), so that the derivative top's release,
-which reads the lane's run, now fails on its level check; every project
-check of both products passes (`runs/release.rst`, Rebuild on a later
-machine).
+On the machine that the project has run on since, clean clones of commits
+ffa9d2c and b22fd28 rebuilt by `make signoff` gave the same four DEFs and
+figures: the 96-carrier product's lane and top end SIGNOFF PASS whole and
+its top as a release too; the derivative's lane and top end SIGNOFF OPEN on
+the pending rows of survivor 21 (Closed and open), so that the derivative
+top's release, which reads the lane's run, now fails on its level check;
+every project check of both products passes (`runs/release.rst`, Rebuild on
+a later machine, and Rebuild of commit b22fd28).
 
 Release 1.1 is commit 0e6d4df and release 1.0 commit bfecaeb; each was rebuilt
 from a clean clone by `make signoff` and gave SIGNOFF PASS at both levels,
