@@ -86,7 +86,12 @@ repeated F07 and F08 (setup +0.275 and +0.050 ns, hold +0.025 and
 +0.081 ns). The derivative's whole sign-off runs there end SIGNOFF OPEN on
 two pending rows (``derivative.rst``, Survivor 21 on another machine).
 
-No layout was built after that rebuild. Later runs read its layouts: the
+The clean rebuild of commit b22fd28 (``release.rst``, Rebuild of commit
+b22fd28) routed the same four DEFs once more, with the same sign-off figures
+and flat checks.
+
+No layout was built after the rebuild of ffa9d2c but those. Later runs read
+its layouts: the
 lanes' DRC with the kit's extra rules on R11 and R12, no marker in 862 rules
 (``derivative.rst``, DRC with the kit's extra rules), and the views'
 clock-to-output by corner (``views.rst``, Clock-to-output at each corner).
