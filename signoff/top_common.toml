@@ -63,9 +63,16 @@ to = ["u_rst_ring.stage1", "u_rst_ring.stage2"]
 reason = "the ring reset is asserted asynchronously and released through the two-flop synchronizer u_rst_ring"
 
 [[crossing]]
+scheme = "other"
+from = ["u_rst_core.stage2"]
+to = ["u_ring.req", "u_ring.pending", "u_ring.req_op*", "u_ring.req_addr*", "u_ring.req_data*", "u_tap.start_q"]
+modes = ["func", "jtag", "bist"]
+reason = "the synchronized core reset clears the ring node's request toggle, fields and pending flag with the core side that reads them, so that a ring reset alone never changes them, and clears the TAP's start pulse with the BIST controller that takes it, so that a TAP reset can't cut it short; its release changes none of them, because the ring node issues no request until u_ring.u_core_sync has passed the release two ring cycles later, and a start that meets the release is taken or not, as one that meets the core synchronizer's release"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_rst_core.stage2"]
-reason = "the synchronized core reset clears u_ring.u_core_sync at once, and the ring domain sees its release two ring cycles later, so that the ring node answers accesses with an error status while the core is in reset"
+reason = "the synchronized core reset clears u_ring.u_core_sync, u_ring.u_ack_sync and u_tap.u_done_sync at once, as it clears the core side; the ring domain sees its release two ring cycles later, so that the ring node answers accesses with an error status while the core is in reset, and the TAP reads BIST status as not done from the reset on"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,7 +82,7 @@ reason = "the ring request and acknowledge toggles and the BIST start and done f
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.req_addr", "u_ring.req_op", "u_ring.req_data"]
-reason = "the request fields are set in the ring domain before the request toggles and hold until the acknowledge is seen there, and the core reads them only when u_regs.u_req_sync shows the toggle"
+reason = "the request fields are set in the ring domain before the request toggles and hold until the acknowledge is seen there, since only the core reset, which clears the core side with them, resets them; the core reads them only when u_regs.u_req_sync shows the toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,7 +92,7 @@ reason = "the answer is set in the core domain before the acknowledge toggles an
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.fail", "u_bist.passed"]
-reason = "the BIST flags are set before done rises and hold until the next start, and the TAP captures them only once u_tap.u_done_sync shows done"
+reason = "the BIST flags are set before done rises and hold until the next start or core reset; the TAP copies them into u_tap.flags_q only while u_tap.u_done_sync shows done not yet seen, and holds the copy from the edge that sees it, so the copy taken with done is a stable one, and a capture shows the flags that came with done or none, across a core reset or a new start"
 
 [[crossing]]
 scheme = "other"

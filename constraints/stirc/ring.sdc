@@ -24,10 +24,12 @@ if {$mode in {shift capture}} {
     # ring node and core registers
     # The request and acknowledge toggles, and the core reset's state, cross through
     # two-flop synchronizers, and the address, data and status that go with them are
-    # held from before the toggle until after it is seen. With scan_en low the scan
-    # data checks stay, so the scan hop between ring and core flops at its lockup
-    # latch is the same kind of path. Each is bounded to one core period and has no
-    # hold check.
+    # held from before the toggle until after it is seen. The ring reset leaves the
+    # request and its fields as they are, and the core reset, which clears them with
+    # the core side, is released while the node can start no request. With scan_en
+    # low the scan data checks stay, so the scan hop between ring and core flops at
+    # its lockup latch is the same kind of path. Each is bounded to one core period
+    # and has no hold check.
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -20,9 +20,11 @@ if {$mode in {jtag bist flow}} {
 }
 
 # tap and core
-# The BIST start toggle and the done flag cross through two-flop synchronizers, and
+# The BIST start pulse and the done flag cross through two-flop synchronizers, and
 # the pass and fail flags are held from before done rises until the next start.
-# Each such path is bounded to one core period and has no hold check.
+# The core reset clears the start pulse and the TAP's done at once, and their
+# release is taken like a synchronized input. Each such path is bounded to one
+# core period and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]

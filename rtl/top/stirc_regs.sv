@@ -64,7 +64,9 @@ module stirc_regs (
   );
 
   // The request fields were set in the ring domain before the toggle, and
-  // they hold until the acknowledge is seen there.
+  // they hold until the acknowledge is seen there. A ring reset leaves them
+  // and the toggle as they are, and the core reset clears them with this
+  // side.
   assign serve = req_sync ^ ack;
   assign do_write = serve & (req_op == OP_WRITE);
   assign tsc_access = ~req_addr[7];

@@ -41,6 +41,7 @@ module stirc_ring (
   logic       stage_read [LINE];
 
   logic       pending;
+  logic [7:0] late_data;
   logic [1:0] slot_valid;
   logic [1:0] slot_poison;
   logic [7:0] slot_data [2];
@@ -71,7 +72,7 @@ module stirc_ring (
   // crossings from the core
   sync_bit u_ack_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .d    (ack),
     .q    (ack_sync)
   );
@@ -104,18 +105,24 @@ module stirc_ring (
     if (!rst_n) begin
       frame_served <= 1'b0;
       frame_read <= 1'b0;
-      frame_op <= OP_NONE;
-      frame_addr <= 8'h00;
-    end else if (in_valid) begin
-      if (position == 2'd0) begin
-        frame_served <= in_request & (in_hop == 6'd0);
-        frame_read <= in_op == OP_READ;
-        frame_op <= in_op;
-      end
-      if (position == 2'd1) begin
-        frame_addr <= in_data;
-      end
+    end else if (in_valid && position == 2'd0) begin
+      frame_served <= in_request & (in_hop == 6'd0);
+      frame_read <= in_op == OP_READ;
     end
+  end
+
+  // The fields of a request and the byte 2 of a late one have no reset, so
+  // that a ring reset arriving with the edge that hands an access over can't
+  // give it the reset value of some of its bits. Their use is qualified by
+  // registers that are reset.
+  always_ff @(posedge clk) begin
+    if (in_valid && position == 2'd0) begin
+      frame_op <= in_op;
+    end
+    if (in_valid && position == 2'd1) begin
+      frame_addr <= in_data;
+    end
+    late_data <= in_data;
   end
 
   // entry edits: hop count and answer code
@@ -148,10 +155,14 @@ module stirc_ring (
   // end of a core reset closely be served while the release crosses over.
   assign issue_late = stage_answer[0] & ~stage_issued[0] & can_issue;
   assign issue = issue_entry | issue_late;
-  assign issue_data = issue_late ? stage_data[0] : in_data;
+  assign issue_data = issue_late ? late_data : in_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The request and its answer's acknowledge are cleared with the core, not
+  // with the ring node, because the core reads them while a ring reset may
+  // fall. The core reset's release takes no effect here, since no request can
+  // start until core_up rises two ring cycles later.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       req <= 1'b0;
       pending <= 1'b0;
       req_addr <= 8'h00;
@@ -169,8 +180,8 @@ module stirc_ring (
   // The operation returns to none once an access is answered or the core is
   // in reset, so that a toggle seen by the core after either reset finds no
   // operation to repeat. Read and write each differ from none in one bit.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       req_op <= OP_NONE;
     end else if (issue) begin
       req_op <= frame_op;

@@ -1,6 +1,7 @@
 module stirc_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        core_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -42,7 +43,9 @@ module stirc_tap (
   logic [31:0] dr_shift;
   logic [31:0] dr_next;
   logic        start_q;
+  logic        status_rst_n;
   logic        done_sync;
+  logic [16:0] flags_q;
   logic        tdo_q;
   logic        tdo_en_q;
 
@@ -98,13 +101,27 @@ module stirc_tap (
     end
   end
 
-  // BIST done from the core
+  // BIST status from the core
+  // A core reset clears the status at once, so the synchronized done is
+  // cleared with it. The flags are copied while done is not yet seen and held
+  // from the edge that sees it, so a capture never mixes flags from before
+  // and after a core reset or a new start.
+  assign status_rst_n = trst_n & core_rst_n;
+
   sync_bit u_done_sync (
     .clk  (tck),
-    .rst_n(trst_n),
+    .rst_n(status_rst_n),
     .d    (bist_done),
     .q    (done_sync)
   );
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      flags_q <= '0;
+    end else if (!done_sync) begin
+      flags_q <= {bist_passed, bist_fail};
+    end
+  end
 
   // data registers share one shift register, which is as long as the
   // selected register and shifts in at its top bit
@@ -117,15 +134,13 @@ module stirc_tap (
     endcase
   end
 
-  // The pass and fail flags are static once done is set, so they are taken
-  // directly and only with done.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE:      dr_shift <= IDCODE_VALUE;
-        IR_BIST_STATUS: dr_shift <= {14'd0, done_sync, bist_passed & done_sync, bist_fail & {16{done_sync}}};
+        IR_BIST_STATUS: dr_shift <= {14'd0, done_sync, flags_q & {17{done_sync}}};
         default:        dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -134,9 +149,11 @@ module stirc_tap (
   end
 
   // The start is a pulse one TCK period long rather than a toggle, because a
-  // TAP reset would turn a toggle into a false start.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // TAP reset would turn a toggle into a false start. It is cleared by the
+  // core reset and not by the TAP reset, which would cut short a start that
+  // the core is still taking.
+  always_ff @(posedge tck or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       start_q <= 1'b0;
     end else begin
       start_q <= (state == UPDATE_DR) & (ir == IR_BIST_START) & dr_shift[0];
