@@ -15,6 +15,7 @@ module tap_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        core_rst_n;
   logic        start_sync;
   logic        start_prev = 1'b0;
   int          starts = 0;
@@ -23,9 +24,17 @@ module tap_tb;
   always #50 tck = ~tck;
   always #3.759 clk = ~clk;
 
+  rst_sync u_rst_core (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(1'b0),
+    .rst_n_out(core_rst_n)
+  );
+
   stirc_tap u_tap (
     .tck        (tck),
     .trst_n     (trst_n),
+    .core_rst_n (core_rst_n),
     .tms        (tms),
     .tdi        (tdi),
     .tdo        (tdo),
@@ -39,7 +48,7 @@ module tap_tb;
   // core side of the start crossing
   sync_bit u_start_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .d    (bist_start),
     .q    (start_sync)
   );
@@ -181,7 +190,13 @@ module tap_tb;
     bist_done = 1'b1;
     shift_dr(18, 32'h0, data);
     expect_value("status after done", data, 32'h3A5C3);
+
+    // a second run, which fails: done falls at its start
+    bist_done = 1'b0;
+    shift_dr(18, 32'h0, data);
+    expect_value("status during the second run", data, 32'h0);
     bist_passed = 1'b0;
+    bist_done = 1'b1;
     shift_dr(18, 32'h0, data);
     expect_value("status, failed run", data, 32'h2A5C3);
 

@@ -11,8 +11,9 @@ UNIT_SECONDS ?= 60
 UNIT_LANE_RUNS := normal pressure malformed bist wrong_code stress reset scan_reset bist_mid_burst
 UNIT_RUNS ?= bist_tb.default clock_gate_tb.default dispatch_merge_tb.default lane_cholesky_tb.default \
   lane_estimate_tb.default lane_mac_tb.mac1 lane_mac_tb.mac2 lane_mac_tb.mac3 lane_viterbi_tb.default \
-  ring_regs_tb.default rst_sync_tb.default \
-  $(addprefix stirc_lane_tb.,$(UNIT_LANE_RUNS)) stirc_lane_reset_tb.narrow stirc_lane_reset_tb.wide tap_tb.default
+  ring_regs_tb.default ring_reset_tb.default rst_sync_tb.default \
+  $(addprefix stirc_lane_tb.,$(UNIT_LANE_RUNS)) stirc_lane_reset_tb.narrow stirc_lane_reset_tb.wide tap_tb.default \
+  tap_bist_tb.default
 
 .PHONY: unit
 
@@ -36,10 +37,12 @@ unit_rtl.lane_estimate_tb := $(filter %/lane_estimate.sv,$(UNIT_LANE_FILES)) $(U
 unit_rtl.lane_mac_tb := $(filter %/lane_mac.sv %/lane_mac_unit.sv,$(UNIT_LANE_FILES)) $(UNIT_GATE_FILES)
 unit_rtl.lane_viterbi_tb := $(filter rtl/lane/lane_viterbi%,$(UNIT_LANE_FILES)) $(UNIT_GATE_FILES)
 unit_rtl.ring_regs_tb := $(filter %/stirc_ring.sv %/stirc_regs.sv %/rst_sync.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
+unit_rtl.ring_reset_tb := $(unit_rtl.ring_regs_tb)
 unit_rtl.rst_sync_tb := $(filter %/rst_sync.sv,$(UNIT_LANE_FILES))
 unit_rtl.stirc_lane_tb := $(UNIT_LANE_FILES) $(UNIT_SRAM_FILES) $(UNIT_CELL_FILES)
 unit_rtl.stirc_lane_reset_tb := $(unit_rtl.stirc_lane_tb)
-unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv,$(UNIT_TOP_FILES))
+unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
+unit_rtl.tap_bist_tb := $(filter %/stirc_tap.sv %/stirc_bist.sv %/sync_bit.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
 
 # vectors, plusargs and run folder where a bench needs them
 unit_vectors.lane_cholesky_tb := cholesky
