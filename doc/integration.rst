@@ -362,7 +362,9 @@ reset           while asserted                        after release
                 not done
 ``ring_rst_n``  ``ring_out_valid`` low from the       input bytes are taken from two
                 first cycle; the core registers keep  ``ring_clk`` cycles after the pin
-                their values                          rises
+                their values                          rises: the first byte taken is the
+                                                      one at the third ``ring_clk`` edge
+                                                      after ``ring_rst_n`` rises
 ``jtag_trst_n`` TAP in Test-Logic-Reset, IDCODE in    the TAP starts from Test-Logic-Reset
                 the instruction register,             with IDCODE selected; a BIST run
                 ``jtag_tdo_en`` low                   already started goes on
@@ -406,25 +408,24 @@ The block has 48 chains. Chain ``k`` enters at ``scan_in[k]`` straight into
 chain ``k % 12`` of lane ``k / 12`` (481 or 482 flops in the 1.2 product,
 492 or 493 in the derivative). From the
 lane's ``scan_out`` it crosses a lockup latch beside the lane
-(``scan_lockup_k``, on ``clk``), continues through a segment of 22 to 26 of
+(``scan_lockup_k``, on ``clk``), continues through a segment of 21 to 26 of
 the top's flops and leaves at ``scan_out[k]``. Where a segment holds ring
 flops they come first, and a second lockup latch on the ring clock
 (``scan_lockup_ring_k``) leads from them to the core flops, so every chain
-ends on a core flop. Thirteen chains held ring flops in 1.1 and ten in both
-products of 1.2, so the block has 61 lockup latches in 1.1 and 58 in 1.2
-(``sg13g2_dllrq_1``).
+ends on a core flop. Eleven chains hold ring flops in both products, so
+the block has 59 lockup latches (``sg13g2_dllrq_1``).
 A latch is transparent while its clock is low, so it adds no shift cycle, and
-in both scan modes the ring clock is ``clk``. The TAP's 49 flops are not
+in both scan modes the ring clock is ``clk``. The TAP's 66 flops are not
 scanned.
 
-The chains hold 501 to 506 flops in 1.1, 502 to 507 in the 1.2 product and
-514 to 519 in the derivative (``tests/defs/stirc_chains.def`` and
+The chains hold 503 to 507 flops in the 96-carrier product and 514 to 519
+in the derivative (``tests/defs/stirc_chains.def`` and
 ``tests/defs/stirc128/stirc_chains.def``, which ``make gate`` checks against
 the routed netlists). Hops from a lockup latch reach 4.5 mm and hops into a
-``scan_out`` port 5.1 mm, and both are timed in the shift mode, which the
-top's sign-off runs pass (T17, T18, T19). When the top's layout run orders the
-chains at global placement, it gives 107.6 um (1.1), 90.5 um (1.2) and
-115.7 um (derivative) as the longest hop between two of the top's flops; the
+``scan_out`` port 5.2 mm, and both are timed in the shift mode, which the
+top's sign-off runs pass (T20, T21). When the top's layout run orders the
+chains at global placement, it gives 124.3 um (96-carrier product) and
+130.5 um (derivative) as the longest hop between two of the top's flops; the
 lanes' floorplan checks give 102.5 um and 136.4 um inside the 1.2 lanes.
 
 Shift runs at 25 MHz on ``clk`` with ``scan_mode`` and ``scan_en`` high and
@@ -497,10 +498,12 @@ given for the top only.
 Not checked
 -----------
 
-- The kit's extra DRC rules were not run at the top in any release, nor on
-  the lanes since 1.0. Sign-off leaves them out of a design of more than
-  10,000 cells, as in every release run. A lane run with them on the 1.0
-  layout found no marker (2 h 45 min, run record "Closure").
+- The kit's extra DRC rules are not in the lanes' sign-off runs, which leave
+  them out of a design of more than 10,000 cells. The tops' sign-off runs
+  include them, the tops' own cells being under 10,000, and separate runs of
+  sign-off's DRC with them on both 1.2 lanes found no marker (run record
+  "Release 1.2: the 128-carrier derivative beside the 96-carrier product",
+  DRC with the kit's extra rules).
 - The density rules were not checked, and no fill is drawn, so the timing, IR
   and DRC results above are without fill.
 - No chip grid was modelled on the taps. The IR figures assume an ideal

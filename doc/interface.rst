@@ -40,9 +40,12 @@ reset           effect
                 BIST status reads as not done.
 ``ring_rst_n``  Clears the ring node. ``ring_out_valid`` is low from the first
                 cycle of reset, and input bytes are ignored until the release
-                has passed the synchronizer, two ``ring_clk`` cycles after
-                ``ring_rst_n`` rises. A frame in the node is lost. A core access already handed to the
-                core domain completes there, but its answer is lost.
+                has passed the synchronizer: the first byte taken is the one
+                at the third ``ring_clk`` edge after ``ring_rst_n`` rises. A
+                frame in the node is lost. A read or write is handed to the
+                core domain at the ``ring_clk`` edge that takes its byte 2
+                (the next edge while a core reset's release is crossing); it
+                is then done once in the core, and only its answer is lost.
                 The core registers keep their values.
 ``jtag_trst_n`` Puts the TAP controller in Test-Logic-Reset and loads IDCODE
                 into the instruction register. A BIST run already started goes
@@ -51,7 +54,8 @@ reset           effect
 
 While ``scan_mode`` is high the ring node is clocked by ``clk`` and both
 reset synchronizers are bypassed, so a frame passes the node in six ``clk``
-cycles.
+cycles. Accesses to this node are then answered 0x81 with data 0, and a write
+still takes effect.
 
 No port accepts a transfer while the logic behind it is in reset: ``smp_ready``
 is low during a core reset, ``dec_valid`` is low, the ring node drives no
@@ -94,6 +98,7 @@ bits        sample                branch
 A burst whose ``smp_last`` is not on its 157th beat is dropped whole: it gives
 no decisions and adds one to the drop counter. A short burst ends at its early
 ``smp_last``. A long burst is taken and discarded up to its ``smp_last``.
+The drop is counted when the burst's ``smp_last`` beat is taken.
 Framing starts again with the next beat, which is a header. After a core
 reset the first beat accepted is a header, so a burst cut by the reset is
 short and is dropped by the same rule.
@@ -134,8 +139,9 @@ reliability, 0 to 7, in bits 2 to 0. The last four slots of word 15 are zero.
 The merger serves the lanes round robin, one whole burst at a time: after a
 burst of lane ``i`` it takes the next burst from the first of lanes ``i+1``,
 ``i+2``, ... (modulo 4) that has one. Bursts of one lane leave in the order
-that lane received them. The order across lanes is free, and the tag
-identifies each burst. A core reset can cut a burst on the decision stream.
+that lane received them. After a core reset it starts with lane 0. The order
+across lanes is free, and the tag identifies each burst. A core reset can cut
+a burst on the decision stream.
 The decoder discards an unfinished burst when it sees ``dec_first``.
 A word offered with ``dec_ready`` low is held unchanged until it is taken.
 
@@ -170,7 +176,7 @@ hop count leaves with the count one lower. Answers and frames with operation
 status meaning
 ====== ==============================================================
 0x01   done
-0x81   core in reset; nothing was read or written
+0x81   core in reset, and nothing was read or written; or ``scan_mode`` high
 0x82   refused: table-valid set while an entry is not loaded
 0x83   no such register, or a write to a read-only register
 ====== ==============================================================
@@ -203,10 +209,10 @@ address     name         access content
                                 reset value 0x10
 0x82        DROPS        RW     ``[7:0]`` dropped bursts, saturating at 255; a write
                                 clears it
-0x83        STATUS       RO     ``[3:0]`` lane idle; ``[4]`` BIST running; ``[5]`` BIST
-                                done; ``[6]`` BIST passed
-0x84        LOADED       RO     number of TSC entries written since the last core
-                                reset, saturating at 128
+0x83        STATUS       RO     ``[3:0]`` lane idle; ``[4]`` BIST requested or
+                                running (from the start, through the drain);
+                                ``[5]`` BIST done; ``[6]`` BIST passed
+0x84        LOADED       RO     number of TSC entries whose loaded bit is set
 0x85        ID           RO     0x5C
 =========== ============ ====== ===================================================
 
@@ -247,6 +253,9 @@ back, and the lanes start empty. ``smp_ready`` rises again if the table is
 valid. The status holds done, passed and the sixteen sticky fail flags until
 the next start or core reset. A start during a run is ignored. On an idle core
 with the table valid, a run holds ``smp_ready`` low for exactly 2,581 cycles.
+``smp_ready`` stops at the first burst boundary from half a ``jtag_tck`` period
+and five ``clk`` cycles after the falling edge of ``jtag_tck`` in Update-DR; a
+header taken before then is finished before the run.
 
 Lane ports
 ----------

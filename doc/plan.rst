@@ -449,10 +449,11 @@ that synthesis may hold. The frozen RTL of release 1.0 gave 45,890 cells at one
 MAC (sign-off's size check), about 46,000 a lane. With the clock gates of
 release 1.1 a lane is about 38,600 cells (sign-off's size check of R10).
 
-The top's own logic is synthesized with the lanes as black boxes. It holds 5,093
-cells, 1,122 flops and 89,373 um2 (sign-off's size check counts 4,830 cells
+The top's own logic is synthesized with the lanes as black boxes. It holds 5,137
+cells, 1,147 flops and 90,760 um2 (sign-off's size check counts 4,879 cells
 without buffers and ties), against the 10,000 cells first estimated. Placed with
-its buffers, clock tree and hold repair it holds 8,097 cells and 131,127 um2.
+its buffers, clock tree and hold repair it holds 8,005 cells and 132,888 um2
+(T20).
 
 The lane outline follows from the cell area with scan flops (about 0.76 mm2)
 and the memories at 53% utilization. Placement buffers, the clock tree and
@@ -516,7 +517,7 @@ outline terms (``flow/stirc128/outline.mk``), which are the product's: 53%,
 The second MAC unit adds 5,147 cells and 130 flops to the synthesized lane
 (sign-off's size check: 44,950 cells against 39,803; 5,912 flops against
 5,782; 955,055 um2 against 899,324 um2 with the memories). The scan flops are 4 x 5,912
-and the top's 1,073, 24,721 in all, so 48 chains of 514 to 519 flops.
+and the top's 1,081, 24,729 in all, so 48 chains of 514 to 519 flops.
 
 Outline at RTL freeze. The outline rule gives the derivative's lane a core of
 3,584.6 x 567.0 um and a die of 3,600.0 x 582.1 um (2,095,632 um2), 51.2% at
