@@ -77,3 +77,8 @@ export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/top_grid_eco.tcl
 
 # later stages
 export HOLD_SLACK_MARGIN = 0.1
+
+# Sign-off's slow corner takes 12% more capacitance than the nominal parasitics
+# that repair reads, and a port buffer that repair had left within the limit
+# read 1.03 ns there, so slew is repaired to 20% under its limit.
+export SLEW_MARGIN = 20
