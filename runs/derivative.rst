@@ -288,6 +288,26 @@ with this proof standing in, and the derivative top's level check, which
 is open while the lane is, with it. A run that sets 21 aside passes both,
 and sign-off then notes the rows as having nothing under them.
 
+Survivor 21 on the present machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project then moved to a third machine of the same kind. There ``make
+signoff`` on commit 2dc19c4 (the tops' reset crossings, ``reset_crossings.rst``)
+rebuilt the lanes into the same DEFs as R11 and R12, and the derivative
+lane's whole run set survivor 21 aside again: 26 of 30 with the lane's extra
+bench (2 others proved equivalent), 19 of 20 of the control mutants, and
+SIGNOFF PASS at 30 checks. Sign-off noted that nothing failed under the row
+``stirc128_lane:mutants:all`` and that it should go, and the derivative
+top's level check passed on that report. Both ``tool:`` rows were taken off
+the pending list. The release run, on the design bench alone, still catches
+25 of 30, as before.
+
+The check's analysis is still bound by its fixed CPU limit, so a slower
+machine can leave 21 a survivor again, as the previous one did; the
+derivative lane's whole run would then fail on its mutant score, and
+``make formal`` (``solver_half_check.sv``) stands as the proof that the
+mutant changes no register.
+
 Survivors proved to change no register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
