@@ -37,6 +37,12 @@ T19   top128  routed       +1.253      0         +0.100    16       0     131,68
 F06   both128 routed       +0.264      0         +0.071    --       0     974,429      derivative.rst
 F07   both    routed       +0.275      0         +0.025    --       0     910,657      flat_timing.rst
 F08   both128 routed       +0.050      0         +0.081    --       0     974,429      flat_timing.rst
+T20   top     routed       +1.165      0         +0.111    372      0     132,888      reset_crossings.rst
+T21   top128  routed       +0.590      0         +0.107    3        0     137,252      reset_crossings.rst
+T22   top     routed       +1.326      0         +0.088    17       0     132,273      reset_crossings.rst
+T23   top128  routed       +1.298      0         +0.091    6        0     134,081      reset_crossings.rst
+F09   both    routed       +0.275      0         +0.089    --       0     911,235      reset_crossings.rst
+F10   both128 routed       +0.050      0         +0.081    --       0     976,828      reset_crossings.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
 Area is standard-cell area without the memories (284,370 um2 a lane); F01
@@ -90,10 +96,17 @@ The clean rebuild of commit b22fd28 (``release.rst``, Rebuild of commit
 b22fd28) routed the same four DEFs once more, with the same sign-off figures
 and flat checks.
 
-No layout was built after the rebuild of ffa9d2c but those. Later runs read
-its layouts: the
-lanes' DRC with the kit's extra rules on R11 and R12, no marker in 862 rules
+Until the tops of T20 to T23, no layout was built after the rebuild of
+ffa9d2c but those. Runs in between read its layouts: the lanes' DRC with the kit's extra rules on R11 and R12, no marker in 862 rules
 (``derivative.rst``, DRC with the kit's extra rules), and the views'
 clock-to-output by corner (``views.rst``, Clock-to-output at each corner).
 The mutants check alone, run again on the lanes' RTL, gave the same scores
 (``derivative.rst``, Survivors proved to change no register).
+
+T20 and T21 are the tops laid out again with their reset crossings mended,
+around the lanes R11 and R12 (same DEFs); T20 failed sign-off's slew limit on
+one port net, and T22 and T23 are the tops laid out once more with slew
+repaired to 20% under its limit. F09 and F10 are the flat checks of T22 and
+T23 with their lanes, with sign-off's RC corners. Their overflow is the last
+count of the global route stage, from the flow's ``5_1_grt.log``
+(``reset_crossings.rst``).

@@ -373,3 +373,13 @@ at cycle 2,499 (``sts_idle 1 while the lane holds 1 bursts``). A copy of the
 bench that expects the decisions of the next vector failed both runs at the
 first word of the undisturbed burst. The bench also passes both runs in the
 simulator's two-state build at one MAC.
+
+Reset crossings at the top
+--------------------------
+
+``ring_reset_tb`` and ``tap_bist_tb`` test the resets of the ring and core
+domains against the flops that the other domain reads, and ``tap_tb`` takes
+the core reset through its synchronizer. Their cases, the failures on the
+RTL before the mend and the one changed stimulus of ``tap_tb`` are in
+``reset_crossings.rst``. ``make unit`` on commit 9cf2b61: 25 runs, all
+passed, in under 15 s of simulation.
