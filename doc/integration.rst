@@ -15,8 +15,10 @@ products from the same sources: ``stirc``, the 96-carrier product with one
 MAC a lane, and ``stirc128``, the 128-carrier derivative with two
 (Specification, Derivative). Both have the ports, modes, constraints and test
 access of release 1.0, and the same cell names, so a chip holds one of them.
-Figures of 1.1 and of both products of 1.2 are given side by side, and each
-table or paragraph names the run that gave it. Release 1.0's figures stand
+Figures of 1.1 and of both products are given side by side, and each table
+or paragraph names the run that gave it. Since release 1.2 the tops were laid
+out again with their reset crossings mended (T22, T23, around the same lanes);
+"main" in the table below marks those runs. Release 1.0's figures stand
 beside 1.1's in this document as release 1.1 has it (commit 0e6d4df).
 
 ======= ==== ============== ========================================================== ======================================
@@ -41,6 +43,16 @@ release run  check          command                                             
 128                         corners
 1.2     --   gate runs,     ``make gate doc-tables``, ``make PRODUCT=stirc128 gate     routed netlists, DEF and GDS of each
              tables         doc-tables``                                               product's layouts
+main    T22  top sign-off   ``make signoff`` (``signoff run signoff/stirc.toml``)      top layout of commit 4303b84, around
+                                                                                       R11
+main    T23  top sign-off   ``make signoff`` (``signoff run signoff/stirc128.toml``)   top layout of commit 4303b84, around
+128                                                                                    R12
+main    F09  flat checks    ``make signoff`` (``make checks-flat``), sign-off's RC     T22 with R11
+                            corners
+main    F10  flat checks    ``make signoff`` (``make PRODUCT=stirc128 checks-flat``)   T23 with R12
+128
+main    --   gate runs,     ``make signoff`` (``make gate``), ``make doc-tables``      routed netlists, DEF and GDS of T22
+             tables                                                                    and T23 with their lanes
 ======= ==== ============== ========================================================== ======================================
 
 The pin and density tables are written by ``make doc-tables``
@@ -93,7 +105,7 @@ south strip. The lane's outline follows its cells, and the die follows the
 lane: the 1.2 lane of the product is 4.8 um wider than 1.1's within the same
 die, and the derivative's lane, with its second MAC unit, moves the north and
 east edges of the die outward. Positions are those of the top's DEF (T17,
-T18, T19), and a lane's position is its south-west corner.
+T22, T23), and a lane's position is its south-west corner.
 
 ============================== ======================= ======================= =======================
 figure (um)                    1.1                     1.2                     1.2, 128 carriers
@@ -118,13 +130,13 @@ starts. The north edge has no signal pins.
 
 .. include:: pins.inc
 
-The tables describe the 1.2 layout of the 96-carrier product. They come from
-``make doc-tables`` on the top's layout of T18. The pins keep the edges,
+The tables describe the layout of the 96-carrier product. They come from
+``make doc-tables`` on the top's layout of T22. The pins keep the edges,
 layers, order and pitch of 1.1, and in the same die every pin and tap is
 where it was, but for the reset, ring and TAP pins at the west end of the south
 edge, which lie 0.96 um further east (``rst_n`` at 22.56 um against 21.60 um).
 The derivative's pins and taps are in
-``doc/stirc128_pins.inc`` (``make PRODUCT=stirc128 doc-tables`` on T19), on
+``doc/stirc128_pins.inc`` (``make PRODUCT=stirc128 doc-tables`` on T23), on
 the same edges, layers, order and pitch: each moved with its edge, so the west
 and east groups lie 30.24 um further north (``smp_valid`` at 1,342.74 um,
 ``dec_valid`` at 1,295.70 um) and ``clk`` is at 2,041.44 um. Release 1.1's
@@ -153,7 +165,7 @@ The TopMetal2 straps are 25 um wide at an 80 um pitch for each rail, 15 um
 apart, and run east to west over the whole die. The southernmost and the
 northernmost strap are VSS. These two edge straps are cut for 30 um round each
 VDD tap. Chip-level TopMetal2 must keep at least the kit's 5 um space to these
-wide straps (rule TM2.bR). The straps are those of the top's DEF (T17, T18, T19):
+wide straps (rule TM2.bR). The straps are those of the top's DEF (T17, T22, T23):
 
 ===================================== ======================= ======================= =======================
 TopMetal2 straps                      1.1                     1.2                     1.2, 128 carriers
@@ -192,23 +204,24 @@ VDD, north   85.84    85.84    66.32
 Sign-off's static IR check places an ideal source on each tap shape and draws
 the workload's current, with all four lanes on back-to-back bursts. At the
 typical corner the block draws 103.3 mW in 1.1 (T17), with each lane counted
-at the 23.58 mW of its own run (R10), 101.8 mW in 1.2 (T18, lanes at
-23.14 mW, R11), and 116.8 mW in the derivative (T19, lanes at 26.87 mW, R12).
+at the 23.58 mW of its own run (R10), 101.7 mW in the 96-carrier product
+(T22, lanes at 23.14 mW, R11), and 116.9 mW in the derivative (T23, lanes at
+26.87 mW, R12).
 
 ================================= ======== ========= ======== ========= ======== ========= ==========================
-release                           1.1                1.2                1.2, 128 carriers
+release                           1.1                96 carriers        128 carriers      
 --------------------------------- ------------------ ------------------ ------------------ --------------------------
 figure                            VDD      VSS       VDD      VSS       VDD      VSS       run
 ================================= ======== ========= ======== ========= ======== ========= ==========================
-current a rail, full load         86 mA    86 mA     85 mA    85 mA     97 mA    97 mA     top sign-off (T17, T18,
-                                                                                           T19), power
+current a rail, full load         86 mA    86 mA     85 mA    85 mA     97 mA    97 mA     top sign-off (T17, T22,
+                                                                                           T23), power
 current a tap, average            17 mA    17 mA     17 mA    17 mA     19 mA    19 mA     from the above
 current a tap at 1.25 times       22 mA    22 mA     21 mA    21 mA     24 mA    24 mA     from the above
-drop, top, taps to lane pins      0.329%   0.127%    0.49%    0.12%     0.18%    0.14%     top sign-off, ir
+drop, top, taps to lane pins      0.329%   0.127%    0.42%    0.13%     0.17%    0.13%     top sign-off, ir
 drop, lane, from its pins         0.021%   0.023%    0.026%   0.027%    0.028%   0.025%    lane sign-off (R10, R11,
                                                                                            R12), ir
-drop of the block, full load      0.349%   0.150%    0.51%    0.15%     0.21%    0.16%     sum of the two levels
-drop of the block at 1.25 times   0.44%    0.19%     0.64%    0.19%     0.26%    0.20%     the above times 1.25
+drop of the block, full load      0.349%   0.150%    0.45%    0.15%     0.20%    0.15%     sum of the two levels
+drop of the block at 1.25 times   0.44%    0.19%     0.56%    0.19%     0.25%    0.19%     the above times 1.25
 ================================= ======== ========= ======== ========= ======== ========= ==========================
 
 The check does not give the current through each tap, so the per-tap figures
@@ -218,14 +231,14 @@ is an upper bound.
 The requirement allows 2% on each rail at 1.25 times full load, 24 mV of
 1.2 V. Specification (Power grid) shares it between the lane (0.6% at full
 load) and the top (1.0%), which leaves nothing for the chip's grid. Measured,
-the 1.2 product uses 0.64% on VDD and 0.19% on VSS at 1.25 times, which leaves
-1.36% (16.3 mV) on VDD and 1.81% (21.7 mV) on VSS for the chip's grid from the
-supply pads to the taps; the derivative uses 0.26% and 0.20%, which leaves
-1.74% (20.9 mV) and 1.80% (21.6 mV). Both hold provided the block's own drop
-stays as measured. The top's worst VDD point lies on the lanes' clock trunk in
-the channels, whose buffers draw the most current far from the taps (in the
-1.2 product ``lane_trunk_u_lane2_2``, in the channel under ``u_lane2``); there
-it is 0.49%, against 0.329% in 1.1, within the top's 1.0%.
+the 96-carrier product uses 0.56% on VDD and 0.19% on VSS at 1.25 times, which
+leaves 1.44% (17.3 mV) on VDD and 1.81% (21.7 mV) on VSS for the chip's grid
+from the supply pads to the taps; the derivative uses 0.25% and 0.19%, which
+leaves 1.75% (21.0 mV) and 1.81% (21.7 mV). Both hold provided the block's own
+drop stays as measured. The top's worst VDD point lies on its clock tree, whose
+buffers draw the most current far from the taps (in the 96-carrier product
+``clkbuf_8_5_0_clk``, in the channel between ``u_lane1`` and ``u_lane2``);
+there it is 0.42%, within the top's 1.0%.
 
 Clocks
 ------
@@ -243,24 +256,24 @@ the block should see the clock edge when the block's port registers do (Timing
 at the ports), and any difference comes out of the port budgets.
 
 Figures are clock arrival from the ``clk`` pin without the derates, flat over
-the top and the four lanes (24,006 sinks in 1.1, 24,098 in 1.2 and 24,618 in
-the derivative), from ``make checks-flat``: F04 for 1.1, with the nominal
-parasitics at both corners, and F07 and F08 for 1.2, with sign-off's RC
+the top and the four lanes (24,006 sinks in 1.1, 24,098 in the 96-carrier product and
+24,618 in the derivative), from ``make checks-flat``: F04 for 1.1, with the nominal
+parasitics at both corners, and F09 and F10 for the two products, with sign-off's RC
 corners (capacitance 12% over nominal at the slow corner and 12% under at the
 fast one). The lane's tree
 passes through its clock gates, and the flops behind them are counted as
 sinks, not the gates.
 
 ================================ ======== ======== ======== ======== ======== ======== ==========
-release                          1.1               1.2               1.2, 128 carriers
+release                          1.1               96 carriers       128 carriers
 -------------------------------- ----------------- ----------------- ----------------- ----------
 figure (ns)                      slow     fast     slow     fast     slow     fast     limit
 ================================ ======== ======== ======== ======== ======== ======== ==========
-insertion, earliest sink         2.986    1.355    3.208    1.342    3.226    1.349    --
-insertion, latest sink           3.406    1.512    3.558    1.508    3.504    1.449    5.1
-skew over the block              0.420    0.157    0.350    0.166    0.278    0.100    0.8
-latest lane clock pin            1.288    0.606    1.363    0.592    1.363    0.593    1.8
-skew over the top's registers    0.221    0.115    0.152    0.118    0.151    0.060    0.3
+insertion, earliest sink         2.986    1.355    3.294    1.377    3.217    1.344    --
+insertion, latest sink           3.406    1.512    3.624    1.481    3.520    1.450    5.1
+skew over the block              0.420    0.157    0.330    0.103    0.304    0.106    0.8
+latest lane clock pin            1.288    0.606    1.429    0.619    1.379    0.602    1.8
+skew over the top's registers    0.221    0.115    0.128    0.076    0.120    0.056    0.3
 insertion inside a lane          2.118    0.906    2.195    0.860    2.142    0.849    2.8
 ================================ ======== ======== ======== ======== ======== ======== ==========
 
@@ -283,17 +296,18 @@ reference edge. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs
 with a 20 fF load.
 
 ============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
-release      1.1                            1.2                            1.2, 128 carriers
+release      1.1                            96 carriers                    128 carriers
 ------------ ------------------------------ ------------------------------ ------------------------------
 clock (ns)   slow   typical fast   farthest slow   typical fast   farthest slow   typical fast   farthest
 ============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
-clk          3.389  2.174   1.494  0.177    3.524  2.283   1.583  0.072    3.451  2.231   1.549  0.053
-ring_clk     0.864  0.537   0.353  0.023    0.812  0.510   0.342  0.006    0.843  0.528   0.350  0.031
-jtag_tck     0.633  0.384   0.238  0.021    0.462  0.294   0.199  0.011    0.581  0.356   0.227  0.013
+clk          3.389  2.174   1.494  0.177    3.508  2.216   1.496  0.046    3.390  2.197   1.529  0.055
+ring_clk     0.864  0.537   0.353  0.023    0.834  0.523   0.348  0.008    0.819  0.515   0.345  0.022
+jtag_tck     0.633  0.384   0.238  0.021    0.730  0.443   0.279  0.026    0.527  0.328   0.217  0.012
 ============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
 
-These mean arrivals, over 195, 59 and 10 port registers in every release,
-come from the top's sign-off runs (T17, T18, T19, clocks check, func mode).
+These mean arrivals, over 195, 59 and 10 port registers in 1.1 and 195, 67
+and 10 in both products (the ring node's copy of byte 2 adds eight), come from
+the top's sign-off runs (T17, T22, T23, clocks check, func mode).
 The farthest register is the largest distance of one port register's arrival
 from the mean, at the slow corner.
 
@@ -325,25 +339,25 @@ rising edge. ``scan_mode`` is static in every mode. The reset budgets are
 ``set_max_delay`` from the pin without clock latency, because each reset is
 asserted asynchronously and released through a synchronizer.
 
-The top's sign-off runs find the tightest port paths below (T17, T18, T19,
+The top's sign-off runs find the tightest port paths below (T17, T22, T23,
 slack in ns, func mode). Sample inputs end at the dispatcher's first
 registers and ``dec_ready`` at the merger's valid register.
 
 ============== ====== ========================= ========================= =========================
-path           corner 1.1                       1.2                       1.2, 128 carriers
+path           corner 1.1                       96 carriers               128 carriers
 ============== ====== ========================= ========================= =========================
-input setup    slow   +1.089 (``smp_valid``)    +1.206 (``smp_valid``)    +1.253 (``smp_valid``)
-output setup   slow   +1.571 (``jtag_tdo_en``)  +1.575 (``jtag_tdo``)     +1.570 (``jtag_tdo``)
-input hold     fast   +0.102 (``smp_data[76]``) +0.091 (``dec_ready``)    +0.100 (``smp_last``)
-output hold    fast   +0.166 (``dec_valid``)    +0.204 (``ring_out_data`` +0.191 (``dec_data[0]``)
-                                                [0])
+input setup    slow   +1.089 (``smp_valid``)    +1.360 (``dec_ready``)    +1.298 (``smp_valid``)
+output setup   slow   +1.571 (``jtag_tdo_en``)  +1.582 (``jtag_tdo_en``)  +1.568 (``jtag_tdo_en``)
+input hold     fast   +0.102 (``smp_data[76]``) +0.092 (``smp_data[0]``)  +0.091 (``smp_data[90]``)
+output hold    fast   +0.166 (``dec_valid``)    over +0.366, not among    over +0.351, not among
+                                                the 20 tightest           the 20 tightest
 ============== ====== ========================= ========================= =========================
 
-In 1.2 the worst hold of the whole top at the fast corner is the input path
-of the table in both products. Flat timing (``make checks-flat``) gives the
-worst hold +0.067 ns in 1.1 (F04), +0.025 ns in 1.2 (F07, shift and capture)
-and +0.081 ns in the derivative (F08), all inside a lane, and the worst setup
-+0.275 ns in 1.2 and +0.050 ns in the derivative, both inside a lane.
+In both products the worst hold of the whole top at the fast corner is the
+input path of the table. Flat timing (``make checks-flat``) gives the worst
+hold +0.067 ns in 1.1 (F04), +0.089 ns in the 96-carrier product (F09, shift
+and capture) and +0.081 ns in the derivative (F10), and the worst setup
++0.275 ns and +0.050 ns, inside a lane.
 
 Resets
 ------
@@ -476,9 +490,9 @@ The block carries filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``)
 alone, and no fill shapes on any layer. Density is measured on the drawn
 shapes, with the kit's limits beside it (rules AFil.g to AFil.g3, GFil.g,
 Mn.j, Mn.k, MFil.h, MFil.k, TM1.c, TM1.d, TM2.c and TM2.d). The tables below
-describe the 1.2 layouts, from ``make doc-tables`` on the lane of R11 and the
-top of T18, and ``make PRODUCT=stirc128 doc-tables`` on the lane of R12 and
-the top of T19. Release 1.1's table is that of its commit (0e6d4df).
+describe the present layouts, from ``make doc-tables`` on the lane of R11 and
+the top of T22, and ``make PRODUCT=stirc128 doc-tables`` on the lane of R12
+and the top of T23. Release 1.1's table is that of its commit (0e6d4df).
 
 The 96-carrier product:
 
