@@ -9,9 +9,9 @@ residual space-time covariance of two antennas at two samples a symbol, solves
 it for a whitening prefilter, and runs a 16-state Viterbi estimator that emits
 each coded bit with a 3-bit reliability.
 
-![top level of the 96-carrier product, routed (T18)](runs/readme_top.png)
+![top level of the 96-carrier product, routed (T22)](runs/readme_top.png)
 
-The 128-carrier derivative's top, routed (T19), is `runs/readme_top128.png`;
+The 128-carrier derivative's top, routed (T23), is `runs/readme_top128.png`;
 both pictures are the routed DEFs drawn by the open viewer and scaled to 800
 pixels.
 
@@ -33,14 +33,33 @@ project's own checks pass on the same layouts, the derivative's gate and view
 checks after 484c41e mended two faults of the build that the run found. The
 rebuilt DEFs equal those of the record runs (`runs/release.rst`).
 
-On the machine that the project has run on since, clean clones of commits
+On the second machine that the project ran on, clean clones of commits
 ffa9d2c and b22fd28 rebuilt by `make signoff` gave the same four DEFs and
-figures: the 96-carrier product's lane and top end SIGNOFF PASS whole and
-its top as a release too; the derivative's lane and top end SIGNOFF OPEN on
-the pending rows of survivor 21 (Closed and open), so that the derivative
-top's release, which reads the lane's run, now fails on its level check;
-every project check of both products passes (`runs/release.rst`, Rebuild on
-a later machine, and Rebuild of commit b22fd28).
+figures: the 96-carrier product's lane and top ended SIGNOFF PASS whole and
+its top as a release too; the derivative's lane and top ended SIGNOFF OPEN
+on two pending rows of survivor 21, so that the derivative top's release,
+which reads the lane's run, failed on its level check; every project check
+of both products passed (`runs/release.rst`, Rebuild on a later machine,
+and Rebuild of commit b22fd28).
+
+Since release 1.2 the tops' RTL has changed in both products, and this is
+the state that the figures below describe. Two reset crossings are mended: a
+ring reset cleared the ring node's request while the core read it, so that a
+write handed to the core could be lost or land in another register, and a
+core reset cleared the BIST status while the TAP read it, so that BIST_STATUS
+could read done and failed on good memories; a TAP reset could also cut
+short the BIST start pulse. The ring node's request now clears with the core,
+the TAP's done clears with the core reset and its flags are held from the
+edge that sees done, and the start pulse clears with the core reset. Two new
+unit benches fail on the previous RTL and pass now. The tops were laid out
+again around the same lanes (T22, T23; the lanes' DEFs are those of R11 and
+R12), and `make signoff` on commit dc599ea gave SIGNOFF PASS in the whole
+runs of all four levels, with nothing on the pending list, and in the
+release runs of both tops; the two lanes' release runs miss the mutant bar
+of the design bench alone, as before. Every project check of both products
+passed in that run (`runs/reset_crossings.rst`). The interface and
+integration notes were brought up to date with it (Interface, Clocks and
+resets, Configuration ring, Registers, Memory BIST).
 
 Release 1.1 is commit 0e6d4df and release 1.0 commit bfecaeb; each was rebuilt
 from a clean clone by `make signoff` and gave SIGNOFF PASS at both levels,
@@ -53,46 +72,66 @@ releases are named by commit.
 
 Figures come from the runs named in the last column (records in `runs/`).
 The 1.1 column is from the layouts built at commit fc928b4 (lane R10, top
-T17, flat F04); the 1.2 columns from the layouts built at commit bcb3770
-(96 carriers: lane R11, top T18, flat F07; 128 carriers: lane R12, top T19,
-flat F08), confirmed by the release run of `runs/release.rst`, unless the
-record names another. The flat checks F07 and F08 read those layouts with
-sign-off's RC corners; 1.1's F04 read the nominal parasitics at both corners. `MAC_COUNT` is 1 in the 96-carrier product, as the size
+T17, flat F04). The other two columns are the present products: the lanes
+built at commit bcb3770 (R11, R12, release 1.2's, rebuilt with the same DEFs
+since) and the tops built at commit 4303b84 (T22, T23), with the flat checks
+F09 and F10, all from `make signoff` on commit dc599ea
+(`runs/reset_crossings.rst`) unless the record names another. Release 1.2's
+own tops (T18, T19, flat F07, F08) are in `runs/derivative.rst` and
+`runs/release.rst`. F09 and F10 read the layouts with sign-off's RC corners;
+1.1's F04 read the nominal parasitics at both corners. `MAC_COUNT` is 1 in the 96-carrier product, as the size
 rule gives from the first synthesis, and 2 in the derivative.
 
-| target | limit | 1.1 | 1.2, 96 carriers | 1.2, 128 carriers | runs |
+| target | limit | 1.1 | 96 carriers | 128 carriers | runs |
 |---|---|---|---|---|---|
-| cycles a burst per lane, top bench | 2,600 at 1 MAC; 1,600 at 2 | 2,512 | 2,488 | 1,580 | sign-off goals (T17, T18, T19) |
+| cycles a burst per lane, top bench | 2,600 at 1 MAC; 1,600 at 2 | 2,512 | 2,488 | 1,580 | sign-off goals (T17, T22, T23) |
 | cycles a burst, lane bench | as above | 2,508 | 2,484 | 1,576 | sign-off goals (R10, R11, R12) |
 | last sample to last decision, top bench | 3,200 at 1 MAC; 2,000 at 2 | 2,850 | 2,833 | 1,925 | sign-off goals |
 | last sample to last decision, lane bench | as above | 2,846 | 2,829 | 1,921 | sign-off goals |
 | carriers served | 96 at 1 MAC, 128 at 2 | 96 | 96 | 128 | from the above |
 | lane power, design bench's workload | 1.1 on: at most 43.4 mW (96 carriers) | 23.6 mW | 23.1 mW | 26.9 mW | sign-off power (R10, R11, R12) |
-| top power, all four lanes on back-to-back bursts | reported | 103.3 mW | 101.8 mW | 116.8 mW | sign-off power (T17, T18, T19) |
+| top power, all four lanes on back-to-back bursts | reported | 103.3 mW | 101.7 mW | 116.9 mW | sign-off power (T17, T22, T23) |
 | lane standard-cell area, routed | 1.1 on: at most 797,700 um2 (96 carriers) | 775,609 um2 | 778,962 um2 | 842,747 um2 | sign-off (R10, R11, R12) |
 | lane synthesized cells | 36,000 (synthesis may hold 1.5 times) | 39,638 | 39,803 | 44,950 | sign-off size |
 | lane flops | reported | 5,759 | 5,782 | 5,912 | derivative.rst |
-| top cells, own logic | 20,000 | 4,830, buffers and ties aside | 4,830 | 4,830 | sign-off size |
+| top cells, own logic | 20,000 | 4,830, buffers and ties aside | 4,879 | 4,879 | sign-off size |
 | sign-off slack, lane | 0 ns | setup +0.405, hold +0.034 ns | setup +0.379, hold +0.077 ns | setup +0.129, hold +0.085 ns | sign-off slack (R10, R11, R12) |
-| sign-off slack, top | 0 ns | setup +0.865, hold +0.102 ns | setup +1.206, hold +0.070 ns | setup +1.253, hold +0.100 ns | sign-off slack (T17, T18, T19) |
-| flat timing, all five modes, slow and fast corners | 0 ns | setup +0.477, hold +0.067 ns | setup +0.275, hold +0.025 ns | setup +0.050, hold +0.081 ns | make checks-flat (F04, F07, F08) |
-| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 slow, 1.51 fast | 3.56 slow, 1.51 fast | 3.50 slow, 1.45 fast | make checks-flat |
-| clock skew across the block | 0.8 ns | 0.42 slow, 0.16 fast | 0.35 slow, 0.17 fast | 0.28 slow, 0.10 fast | make checks-flat |
+| sign-off slack, top | 0 ns | setup +0.865, hold +0.102 ns | setup +1.326, hold +0.088 ns | setup +1.298, hold +0.091 ns | sign-off slack (T17, T22, T23) |
+| flat timing, all five modes, slow and fast corners | 0 ns | setup +0.477, hold +0.067 ns | setup +0.275, hold +0.089 ns | setup +0.050, hold +0.081 ns | make checks-flat (F04, F09, F10) |
+| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 slow, 1.51 fast | 3.62 slow, 1.48 fast | 3.52 slow, 1.45 fast | make checks-flat |
+| clock skew across the block | 0.8 ns | 0.42 slow, 0.16 fast | 0.33 slow, 0.10 fast | 0.30 slow, 0.11 fast | make checks-flat |
 | partition utilization | 53% | 55.2% routed | 55.3% routed | 55.5% routed | sign-off (R10, R11, R12) |
 | die area, lane | 96 carriers: 2,124,000 um2 (ceiling) | 3,492.5 x 567.0 um, 1,980,236 um2 | 3,497.3 x 567.0 um, 1,982,958 um2 | 3,600.0 x 582.1 um, 2,095,632 um2 | sign-off goals, floorplan check |
 | die area, top | 96 carriers: 10,572,000 um2 (ceiling) | 3,985.4 x 2,491.0 um, 9,927,811 um2 | 3,985.4 x 2,491.0 um, 9,927,811 um2 | 4,082.4 x 2,551.5 um, 10,416,244 um2 | sign-off goals, floorplan check |
 | top aspect, channels, outline terms | 1.6:1, at most 25 um | 1.600, 20 um | 1.600, 20 um, every term held | 1.600, 20 um, every term held | floorplan check |
 | pin sides, routing layers | as planned | pass | pass | pass | floorplan check |
-| static IR drop per rail at full load | lane 0.6%, top 1.0% (2% at 1.25 times in all) | lane 0.023%; top 0.329% VDD, 0.127% VSS | lane 0.027%; top 0.485% VDD, 0.122% VSS | lane 0.028%; top 0.177% VDD, 0.136% VSS | sign-off ir |
-| hold buffers | 10% of cell area | lane 1.34%, top 1.90% | lane 1.37%, top 2.18% | lane 1.28%, top 1.95% | make checks-flat |
-| scan chains | at most 48, 600 flops, within 5% | 48 of 501 to 506 | 48 of 502 to 507 | 48 of 514 to 519 | make gate |
-| scan hops other than at lockup latches | 150 um | lane 112.1 um; top 107.6 um | lane 102.5 um; top 90.5 um | lane 136.4 um; top 115.7 um | lane floorplan check; top stitch |
+| static IR drop per rail at full load | lane 0.6%, top 1.0% (2% at 1.25 times in all) | lane 0.023%; top 0.329% VDD, 0.127% VSS | lane 0.027%; top 0.424% VDD, 0.126% VSS | lane 0.028%; top 0.170% VDD, 0.127% VSS | sign-off ir |
+| hold buffers | 10% of cell area | lane 1.34%, top 1.90% | lane 1.37%, top 1.75% | lane 1.28%, top 1.85% | make checks-flat |
+| scan chains | at most 48, 600 flops, within 5% | 48 of 501 to 506 | 48 of 503 to 507 | 48 of 514 to 519 | make gate |
+| scan hops other than at lockup latches | 150 um | lane 112.1 um; top 107.6 um | lane 102.5 um; top 124.3 um | lane 136.4 um; top 130.5 um | lane floorplan check; top stitch |
 | BIST, first TAP shift to status read | 50,000 cycles | 3,006 | 3,006 (routed netlists) | 3,006 (routed netlists) | make gate |
 | each ACS in one cycle | one cycle | met | met | met | the Viterbi's metric registers take one step's add, compare and select |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (24 or 25, and 19, by the design bench alone), 25 of 30 on the later machine (pending, `tool:`); top 27 and 16 | mutants.rst, derivative.rst |
-| coverage, lines and branches | 90% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.4% / 96.3% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone; 25 of 30 on the previous machine); top 27 and 16 | mutants.rst, derivative.rst |
+| coverage, lines and branches | 90% | lane 98.3% / 97.6%, top 98.4% / 96.3% | lane 98.3% / 97.6%, top 98.5% / 96.3% | lane 98.3% / 97.6%, top 98.5% / 96.3% | sign-off coverage |
 
 ## Closed and open
+
+Closed since release 1.2, on the present layouts (T22, T23):
+
+- The tops' reset crossings: a ring reset no longer changes the request that
+  the core reads, a core reset makes BIST_STATUS read not done at once and no
+  read mixes flags from before and after it, and a TAP reset no longer cuts
+  short a BIST start. `ring_reset_tb` and `tap_bist_tb` fail on the previous
+  RTL (72 and 33 errors) and pass; `make unit` passes 25 of 25 runs
+  (`runs/reset_crossings.rst`).
+- SIGNOFF PASS in the whole runs of all four levels and in both tops'
+  release runs, from `make signoff` on commit dc599ea, with the pending list
+  empty; on this machine the derivative lane's mutant check again sets its
+  survivor 21 aside (26 of 30), so the two `tool:` rows of the previous
+  machine are gone (`runs/derivative.rst`, Survivor 21 on the present
+  machine).
+- The top's slew at sign-off's slow RC corner: T20 left one port net at
+  1.029 ns against 1 ns; the flow now repairs slew to 20% under its limit.
 
 Closed, for release 1.2:
 
@@ -116,14 +155,12 @@ Closed, for release 1.2:
   1.2 run, DRC (the lanes' without the kit's extra rules, which were run
   separately), LVS, IR drop, equivalence, RTL comparison, crossings, slack, the record and the mutant bars (the
   lanes' with their extra bench) included; the tops' release runs too (31
-  checks). On the machine that the project has run on since, the
-  96-carrier product's lane still ends SIGNOFF PASS, and the derivative's
-  lane and top end SIGNOFF OPEN on two `tool:` rows of the pending list
-  (Open).
+  checks). On the previous machine the derivative's lane and top ended
+  SIGNOFF OPEN on two `tool:` rows; on the present one they pass (above).
 - The top's seven mutant survivors of 1.1 answered in the unit benches, and
   the lanes' new survivor given a bench of its own (`runs/mutants.rst`,
-  `runs/unit_benches.rst`); the unit benches, 23 runs, built by the team's
-  simulator.
+  `runs/unit_benches.rst`); the unit benches, now 25 runs, built by the
+  team's simulator.
 - Hand-off views, test definitions (`tests/defs/`, `tests/defs/stirc128/`)
   and integration notes of both products (`doc/integration.rst`). The flat
   checks and the views' slow and fast parasitics use sign-off's RC corners
@@ -150,9 +187,9 @@ Open:
 - The lanes' release runs: the mutant bar is met in the whole runs (26 of
   30) with the lane's short-reset bench, which a release leaves out. The
   locked design bench alone catches 25 of 30 in the 96-carrier lane, one
-  short of 85%, and 24 of 30 in the derivative's, whose survivor 21 (which
-  changes no output) sign-off sets aside by rule in some runs and not in
-  others. Every survivor but one changes no output; that one (the
+  short of 85%, and 25 of 30 in the derivative's in the present run (24 in
+  some earlier runs, since sign-off sets its survivor 21, which changes no
+  output, aside in some runs and not in others). Every survivor but one changes no output; that one (the
   `launched` flag losing its reset) shows only under a reset shorter than a
   cycle in scan mode, in the one cycle after stage B starts. Of the others,
   1, 19, 21 and 22 (24 in the derivative) of both lanes are proved by
@@ -163,17 +200,18 @@ Open:
   missed at a release; three attempts are in `runs/derivative.rst`. The
   pending list cannot hold it for the 96-carrier lane, whose whole run
   passes the check.
-- The derivative's whole runs, on the machine that the project has run on
-  since release 1.2: its lane catches 25 of 30, one short, because the
-  mutant check's own analysis no longer sets survivor 21 aside. That
-  analysis stops at a fixed CPU limit of about 20 s, which `patience` does
-  not raise, and on this machine it is cut off. The lane's mutant score is
-  on the pending list as a `tool:` row, with the derivative top's level
-  check, which is open while the lane is; the lane and the top end SIGNOFF
-  OPEN, and the derivative top's release run, which allows nothing open,
-  fails on that level check. Standing in, `make formal` proves that the solver's `half` flag is 0
-  in every state of `PHASE_DIAG`, so that mutant 21 changes no register
-  (`runs/derivative.rst`, Survivor 21 on another machine).
+- The derivative lane's mutant score at its whole run rests on sign-off's
+  own analysis setting survivor 21 aside, which stops at a fixed CPU limit
+  of about 20 s: it did on this machine and on the first, and not on the
+  previous one, where the lane and top ended SIGNOFF OPEN on two `tool:`
+  rows. On a slower machine the rows would come back, with `make formal`'s
+  proof that mutant 21 changes no register standing in
+  (`runs/derivative.rst`).
+- The reset crossings are listed in sign-off's crossings check with scheme
+  `other`, which it takes on the written reason; the unit benches test them.
+  A reset whose assertion falls within the setup and hold window of the edge
+  that samples it can still be seen by some flops and not others
+  (`runs/reset_crossings.rst`, Weaknesses).
 
 The kit's extra DRC rules: the tops' sign-off runs include them, since the
 tops' own cells are under 10,000 with the lanes as black boxes (862 rules in
