@@ -43,66 +43,21 @@ module ring_reset_tb;
   logic [7:0] shadow_req_addr;
   logic [7:0] shadow_req_data;
 
+  logic [6:0] tsc_index = 7'd0;
   logic [2:0] tsc_code;
   logic       table_valid;
   logic [7:0] diag_load;
+  logic [3:0] lane_drop = 4'b0000;
+  logic [3:0] lane_idle = 4'b1111;
   logic [3:0] lanes_idle;
+  logic       bist_running = 1'b0;
+  logic       bist_done = 1'b0;
+  logic       bist_passed = 1'b0;
 
   always #CLK_HALF clk = ~clk;
   always #25 ring_clk = ~ring_clk;
 
-  rst_sync u_rst_core (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_mode(1'b0),
-    .rst_n_out(core_rst_n)
-  );
-
-  rst_sync u_rst_ring (
-    .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
-    .scan_mode(1'b0),
-    .rst_n_out(ring_rst_sync_n)
-  );
-
-  stirc_ring u_ring (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_sync_n),
-    .core_rst_n(core_rst_n),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .req       (req),
-    .req_op    (req_op),
-    .req_addr  (req_addr),
-    .req_data  (req_data),
-    .ack       (ack),
-    .ans_data  (ans_data),
-    .ans_status(ans_status)
-  );
-
-  stirc_regs u_regs (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .req         (req),
-    .req_op      (req_op),
-    .req_addr    (req_addr),
-    .req_data    (req_data),
-    .ack         (ack),
-    .ans_data    (ans_data),
-    .ans_status  (ans_status),
-    .tsc_index   (7'd0),
-    .tsc_code    (tsc_code),
-    .table_valid (table_valid),
-    .diag_load   (diag_load),
-    .lane_drop   (4'b0000),
-    .lane_idle   (4'b1111),
-    .lanes_idle  (lanes_idle),
-    .bist_running(1'b0),
-    .bist_done   (1'b0),
-    .bist_passed (1'b0)
-  );
+  `include "ring_regs_dut.svh"
 
   // A second node with the same inputs, whose ring reset can fall a little
   // earlier. Its request fields show what an early arrival of the ring reset

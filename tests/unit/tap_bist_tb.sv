@@ -119,72 +119,19 @@ module tap_bist_tb;
     end
   end
 
-  task automatic expect_value(input string what, input logic [31:0] seen, input logic [31:0] wanted);
-    if (seen !== wanted) begin
-      $error("%s: %h, expected %h", what, seen, wanted);
-      errors++;
-    end
-  endtask
+  logic [3:0]  captured;
 
-  // one TCK cycle: TMS and TDI change after the falling edge, TDO is taken
-  // at the rising edge
-  task automatic clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-    @(negedge tck);
-    #1;
-  endtask
-
-  task automatic step(input logic tms_value);
-    logic unused;
-    clock(tms_value, 1'b0, unused);
-  endtask
-
-  // from Run-Test/Idle, shift an instruction and return to Run-Test/Idle
-  task automatic load_ir(input logic [3:0] code);
-    logic unused;
-    step(1'b1);
-    step(1'b1);
-    step(1'b0);
-    step(1'b0);
-    for (int i = 0; i < 4; i++) begin
-      clock(i == 3, code[i], unused);
-    end
-    step(1'b1);
-    step(1'b0);
-  endtask
-
-  // From Run-Test/Idle, shift a data register and return to Run-Test/Idle.
-  // The edge that captures is the third, and the edge that leaves Update-DR
-  // the last.
-  realtime capture_edge;
-
-  task automatic shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
-    logic bit_out;
-    data_out = '0;
-    step(1'b1);
-    step(1'b0);
-    step(1'b0);
-    capture_edge = $realtime - TCK_PERIOD / 2 - 1.0;
-    for (int i = 0; i < length; i++) begin
-      clock(i == length - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-    end
-    step(1'b1);
-    step(1'b0);
-  endtask
+  `include "tap_tasks.svh"
 
   task automatic start_run();
     logic [31:0] unused;
-    load_ir(BIST_START);
+    load_ir(BIST_START, captured);
     shift_dr(1, 32'h1, unused);
   endtask
 
   // BIST_STATUS read until done, at most POLLS times
   task automatic wait_done(input string what, output logic [31:0] status);
-    load_ir(BIST_STATUS);
+    load_ir(BIST_STATUS, captured);
     for (int i = 0; i < POLLS; i++) begin
       shift_dr(18, 32'h0, status);
       if (status[17]) begin
@@ -223,7 +170,8 @@ module tap_bist_tb;
 
   logic [31:0] status;
   logic [31:0] full;
-  logic        unused;
+  logic        bit_out;
+  logic        enable;
   string       name;
   realtime     ahead [9] = '{0.67 * TCK_PERIOD, 0.5, 3.0, 20.0, 45.0, 99.0, 101.0, 150.0, 199.0};
   realtime     near [8] = '{-1.0, 0.3, 1.0, 1.9, 2.5, 4.0, 99.5, 101.5};
@@ -296,14 +244,14 @@ module tap_bist_tb;
       rst_n = 1'b0;
       step(1'b0);
       release_core();
-      load_ir(BIST_STATUS);
+      load_ir(BIST_STATUS, captured);
       shift_dr(18, 32'h0, status);
       expect_value({name, ", status before the run"}, status, 32'h0);
-      load_ir(BIST_START);
+      load_ir(BIST_START, captured);
       step(1'b1);
       step(1'b0);
       step(1'b0);
-      clock(1'b1, 1'b1, unused);
+      clock(1'b1, 1'b1, bit_out, enable);
       step(1'b1);
       tms = 1'b0;
       @(posedge tck);
@@ -323,7 +271,7 @@ module tap_bist_tb;
     // before the edge that leaves Update-DR.
     rst_n = 1'b0;
     step(1'b0);
-    load_ir(BIST_START);
+    load_ir(BIST_START, captured);
     fork
       begin
         #(5.5 * TCK_PERIOD - 1.0 - 30.0);

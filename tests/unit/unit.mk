@@ -44,6 +44,12 @@ unit_rtl.stirc_lane_reset_tb := $(unit_rtl.stirc_lane_tb)
 unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
 unit_rtl.tap_bist_tb := $(filter %/stirc_tap.sv %/stirc_bist.sv %/sync_bit.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
 
+# shared bench code
+unit_includes.ring_regs_tb := tests/unit/ring_regs_dut.svh
+unit_includes.ring_reset_tb := tests/unit/ring_regs_dut.svh
+unit_includes.tap_tb := tests/unit/tap_tasks.svh
+unit_includes.tap_bist_tb := tests/unit/tap_tasks.svh
+
 # vectors, plusargs and run folder where a bench needs them
 unit_vectors.lane_cholesky_tb := cholesky
 unit_vectors.lane_estimate_tb := mac
@@ -75,7 +81,7 @@ UNIT_RESULTS += $(UNIT_BUILD)/$(1)/$(2).result
 
 $(call unit_sim,$(1),$(2)): UNIT_TOP := $(1)
 $(call unit_sim,$(1),$(2)): UNIT_PARAMETERS := $(unit_parameters.$(1).$(2))
-$(call unit_sim,$(1),$(2)): tests/unit/$(1).sv $(unit_rtl.$(1)) tests/unit/unit.mk
+$(call unit_sim,$(1),$(2)): tests/unit/$(1).sv $(unit_rtl.$(1)) $(unit_includes.$(1)) tests/unit/unit.mk
 
 $(UNIT_BUILD)/$(1)/$(2).result: UNIT_BENCH := $(1)
 $(UNIT_BUILD)/$(1)/$(2).result: UNIT_RUN := $(2)
@@ -103,7 +109,7 @@ $(UNIT_BUILD)/%/sim:
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "unit: building $(UNIT_TOP) $(UNIT_PARAMETERS)"
-	@MAKEFLAGS= $(TWO_STATE_SIM) --binary --timing -j $(UNIT_JOBS) -Wno-fatal +define+FUNCTIONAL $(UNIT_PARAMETERS) \
+	@MAKEFLAGS= $(TWO_STATE_SIM) --binary --timing -j $(UNIT_JOBS) -Wno-fatal +define+FUNCTIONAL +incdir+tests/unit $(UNIT_PARAMETERS) \
 	  --top-module $(UNIT_TOP) --Mdir $(@D) -o sim $(filter %.sv %.v,$^) > $(@D)/build.log 2>&1 \
 	  || echo "unit: $(UNIT_TOP) did not build, see $(@D)/build.log"
 
