@@ -54,8 +54,9 @@ reset           effect
 
 While ``scan_mode`` is high the ring node is clocked by ``clk`` and both
 reset synchronizers are bypassed, so a frame passes the node in six ``clk``
-cycles. Accesses to this node are then answered 0x81 with data 0, and a write
-still takes effect.
+cycles. Accesses to this node are then answered 0x81 with data 0. A write
+takes effect if its byte 2 enters at least six ``clk`` cycles after that of
+the previous access to this node; a closer one may be lost.
 
 No port accepts a transfer while the logic behind it is in reset: ``smp_ready``
 is low during a core reset, ``dec_valid`` is low, the ring node drives no
