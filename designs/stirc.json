@@ -25,7 +25,8 @@
     "rtl/top/stirc_merge.sv",
     "rtl/top/stirc_regs.sv",
     "rtl/top/stirc_ring.sv",
-    "rtl/top/stirc_tap.sv"
+    "rtl/top/stirc_tap.sv",
+    "rtl/top/sync_bit_clear.sv"
   ],
   "inc": [],
   "clocks": [

@@ -76,8 +76,14 @@ reason = "the synchronized core reset clears u_ring.u_core_sync, u_ring.u_ack_sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req", "u_regs.ack", "u_bist.done", "u_tap.start_q"]
-reason = "the ring request and acknowledge toggles and the BIST start and done flags each enter the other domain through a two-flop synchronizer"
+from = ["u_ring.req", "u_regs.ack", "u_tap.start_q"]
+reason = "the ring request and acknowledge toggles and the BIST start pulse each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done"]
+gated_by = ["u_tap.start_q"]
+reason = "the BIST done flag enters the TAP through the two-flop synchronizer u_tap.u_done_sync, which the TAP's own start pulse clears, so that done is seen again only once the core has cleared it for the new run, even if TCK stops for the whole run"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,7 +98,7 @@ reason = "the answer is set in the core domain before the acknowledge toggles an
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.fail", "u_bist.passed"]
-reason = "the BIST flags are set before done rises and hold until the next start or core reset; the TAP copies them into u_tap.flags_q only while u_tap.u_done_sync shows done not yet seen, and holds the copy from the edge that sees it, so the copy taken with done is a stable one, and a capture shows the flags that came with done or none, across a core reset or a new start"
+reason = "the BIST flags are set before done rises and hold until the next start or core reset; the TAP copies them into u_tap.flags_q only while u_tap.u_done_sync shows done not yet seen, and holds the copy from the edge that sees it, so the copy taken with done is a stable one; the core reset and the start pulse both clear u_tap.u_done_sync, so a capture shows the flags that came with the last run's done or none, whether or not TCK ran during the run"
 
 [[crossing]]
 scheme = "other"

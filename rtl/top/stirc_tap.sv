@@ -102,15 +102,18 @@ module stirc_tap (
   end
 
   // BIST status from the core
-  // A core reset clears the status at once, so the synchronized done is
-  // cleared with it. The flags are copied while done is not yet seen and held
-  // from the edge that sees it, so a capture never mixes flags from before
-  // and after a core reset or a new start.
+  // A core reset clears the synchronized done with the core's status. The
+  // flags are copied until done is seen and held from then on, so a capture
+  // shows one run's flags or none. The start pulse clears the synchronized
+  // done as well, because TCK may stop for the whole run and would otherwise
+  // never see done fall; the core clears its status a few clk cycles after
+  // the pulse rises, before the synchronizer samples again.
   assign status_rst_n = trst_n & core_rst_n;
 
-  sync_bit u_done_sync (
+  sync_bit_clear u_done_sync (
     .clk  (tck),
     .rst_n(status_rst_n),
+    .clear(start_q),
     .d    (bist_done),
     .q    (done_sync)
   );
@@ -148,10 +151,10 @@ module stirc_tap (
     end
   end
 
-  // The start is a pulse one TCK period long rather than a toggle, because a
-  // TAP reset would turn a toggle into a false start. It is cleared by the
-  // core reset and not by the TAP reset, which would cut short a start that
-  // the core is still taking.
+  // The start is a pulse of one TCK period (longer if TCK stops) rather than
+  // a toggle, because a TAP reset would turn a toggle into a false start. It
+  // is cleared by the core reset and not by the TAP reset, which would cut
+  // short a start that the core is still taking.
   always_ff @(posedge tck or negedge core_rst_n) begin
     if (!core_rst_n) begin
       start_q <= 1'b0;

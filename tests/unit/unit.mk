@@ -41,8 +41,8 @@ unit_rtl.ring_reset_tb := $(unit_rtl.ring_regs_tb)
 unit_rtl.rst_sync_tb := $(filter %/rst_sync.sv,$(UNIT_LANE_FILES))
 unit_rtl.stirc_lane_tb := $(UNIT_LANE_FILES) $(UNIT_SRAM_FILES) $(UNIT_CELL_FILES)
 unit_rtl.stirc_lane_reset_tb := $(unit_rtl.stirc_lane_tb)
-unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
-unit_rtl.tap_bist_tb := $(filter %/stirc_tap.sv %/stirc_bist.sv %/sync_bit.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
+unit_rtl.tap_tb := $(filter %/stirc_tap.sv %/sync_bit.sv %/sync_bit_clear.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
+unit_rtl.tap_bist_tb := $(filter %/stirc_tap.sv %/stirc_bist.sv %/sync_bit.sv %/sync_bit_clear.sv %/rst_sync.sv,$(UNIT_TOP_FILES))
 
 # shared bench code
 unit_includes.ring_regs_tb := tests/unit/ring_regs_dut.svh
