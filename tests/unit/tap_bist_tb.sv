@@ -8,7 +8,9 @@ module tap_bist_tb;
   localparam logic [31:0] GOOD_RUN = 32'h30000;
   localparam int POLLS = 20;
 
-  logic        tck = 1'b0;
+  logic        tck;
+  logic        tck_free = 1'b0;
+  logic        tck_enable = 1'b1;
   logic        trst_n = 1'b0;
   logic        tms = 1'b1;
   logic        tdi = 1'b0;
@@ -39,7 +41,11 @@ module tap_bist_tb;
 
   int          errors = 0;
 
-  always #(TCK_PERIOD / 2) tck = ~tck;
+  // TCK is stopped and restarted only while tck_free is low, so that it
+  // keeps its phase and never gives a short pulse.
+  always #(TCK_PERIOD / 2) tck_free = ~tck_free;
+  assign tck = tck_free & tck_enable;
+
   always #3.759 clk = ~clk;
 
   rst_sync u_rst_core (
@@ -168,6 +174,58 @@ module tap_bist_tb;
     repeat (2) step(1'b0);
   endtask
 
+  function automatic logic [31:0] run_status(input logic [15:0] flags);
+    return {14'd0, 1'b1, flags == 16'h0000, flags};
+  endfunction
+
+  // Two runs from both resets. For the second, TCK stops at 0 in
+  // Run-Test/Idle the given number of periods after the edge that leaves
+  // Update-DR, and runs again the given time after that edge.
+  task automatic stopped_tck_run(input logic [15:0] first_faulty, input logic [15:0] second_faulty,
+                                 input int late_periods, input realtime restart);
+    string       what;
+    realtime     started;
+    logic [31:0] status;
+    what = $sformatf("fail %h then %h, TCK stopped %0d periods after the start until %0.0f ns after it",
+                     first_faulty, second_faulty, late_periods, restart);
+
+    // both resets released with TMS high
+    tms = 1'b1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    @(negedge tck);
+    rst_n = 1'b1;
+    #10;
+    trst_n = 1'b1;
+    @(negedge tck);
+    #1;
+    step(1'b1);
+    step(1'b0);
+
+    // first run
+    faulty = first_faulty;
+    start_run();
+    wait_done({what, ", first run"}, status);
+    expect_value({what, ", first run"}, status, run_status(first_faulty));
+
+    // second run without TCK
+    faulty = second_faulty;
+    start_run();
+    started = last_rise;
+    repeat (late_periods) step(1'b0);
+    tck_enable = 1'b0;
+    #(started + restart - $realtime);
+    expect_value({what, ", controller status"}, {14'd0, done, passed, fail}, run_status(second_faulty));
+    @(negedge tck_free);
+    #1;
+    tck_enable = 1'b1;
+
+    load_ir(BIST_STATUS, captured);
+    shift_dr(18, 32'h0, status);
+    expect_value({what, ", second run"}, status, run_status(second_faulty));
+    faulty = 16'h0000;
+  endtask
+
   logic [31:0] status;
   logic [31:0] full;
   logic        bit_out;
@@ -281,6 +339,13 @@ module tap_bist_tb;
     shift_dr(1, 32'h1, status);
     wait_done("start right after a core reset", status);
     expect_value("start right after a core reset", status, GOOD_RUN);
+
+    // TCK stopped through a whole run
+    for (int late = 0; late < 3; late++) begin
+      stopped_tck_run(16'h0000, 16'h8421, late, 40000.0);
+      stopped_tck_run(16'h1248, 16'h0000, late, 40000.0);
+    end
+    stopped_tck_run(16'h0000, 16'h8421, 0, 150000.0);
 
     if (errors == 0) begin
       $display("tap_bist_tb: %0d core resets at a status capture", $size(ahead) + 3 * $size(near));
