@@ -313,9 +313,49 @@ proc tour {names} {
   return $path
 }
 
+set cluster_list [clusters $units $pull_limit]
+
+# A cluster of less than half a segment would get a chain of its own that
+# falls short of the rest (a flop that placement left 114 um from the others,
+# between two large clusters, gave a chain of 493 against 519), so it joins
+# the cluster of its nearest flop.
+set half_segment [expr {$flop_count / (2.0 * $chain_count)}]
+set large {}
+set small {}
+foreach cluster $cluster_list {
+  set size 0
+  foreach name $cluster {
+    incr size [unit_size $name]
+  }
+  if {$size < $half_segment} {
+    lappend small $cluster
+  } else {
+    lappend large $cluster
+  }
+}
+foreach cluster $small {
+  set nearest -1
+  set target -1
+  for {set c 0} {$c < [llength $large]} {incr c} {
+    foreach other [lindex $large $c] {
+      set other_place [lindex [dict get $flops $other] 2]
+      foreach name $cluster {
+        set d [distance [lindex [dict get $flops $name] 2] $other_place]
+        if {$nearest < 0 || $d < $nearest} {
+          set nearest $d
+          set target $c
+        }
+      }
+    }
+  }
+  lset large $target [concat [lindex $large $target] $cluster]
+  puts [format "top scan: a cluster of %d units joins another %.1f um away" [llength $cluster] \
+    [expr {double($nearest) / $dbu}]]
+}
+set cluster_list $large
+
 # chains shared among the clusters by their flops, largest remainder first,
 # at least one each
-set cluster_list [clusters $units $pull_limit]
 set cluster_sizes {}
 set total_size 0
 foreach cluster $cluster_list {
