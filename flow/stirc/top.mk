@@ -95,8 +95,9 @@ $(TOP_BUILD)/stirc_chains.def: $(TOP_RESULTS)/3_3_place_gp.odb
 	cp $(TOP_RESULTS)/scan_chains.def $@
 
 # the routed chains traced against their definitions
-check-chains-top: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/stirc_chains.def $(TOP_SCRIPTS)/top_check_chains.tcl
-	TOP_DB=$< TOP_CHAINS=$(TOP_BUILD)/stirc_chains.def \
+check-chains-top: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/stirc_chains.def $(LANE_BUILD)/scan_chains.txt \
+  $(TOP_SCRIPTS)/top_check_chains.tcl
+	TOP_DB=$< TOP_CHAINS=$(TOP_BUILD)/stirc_chains.def LANE_CHAINS=$(LANE_BUILD)/scan_chains.txt \
 	  $(call route_script,$(TOP_SCRIPTS)/top_check_chains.tcl,$(TOP_BUILD)/check_chains.log)
 
 floorplan-top: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
