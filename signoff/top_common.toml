@@ -72,7 +72,8 @@ reason = "the synchronized core reset clears the ring node's request toggle, fie
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_core.stage2"]
-reason = "the synchronized core reset clears u_ring.u_core_sync, u_ring.u_ack_sync and u_tap.u_done_sync at once, as it clears the core side; the ring domain sees its release two ring cycles later, so that the ring node answers accesses with an error status while the core is in reset, and the TAP reads BIST status as not done from the reset on"
+gated_by = ["u_tap.start_q"]
+reason = "the synchronized core reset clears u_ring.u_core_sync, u_ring.u_ack_sync and u_tap.u_done_sync at once, as it clears the core side; the ring domain sees its release two ring cycles later, so that the ring node answers accesses with an error status while the core is in reset, and the TAP reads BIST status as not done from the reset on; the TAP's start pulse also clears u_tap.u_done_sync, in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
