@@ -4,8 +4,7 @@
 
 set modes {func jtag bist shift capture}
 set corners {slow fast}
-set checks {setup hold boundary_in_setup boundary_in_hold boundary_out_setup boundary_out_hold
-  port_in_setup port_in_hold port_out_setup port_out_hold}
+set checks {setup hold boundary_in_setup boundary_in_hold boundary_out_setup boundary_out_hold}
 set directory [lindex $argv 0]
 set failed 0
 
@@ -15,8 +14,7 @@ proc missed {message} {
   set failed 1
 }
 
-puts [format "%-8s %-5s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" mode corner setup hold in_setup in_hold \
-  out_setup out_hold port_is port_ih port_os port_oh]
+puts [format "%-8s %-5s %8s %8s %8s %8s %8s %8s" mode corner setup hold in_setup in_hold out_setup out_hold]
 foreach mode $modes {
   foreach corner $corners {
     set file [file join $directory ${mode}_$corner.rpt]

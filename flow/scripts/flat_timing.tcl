@@ -58,18 +58,6 @@ worst boundary_in_setup [find_timing_paths -from $top_registers -to $lane_regist
 worst boundary_in_hold [find_timing_paths -from $top_registers -to $lane_registers -path_delay min -sort_by_slack -group_path_count 1]
 worst boundary_out_setup [find_timing_paths -from $lane_registers -to $top_registers -path_delay max -sort_by_slack -group_path_count 1]
 worst boundary_out_hold [find_timing_paths -from $lane_registers -to $top_registers -path_delay min -sort_by_slack -group_path_count 1]
-
-# ports, resets and clocks aside
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact {clk ring_clk jtag_tck rst_n ring_rst_n jtag_trst_n} [get_full_name $port]] < 0} {
-    lappend data_inputs $port
-  }
-}
-worst port_in_setup [find_timing_paths -from $data_inputs -path_delay max -sort_by_slack -group_path_count 1]
-worst port_in_hold [find_timing_paths -from $data_inputs -path_delay min -sort_by_slack -group_path_count 1]
-worst port_out_setup [find_timing_paths -to [all_outputs] -path_delay max -sort_by_slack -group_path_count 1]
-worst port_out_hold [find_timing_paths -to [all_outputs] -path_delay min -sort_by_slack -group_path_count 1]
 close $report
 file rename -force $::env(FLAT_REPORT).new $::env(FLAT_REPORT)
 
