@@ -17,8 +17,8 @@ MAC a lane, and ``stirc128``, the 128-carrier derivative with two
 access of release 1.0, and the same cell names, so a chip holds one of them.
 Figures of 1.1 and of both products are given side by side, and each table
 or paragraph names the run that gave it. Since release 1.2 the tops were laid
-out again with their reset crossings mended (T22, T23, around the same lanes);
-"main" in the table below marks those runs. Release 1.0's figures stand
+out again with their reset crossings and BIST status mended (T24, T25, around
+the same lanes); "main" in the table below marks those runs. Release 1.0's figures stand
 beside 1.1's in this document as release 1.1 has it (commit 0e6d4df).
 
 ======= ==== ============== ========================================================== ======================================
@@ -43,16 +43,16 @@ release run  check          command                                             
 128                         corners
 1.2     --   gate runs,     ``make gate doc-tables``, ``make PRODUCT=stirc128 gate     routed netlists, DEF and GDS of each
              tables         doc-tables``                                               product's layouts
-main    T22  top sign-off   ``make signoff`` (``signoff run signoff/stirc.toml``)      top layout of commit 4303b84, around
+main    T24  top sign-off   ``make signoff`` (``signoff run signoff/stirc.toml``)      top layout of commit c121b18, around
                                                                                        R11
-main    T23  top sign-off   ``make signoff`` (``signoff run signoff/stirc128.toml``)   top layout of commit 4303b84, around
+main    T25  top sign-off   ``make signoff`` (``signoff run signoff/stirc128.toml``)   top layout of commit c121b18, around
 128                                                                                    R12
-main    F09  flat checks    ``make signoff`` (``make checks-flat``), sign-off's RC     T22 with R11
+main    F11  flat checks    ``make signoff`` (``make checks-flat``), sign-off's RC     T24 with R11
                             corners
-main    F10  flat checks    ``make signoff`` (``make PRODUCT=stirc128 checks-flat``)   T23 with R12
+main    F12  flat checks    ``make signoff`` (``make PRODUCT=stirc128 checks-flat``)   T25 with R12
 128
-main    --   gate runs,     ``make signoff`` (``make gate``), ``make doc-tables``      routed netlists, DEF and GDS of T22
-             tables                                                                    and T23 with their lanes
+main    --   gate runs,     ``make signoff`` (``make gate``), ``make doc-tables``      routed netlists, DEF and GDS of T24
+             tables                                                                    and T25 with their lanes
 ======= ==== ============== ========================================================== ======================================
 
 The pin and density tables are written by ``make doc-tables``
@@ -105,7 +105,7 @@ south strip. The lane's outline follows its cells, and the die follows the
 lane: the 1.2 lane of the product is 4.8 um wider than 1.1's within the same
 die, and the derivative's lane, with its second MAC unit, moves the north and
 east edges of the die outward. Positions are those of the top's DEF (T17,
-T22, T23), and a lane's position is its south-west corner.
+T24, T25), and a lane's position is its south-west corner.
 
 ============================== ======================= ======================= =======================
 figure (um)                    1.1                     1.2                     1.2, 128 carriers
@@ -131,13 +131,15 @@ starts. The north edge has no signal pins.
 .. include:: pins.inc
 
 The tables describe the layout of the 96-carrier product. They come from
-``make doc-tables`` on the top's layout of T22. The pins keep the edges,
-layers, order and pitch of 1.1, and in the same die every pin and tap is
-where it was, but for the reset, ring and TAP pins at the west end of the south
-edge, which lie 0.96 um further east (``rst_n`` at 22.56 um against 21.60 um).
-The derivative's pins and taps are in
-``doc/stirc128_pins.inc`` (``make PRODUCT=stirc128 doc-tables`` on T23), on
-the same edges, layers, order and pitch: each moved with its edge, so the west
+``make doc-tables`` on the top's layout of T24. The pins keep the edges,
+layers and pitch of 1.1, and in the same die every pin and tap is where it
+was, but for the reset, ring and TAP pins at the west end of the south edge,
+where the pin placer put the TAP group ahead of the ring group (``rst_n`` at
+25.44 um against 21.60 um, ``jtag_tck`` at 29.28 um, ``ring_clk`` at
+35.04 um). The derivative's pins and taps are in
+``doc/stirc128_pins.inc`` (``make PRODUCT=stirc128 doc-tables`` on T25), on
+the same edges, layers, order and pitch as in 1.1 (``rst_n`` at 21.60 um):
+each moved with its edge, so the west
 and east groups lie 30.24 um further north (``smp_valid`` at 1,342.74 um,
 ``dec_valid`` at 1,295.70 um) and ``clk`` is at 2,041.44 um. Release 1.1's
 tables are those of its commit (0e6d4df).
@@ -165,7 +167,7 @@ The TopMetal2 straps are 25 um wide at an 80 um pitch for each rail, 15 um
 apart, and run east to west over the whole die. The southernmost and the
 northernmost strap are VSS. These two edge straps are cut for 30 um round each
 VDD tap. Chip-level TopMetal2 must keep at least the kit's 5 um space to these
-wide straps (rule TM2.bR). The straps are those of the top's DEF (T17, T22, T23):
+wide straps (rule TM2.bR). The straps are those of the top's DEF (T17, T24, T25):
 
 ===================================== ======================= ======================= =======================
 TopMetal2 straps                      1.1                     1.2                     1.2, 128 carriers
@@ -204,8 +206,8 @@ VDD, north   85.84    85.84    66.32
 Sign-off's static IR check places an ideal source on each tap shape and draws
 the workload's current, with all four lanes on back-to-back bursts. At the
 typical corner the block draws 103.3 mW in 1.1 (T17), with each lane counted
-at the 23.58 mW of its own run (R10), 101.7 mW in the 96-carrier product
-(T22, lanes at 23.14 mW, R11), and 116.9 mW in the derivative (T23, lanes at
+at the 23.58 mW of its own run (R10), 101.6 mW in the 96-carrier product
+(T24, lanes at 23.14 mW, R11), and 116.9 mW in the derivative (T25, lanes at
 26.87 mW, R12).
 
 ================================= ======== ========= ======== ========= ======== ========= ==========================
@@ -213,15 +215,15 @@ release                           1.1                96 carriers        128 carr
 --------------------------------- ------------------ ------------------ ------------------ --------------------------
 figure                            VDD      VSS       VDD      VSS       VDD      VSS       run
 ================================= ======== ========= ======== ========= ======== ========= ==========================
-current a rail, full load         86 mA    86 mA     85 mA    85 mA     97 mA    97 mA     top sign-off (T17, T22,
-                                                                                           T23), power
+current a rail, full load         86 mA    86 mA     85 mA    85 mA     97 mA    97 mA     top sign-off (T17, T24,
+                                                                                           T25), power
 current a tap, average            17 mA    17 mA     17 mA    17 mA     19 mA    19 mA     from the above
 current a tap at 1.25 times       22 mA    22 mA     21 mA    21 mA     24 mA    24 mA     from the above
-drop, top, taps to lane pins      0.329%   0.127%    0.42%    0.13%     0.17%    0.13%     top sign-off, ir
+drop, top, taps to lane pins      0.329%   0.127%    0.28%    0.13%     0.16%    0.13%     top sign-off, ir
 drop, lane, from its pins         0.021%   0.023%    0.026%   0.027%    0.028%   0.025%    lane sign-off (R10, R11,
                                                                                            R12), ir
-drop of the block, full load      0.349%   0.150%    0.45%    0.15%     0.20%    0.15%     sum of the two levels
-drop of the block at 1.25 times   0.44%    0.19%     0.56%    0.19%     0.25%    0.19%     the above times 1.25
+drop of the block, full load      0.349%   0.150%    0.31%    0.15%     0.19%    0.16%     sum of the two levels
+drop of the block at 1.25 times   0.44%    0.19%     0.38%    0.19%     0.23%    0.20%     the above times 1.25
 ================================= ======== ========= ======== ========= ======== ========= ==========================
 
 The check does not give the current through each tap, so the per-tap figures
@@ -231,14 +233,16 @@ is an upper bound.
 The requirement allows 2% on each rail at 1.25 times full load, 24 mV of
 1.2 V. Specification (Power grid) shares it between the lane (0.6% at full
 load) and the top (1.0%), which leaves nothing for the chip's grid. Measured,
-the 96-carrier product uses 0.56% on VDD and 0.19% on VSS at 1.25 times, which
-leaves 1.44% (17.3 mV) on VDD and 1.81% (21.7 mV) on VSS for the chip's grid
-from the supply pads to the taps; the derivative uses 0.25% and 0.19%, which
-leaves 1.75% (21.0 mV) and 1.81% (21.7 mV). Both hold provided the block's own
-drop stays as measured. The top's worst VDD point lies on its clock tree, whose
-buffers draw the most current far from the taps (in the 96-carrier product
-``clkbuf_8_5_0_clk``, in the channel between ``u_lane1`` and ``u_lane2``);
-there it is 0.42%, within the top's 1.0%.
+the 96-carrier product uses 0.38% on VDD and 0.19% on VSS at 1.25 times, which
+leaves 1.62% (19.4 mV) on VDD and 1.81% (21.7 mV) on VSS for the chip's grid
+from the supply pads to the taps; the derivative uses 0.23% and 0.20%, which
+leaves 1.77% (21.2 mV) and 1.80% (21.6 mV). Both hold provided the block's own
+drop stays as measured. The top's worst VDD point lies on the clock network,
+whose buffers draw the most current far from the taps: in the 96-carrier
+product the lane trunk's buffer ``lane_trunk_u_lane2_1`` in the east column
+beside ``u_lane2`` (0.28%), in the derivative the leaf buffer
+``clkbuf_leaf_124_clk`` at the east edge (0.16%), both within the top's
+1.0%.
 
 Clocks
 ------
@@ -258,7 +262,7 @@ at the ports), and any difference comes out of the port budgets.
 Figures are clock arrival from the ``clk`` pin without the derates, flat over
 the top and the four lanes (24,006 sinks in 1.1, 24,098 in the 96-carrier product and
 24,618 in the derivative), from ``make checks-flat``: F04 for 1.1, with the nominal
-parasitics at both corners, and F09 and F10 for the two products, with sign-off's RC
+parasitics at both corners, and F11 and F12 for the two products, with sign-off's RC
 corners (capacitance 12% over nominal at the slow corner and 12% under at the
 fast one). The lane's tree
 passes through its clock gates, and the flops behind them are counted as
@@ -269,11 +273,11 @@ release                          1.1               96 carriers       128 carrier
 -------------------------------- ----------------- ----------------- ----------------- ----------
 figure (ns)                      slow     fast     slow     fast     slow     fast     limit
 ================================ ======== ======== ======== ======== ======== ======== ==========
-insertion, earliest sink         2.986    1.355    3.294    1.377    3.217    1.344    --
-insertion, latest sink           3.406    1.512    3.624    1.481    3.520    1.450    5.1
-skew over the block              0.420    0.157    0.330    0.103    0.304    0.106    0.8
-latest lane clock pin            1.288    0.606    1.429    0.619    1.379    0.602    1.8
-skew over the top's registers    0.221    0.115    0.128    0.076    0.120    0.056    0.3
+insertion, earliest sink         2.986    1.355    3.207    1.340    3.215    1.344    --
+insertion, latest sink           3.406    1.512    3.545    1.502    3.501    1.483    5.1
+skew over the block              0.420    0.157    0.338    0.161    0.286    0.139    0.8
+latest lane clock pin            1.288    0.606    1.351    0.586    1.359    0.592    1.8
+skew over the top's registers    0.221    0.115    0.182    0.113    0.158    0.099    0.3
 insertion inside a lane          2.118    0.906    2.195    0.860    2.142    0.849    2.8
 ================================ ======== ======== ======== ======== ======== ======== ==========
 
@@ -287,8 +291,9 @@ Timing at the ports
 -------------------
 
 Every input and output budget counts from the mean clock arrival at the
-registers that the ports of that clock reach, at each corner (sign-off's
-``at_mean_arrival``, which the SDC applies as a reference pin). A chip-level
+top's registers of that clock, at each corner (sign-off's
+``at_mean_arrival``, which the SDC applies as a reference pin; the lanes,
+which the top reads as blocks, are not counted). A chip-level
 register that launches into the block or captures from it meets the budget
 when its clock edge arrives with that mean. The minimum delay of every port
 is 0 ns, so hold assumes that external data change no earlier than the
@@ -300,14 +305,14 @@ release      1.1                            96 carriers                    128 c
 ------------ ------------------------------ ------------------------------ ------------------------------
 clock (ns)   slow   typical fast   farthest slow   typical fast   farthest slow   typical fast   farthest
 ============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
-clk          3.389  2.174   1.494  0.177    3.508  2.216   1.496  0.046    3.390  2.197   1.529  0.055
-ring_clk     0.864  0.537   0.353  0.023    0.834  0.523   0.348  0.008    0.819  0.515   0.345  0.022
-jtag_tck     0.633  0.384   0.238  0.021    0.730  0.443   0.279  0.026    0.527  0.328   0.217  0.012
+clk          3.389  2.174   1.494  0.177    3.491  2.283   1.597  0.102    3.458  2.219   1.523  0.047
+ring_clk     0.864  0.537   0.353  0.023    0.920  0.567   0.369  0.019    0.902  0.554   0.356  0.046
+jtag_tck     0.633  0.384   0.238  0.021    0.565  0.345   0.223  0.014    0.481  0.300   0.196  0.009
 ============ ====== ======= ====== ======== ====== ======= ====== ======== ====== ======= ====== ========
 
 These mean arrivals, over 195, 59 and 10 port registers in 1.1 and 195, 67
 and 10 in both products (the ring node's copy of byte 2 adds eight), come from
-the top's sign-off runs (T17, T22, T23, clocks check, func mode).
+the top's sign-off runs (T17, T24, T25, clocks check, func mode).
 The farthest register is the largest distance of one port register's arrival
 from the mean, at the slow corner.
 
@@ -339,25 +344,33 @@ rising edge. ``scan_mode`` is static in every mode. The reset budgets are
 ``set_max_delay`` from the pin without clock latency, because each reset is
 asserted asynchronously and released through a synchronizer.
 
-The top's sign-off runs find the tightest port paths below (T17, T22, T23,
+The top's sign-off runs find the tightest port paths below (T17, T24, T25,
 slack in ns, func mode). Sample inputs end at the dispatcher's first
-registers and ``dec_ready`` at the merger's valid register.
+registers and ``dec_ready`` at the merger's output registers. Each run
+reports the tightest paths of each path group, so a port path that is not
+among them has only a bound.
 
 ============== ====== ========================= ========================= =========================
 path           corner 1.1                       96 carriers               128 carriers
 ============== ====== ========================= ========================= =========================
-input setup    slow   +1.089 (``smp_valid``)    +1.360 (``dec_ready``)    +1.298 (``smp_valid``)
-output setup   slow   +1.571 (``jtag_tdo_en``)  +1.582 (``jtag_tdo_en``)  +1.568 (``jtag_tdo_en``)
-input hold     fast   +0.102 (``smp_data[76]``) +0.092 (``smp_data[0]``)  +0.091 (``smp_data[90]``)
-output hold    fast   +0.166 (``dec_valid``)    over +0.366, not among    over +0.351, not among
+input setup    slow   +1.089 (``smp_valid``)    over +1.053, not among    +0.808 (``dec_ready``)
+                                                the 5 tightest of ``clk``
+output setup   slow   +1.571 (``jtag_tdo_en``)  +1.564 (``jtag_tdo``)     +1.559 (``jtag_tdo_en``)
+input hold     fast   +0.102 (``smp_data[76]``) +0.108 (``smp_data[14]``) +0.108 (``smp_data[31]``)
+output hold    fast   +0.166 (``dec_valid``)    over +0.413, not among    over +0.314, not among
                                                 the 20 tightest           the 20 tightest
 ============== ====== ========================= ========================= =========================
 
-In both products the worst hold of the whole top at the fast corner is the
-input path of the table. Flat timing (``make checks-flat``) gives the worst
-hold +0.067 ns in 1.1 (F04), +0.089 ns in the 96-carrier product (F09, shift
-and capture) and +0.081 ns in the derivative (F10), and the worst setup
-+0.275 ns and +0.050 ns, inside a lane.
+The worst hold of the top at the fast corner in func mode is the input path
+of the table in the 96-carrier product, and a ring flop into a lockup latch
+(+0.108 ns as well) in the derivative. Flat timing (``make checks-flat``) gives the
+worst hold +0.067 ns in 1.1 (F04), +0.037 ns in the 96-carrier product (F11,
+``smp_data[3]`` into the dispatcher) and +0.081 ns in the derivative (F12, a
+lane's BIST write enable into a memory), and the worst setup +0.275 ns and
++0.050 ns, inside a lane. The flat input hold is lower than the top's own
+because in the flat design the mean arrival that the port budgets count from
+takes in the lanes' registers too, whose clock arrives earlier than the top's
+(1.320 ns against the capturing register's 1.548 ns at the fast corner).
 
 Resets
 ------
@@ -422,25 +435,27 @@ The block has 48 chains. Chain ``k`` enters at ``scan_in[k]`` straight into
 chain ``k % 12`` of lane ``k / 12`` (481 or 482 flops in the 1.2 product,
 492 or 493 in the derivative). From the
 lane's ``scan_out`` it crosses a lockup latch beside the lane
-(``scan_lockup_k``, on ``clk``), continues through a segment of 21 to 26 of
-the top's flops and leaves at ``scan_out[k]``. Where a segment holds ring
-flops they come first, and a second lockup latch on the ring clock
-(``scan_lockup_ring_k``) leads from them to the core flops, so every chain
-ends on a core flop. Eleven chains hold ring flops in both products, so
-the block has 59 lockup latches (``sg13g2_dllrq_1``).
+(``scan_lockup_k``, on ``clk``), continues through a segment of 19 to 26 of
+the top's flops (19 to 24 in the derivative) and leaves at ``scan_out[k]``.
+Where a segment holds ring flops they come first, and a second lockup latch
+on the ring clock (``scan_lockup_ring_k``) leads from them to the core flops,
+so every chain ends on a core flop. Eleven chains hold ring flops in the
+96-carrier product and thirteen in the derivative, so the block has 59 and
+61 lockup latches (``sg13g2_dllrq_1``).
 A latch is transparent while its clock is low, so it adds no shift cycle, and
 in both scan modes the ring clock is ``clk``. The TAP's 66 flops are not
 scanned.
 
-The chains hold 503 to 507 flops in the 96-carrier product and 514 to 519
+The chains hold 501 to 508 flops in the 96-carrier product and 511 to 517
 in the derivative (``tests/defs/stirc_chains.def`` and
 ``tests/defs/stirc128/stirc_chains.def``, which ``make gate`` checks against
-the routed netlists). Hops from a lockup latch reach 4.5 mm and hops into a
-``scan_out`` port 5.2 mm, and both are timed in the shift mode, which the
-top's sign-off runs pass (T20, T21). When the top's layout run orders the
-chains at global placement, it gives 124.3 um (96-carrier product) and
-130.5 um (derivative) as the longest hop between two of the top's flops; the
-lanes' floorplan checks give 102.5 um and 136.4 um inside the 1.2 lanes.
+the routed netlists). Hops from a lockup latch reached 4.5 mm and hops into
+a ``scan_out`` port 5.2 mm in T20 and T21, and both are timed in the shift
+mode, which the top's sign-off runs pass (T24, T25). On the routed tops
+``make check-chains-top`` gives 137.9 um (96-carrier product) and 121.5 um
+(derivative) as the longest hop between two of the top's flops outside a
+lockup latch; the lanes' floorplan checks give 102.5 um and 136.4 um inside
+the 1.2 lanes.
 
 Shift runs at 25 MHz on ``clk`` with ``scan_mode`` and ``scan_en`` high and
 ``jtag_trst_n`` low. In both scan modes the reset synchronizers are bypassed,
@@ -491,8 +506,8 @@ alone, and no fill shapes on any layer. Density is measured on the drawn
 shapes, with the kit's limits beside it (rules AFil.g to AFil.g3, GFil.g,
 Mn.j, Mn.k, MFil.h, MFil.k, TM1.c, TM1.d, TM2.c and TM2.d). The tables below
 describe the present layouts, from ``make doc-tables`` on the lane of R11 and
-the top of T22, and ``make PRODUCT=stirc128 doc-tables`` on the lane of R12
-and the top of T23. Release 1.1's table is that of its commit (0e6d4df).
+the top of T24, and ``make PRODUCT=stirc128 doc-tables`` on the lane of R12
+and the top of T25. Release 1.1's table is that of its commit (0e6d4df).
 
 The 96-carrier product:
 

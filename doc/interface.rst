@@ -252,7 +252,8 @@ at the next burst boundary and waits until every lane and the merger are
 idle. The memories are then switched to their BIST ports, tested, and switched
 back, and the lanes start empty. ``smp_ready`` rises again if the table is
 valid. The status holds done, passed and the sixteen sticky fail flags until
-the next start or core reset. A start during a run is ignored. On an idle core
+the next start or core reset, whether or not ``jtag_tck`` runs during the
+run. A start during a run is ignored. On an idle core
 with the table valid, a run holds ``smp_ready`` low for exactly 2,581 cycles.
 ``smp_ready`` stops at the first burst boundary from half a ``jtag_tck`` period
 and five ``clk`` cycles after the falling edge of ``jtag_tck`` in Update-DR; a

@@ -517,7 +517,7 @@ outline terms (``flow/stirc128/outline.mk``), which are the product's: 53%,
 The second MAC unit adds 5,147 cells and 130 flops to the synthesized lane
 (sign-off's size check: 44,950 cells against 39,803; 5,912 flops against
 5,782; 955,055 um2 against 899,324 um2 with the memories). The scan flops are 4 x 5,912
-and the top's 1,081, 24,729 in all, so 48 chains of 514 to 519 flops.
+and the top's 1,081, 24,729 in all, so 48 chains of 515 flops on average.
 
 Outline at RTL freeze. The outline rule gives the derivative's lane a core of
 3,584.6 x 567.0 um and a die of 3,600.0 x 582.1 um (2,095,632 um2), 51.2% at

@@ -43,6 +43,10 @@ T22   top     routed       +1.326      0         +0.088    17       0     132,27
 T23   top128  routed       +1.298      0         +0.091    6        0     134,081      reset_crossings.rst
 F09   both    routed       +0.275      0         +0.089    --       0     911,235      reset_crossings.rst
 F10   both128 routed       +0.050      0         +0.081    --       0     976,828      reset_crossings.rst
+T24   top     routed       +0.930      0         +0.108    4        0     132,740      bist_status.rst
+T25   top128  routed       +0.808      0         +0.104    7        0     133,752      bist_status.rst
+F11   both    routed       +0.275      0         +0.037    --       0     911,702      bist_status.rst
+F12   both128 routed       +0.050      0         +0.081    --       0     976,499      bist_status.rst
 ===== ======= ============ =========== ========= ========= ======== ===== ============ ====================
 
 Area is standard-cell area without the memories (284,370 um2 a lane); F01
@@ -110,3 +114,7 @@ repaired to 20% under its limit. F09 and F10 are the flat checks of T22 and
 T23 with their lanes, with sign-off's RC corners. Their overflow is the last
 count of the global route stage, from the flow's ``5_1_grt.log``
 (``reset_crossings.rst``).
+
+T24 and T25 are the tops laid out again with the TAP's BIST status mended,
+around the same lanes, and F11 and F12 their flat checks
+(``bist_status.rst``).

@@ -50,7 +50,10 @@ TAP's instance in ``stirc.sv``:
 - The TAP's done synchronizer is cleared by the core reset too, and a new
   17-bit copy of the flags follows them while done is not seen and holds
   from the edge that sees it. A capture shows the flags that came with done
-  or none, across a core reset or a new start. The TAP has 66 flops.
+  or none across a core reset, and across a new start only if TCK runs while
+  the core clears done; with TCK stopped through the whole run it kept the
+  previous run's status, which commit 4f65510 mended (``runs/bist_status.rst``).
+  The TAP has 66 flops.
 - The start pulse is cleared by the core reset instead of ``jtag_trst_n``.
 
 The crossing reasons in ``signoff/top_common.toml`` say so, with an entry of

@@ -9,9 +9,9 @@ residual space-time covariance of two antennas at two samples a symbol, solves
 it for a whitening prefilter, and runs a 16-state Viterbi estimator that emits
 each coded bit with a 3-bit reliability.
 
-![top level of the 96-carrier product, routed (T22)](runs/readme_top.png)
+![top level of the 96-carrier product, routed (T24)](runs/readme_top.png)
 
-The 128-carrier derivative's top, routed (T23), is `runs/readme_top128.png`;
+The 128-carrier derivative's top, routed (T25), is `runs/readme_top128.png`;
 both pictures are the routed DEFs drawn by the open viewer and scaled to 800
 pixels.
 
@@ -49,17 +49,19 @@ write handed to the core could be lost or land in another register, and a
 core reset cleared the BIST status while the TAP read it, so that BIST_STATUS
 could read done and failed on good memories; a TAP reset could also cut
 short the BIST start pulse. The ring node's request now clears with the core,
-the TAP's done clears with the core reset and its flags are held from the
-edge that sees done, and the start pulse clears with the core reset. Two new
-unit benches fail on the previous RTL and pass now. The tops were laid out
-again around the same lanes (T22, T23; the lanes' DEFs are those of R11 and
-R12), and `make signoff` on commit dc599ea gave SIGNOFF PASS in the whole
-runs of all four levels, with nothing on the pending list, and in the
-release runs of both tops; the two lanes' release runs miss the mutant bar
-of the design bench alone, as before. Every project check of both products
-passed in that run (`runs/reset_crossings.rst`). The interface and
-integration notes were brought up to date with it (Interface, Clocks and
-resets, Configuration ring, Registers, Memory BIST).
+the TAP's done clears with the core reset, and the start pulse clears with
+the core reset (`runs/reset_crossings.rst`). The TAP's synchronized done is
+also cleared by the start pulse, so that BIST_STATUS shows the last run's
+result when TCK is stopped through the whole run; before, it kept the
+previous run's (`runs/bist_status.rst`). The unit benches of both mends fail
+on the RTL before them and pass now. The tops were laid out again around the
+same lanes (T24, T25; the lanes' DEFs are those of R11 and R12), with a scan
+stitch that no longer leaves a chain short, and `make signoff` on commit
+a9b6e44 gave SIGNOFF PASS in the whole runs of all four levels, with nothing
+on the pending list, and in the release runs of both tops; the two lanes'
+release runs miss the mutant bar of the design bench alone, as before. Every
+project check of both products passed in that run. The interface and
+integration notes were brought up to date with it.
 
 Release 1.1 is commit 0e6d4df and release 1.0 commit bfecaeb; each was rebuilt
 from a clean clone by `make signoff` and gave SIGNOFF PASS at both levels,
@@ -74,41 +76,41 @@ Figures come from the runs named in the last column (records in `runs/`).
 The 1.1 column is from the layouts built at commit fc928b4 (lane R10, top
 T17, flat F04). The other two columns are the present products: the lanes
 built at commit bcb3770 (R11, R12, release 1.2's, rebuilt with the same DEFs
-since) and the tops built at commit 4303b84 (T22, T23), with the flat checks
-F09 and F10, all from `make signoff` on commit dc599ea
-(`runs/reset_crossings.rst`) unless the record names another. Release 1.2's
+since) and the tops built at commit c121b18 (T24, T25), with the flat checks
+F11 and F12, all from `make signoff` on commit a9b6e44
+(`runs/bist_status.rst`) unless the record names another. Release 1.2's
 own tops (T18, T19, flat F07, F08) are in `runs/derivative.rst` and
-`runs/release.rst`. F09 and F10 read the layouts with sign-off's RC corners;
+`runs/release.rst`. F11 and F12 read the layouts with sign-off's RC corners;
 1.1's F04 read the nominal parasitics at both corners. `MAC_COUNT` is 1 in the 96-carrier product, as the size
 rule gives from the first synthesis, and 2 in the derivative.
 
 | target | limit | 1.1 | 96 carriers | 128 carriers | runs |
 |---|---|---|---|---|---|
-| cycles a burst per lane, top bench | 2,600 at 1 MAC; 1,600 at 2 | 2,512 | 2,488 | 1,580 | sign-off goals (T17, T22, T23) |
+| cycles a burst per lane, top bench | 2,600 at 1 MAC; 1,600 at 2 | 2,512 | 2,488 | 1,580 | sign-off goals (T17, T24, T25) |
 | cycles a burst, lane bench | as above | 2,508 | 2,484 | 1,576 | sign-off goals (R10, R11, R12) |
 | last sample to last decision, top bench | 3,200 at 1 MAC; 2,000 at 2 | 2,850 | 2,833 | 1,925 | sign-off goals |
 | last sample to last decision, lane bench | as above | 2,846 | 2,829 | 1,921 | sign-off goals |
 | carriers served | 96 at 1 MAC, 128 at 2 | 96 | 96 | 128 | from the above |
 | lane power, design bench's workload | 1.1 on: at most 43.4 mW (96 carriers) | 23.6 mW | 23.1 mW | 26.9 mW | sign-off power (R10, R11, R12) |
-| top power, all four lanes on back-to-back bursts | reported | 103.3 mW | 101.7 mW | 116.9 mW | sign-off power (T17, T22, T23) |
+| top power, all four lanes on back-to-back bursts | reported | 103.3 mW | 101.6 mW | 116.9 mW | sign-off power (T17, T24, T25) |
 | lane standard-cell area, routed | 1.1 on: at most 797,700 um2 (96 carriers) | 775,609 um2 | 778,962 um2 | 842,747 um2 | sign-off (R10, R11, R12) |
 | lane synthesized cells | 36,000 (synthesis may hold 1.5 times) | 39,638 | 39,803 | 44,950 | sign-off size |
 | lane flops | reported | 5,759 | 5,782 | 5,912 | derivative.rst |
-| top cells, own logic | 20,000 | 4,830, buffers and ties aside | 4,879 | 4,879 | sign-off size |
+| top cells, own logic | 20,000 | 4,830, buffers and ties aside | 4,868 | 4,868 | sign-off size |
 | sign-off slack, lane | 0 ns | setup +0.405, hold +0.034 ns | setup +0.379, hold +0.077 ns | setup +0.129, hold +0.085 ns | sign-off slack (R10, R11, R12) |
-| sign-off slack, top | 0 ns | setup +0.865, hold +0.102 ns | setup +1.326, hold +0.088 ns | setup +1.298, hold +0.091 ns | sign-off slack (T17, T22, T23) |
-| flat timing, all five modes, slow and fast corners | 0 ns | setup +0.477, hold +0.067 ns | setup +0.275, hold +0.089 ns | setup +0.050, hold +0.081 ns | make checks-flat (F04, F09, F10) |
-| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 slow, 1.51 fast | 3.62 slow, 1.48 fast | 3.52 slow, 1.45 fast | make checks-flat |
-| clock skew across the block | 0.8 ns | 0.42 slow, 0.16 fast | 0.33 slow, 0.10 fast | 0.30 slow, 0.11 fast | make checks-flat |
+| sign-off slack, top | 0 ns | setup +0.865, hold +0.102 ns | setup +0.930, hold +0.108 ns | setup +0.808, hold +0.104 ns | sign-off slack (T17, T24, T25) |
+| flat timing, all five modes, slow and fast corners | 0 ns | setup +0.477, hold +0.067 ns | setup +0.275, hold +0.037 ns | setup +0.050, hold +0.081 ns | make checks-flat (F04, F11, F12) |
+| clock insertion to every flop and SRAM clock pin | 5.1 ns | 3.41 slow, 1.51 fast | 3.55 slow, 1.50 fast | 3.50 slow, 1.48 fast | make checks-flat |
+| clock skew across the block | 0.8 ns | 0.42 slow, 0.16 fast | 0.34 slow, 0.16 fast | 0.29 slow, 0.14 fast | make checks-flat |
 | partition utilization | 53% | 55.2% routed | 55.3% routed | 55.5% routed | sign-off (R10, R11, R12) |
 | die area, lane | 96 carriers: 2,124,000 um2 (ceiling) | 3,492.5 x 567.0 um, 1,980,236 um2 | 3,497.3 x 567.0 um, 1,982,958 um2 | 3,600.0 x 582.1 um, 2,095,632 um2 | sign-off goals, floorplan check |
 | die area, top | 96 carriers: 10,572,000 um2 (ceiling) | 3,985.4 x 2,491.0 um, 9,927,811 um2 | 3,985.4 x 2,491.0 um, 9,927,811 um2 | 4,082.4 x 2,551.5 um, 10,416,244 um2 | sign-off goals, floorplan check |
 | top aspect, channels, outline terms | 1.6:1, at most 25 um | 1.600, 20 um | 1.600, 20 um, every term held | 1.600, 20 um, every term held | floorplan check |
 | pin sides, routing layers | as planned | pass | pass | pass | floorplan check |
-| static IR drop per rail at full load | lane 0.6%, top 1.0% (2% at 1.25 times in all) | lane 0.023%; top 0.329% VDD, 0.127% VSS | lane 0.027%; top 0.424% VDD, 0.126% VSS | lane 0.028%; top 0.170% VDD, 0.127% VSS | sign-off ir |
-| hold buffers | 10% of cell area | lane 1.34%, top 1.90% | lane 1.37%, top 1.75% | lane 1.28%, top 1.85% | make checks-flat |
-| scan chains | at most 48, 600 flops, within 5% | 48 of 501 to 506 | 48 of 503 to 507 | 48 of 514 to 519 | make gate |
-| scan hops other than at lockup latches | 150 um | lane 112.1 um; top 107.6 um | lane 102.5 um; top 124.3 um | lane 136.4 um; top 130.5 um | lane floorplan check; top stitch |
+| static IR drop per rail at full load | lane 0.6%, top 1.0% (2% at 1.25 times in all) | lane 0.023%; top 0.329% VDD, 0.127% VSS | lane 0.027%; top 0.281% VDD, 0.128% VSS | lane 0.028%; top 0.160% VDD, 0.134% VSS | sign-off ir |
+| hold buffers | 10% of cell area | lane 1.34%, top 1.90% | lane 1.37%, top 2.63% | lane 1.28%, top 1.98% | make checks-flat |
+| scan chains | at most 48, 600 flops, within 5% | 48 of 501 to 506 | 48 of 501 to 508 | 48 of 511 to 517 | make gate, make check-chains-top |
+| scan hops other than at lockup latches | 150 um | lane 112.1 um; top 107.6 um | lane 102.5 um; top 137.9 um | lane 136.4 um; top 121.5 um | lane floorplan check; make check-chains-top |
 | BIST, first TAP shift to status read | 50,000 cycles | 3,006 | 3,006 (routed netlists) | 3,006 (routed netlists) | make gate |
 | each ACS in one cycle | one cycle | met | met | met | the Viterbi's metric registers take one step's add, compare and select |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 26 and 19; top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone); top 27 and 16 | lane 26 and 19 (25 and 19 by the design bench alone; 25 of 30 on the previous machine); top 27 and 16 | mutants.rst, derivative.rst |
@@ -116,22 +118,32 @@ rule gives from the first synthesis, and 2 in the derivative.
 
 ## Closed and open
 
-Closed since release 1.2, on the present layouts (T22, T23):
+Closed since release 1.2, on the present layouts (T24, T25):
 
 - The tops' reset crossings: a ring reset no longer changes the request that
   the core reads, a core reset makes BIST_STATUS read not done at once and no
   read mixes flags from before and after it, and a TAP reset no longer cuts
-  short a BIST start. `ring_reset_tb` and `tap_bist_tb` fail on the previous
-  RTL (72 and 33 errors) and pass; `make unit` passes 25 of 25 runs
-  (`runs/reset_crossings.rst`).
+  short a BIST start. `ring_reset_tb` and `tap_bist_tb` fail on the RTL
+  before the mend (72 and 33 errors) and pass (`runs/reset_crossings.rst`).
+- BIST_STATUS with TCK stopped from the start until after the run: it now
+  shows that run's result, not the previous run's. `tap_bist_tb` fails on
+  the RTL before the mend (3 errors) and passes; `make unit` passes 25 of 25
+  runs (`runs/bist_status.rst`).
+- The whole scan chains, the lane's and the top's flops together, within 5%
+  of the longest in both products (501 to 508 and 511 to 517 flops), and the
+  top's scan hops within 150 um, both judged by `make check-chains-top`
+  (`runs/bist_status.rst`, Layout).
 - SIGNOFF PASS in the whole runs of all four levels and in both tops'
-  release runs, from `make signoff` on commit dc599ea, with the pending list
+  release runs, from `make signoff` on commit a9b6e44, with the pending list
   empty; on this machine the derivative lane's mutant check again sets its
   survivor 21 aside (26 of 30), so the two `tool:` rows of the previous
   machine are gone (`runs/derivative.rst`, Survivor 21 on the present
   machine).
 - The top's slew at sign-off's slow RC corner: T20 left one port net at
   1.029 ns against 1 ns; the flow now repairs slew to 20% under its limit.
+- Interface, Clocks and resets: a ring write in scan mode takes effect only
+  when its byte 2 enters at least six `clk` cycles after the previous
+  access's; the interface now says so.
 
 Closed, for release 1.2:
 
@@ -212,6 +224,15 @@ Open:
   A reset whose assertion falls within the setup and hold window of the edge
   that samples it can still be seen by some flops and not others
   (`runs/reset_crossings.rst`, Weaknesses).
+- The TAP's clear of done at a start relies on the core having cleared done
+  two TCK edges after the start pulse rose: about 30 ns against 200 ns at
+  the specified 10 MHz, so a TCK above about 60 MHz would break it. No bench
+  runs TCK faster than 10 MHz (`runs/bist_status.rst`, Weaknesses).
+- The tightest output hold and, in the 96-carrier product, the tightest
+  input setup are known only as bounds, because the top's sign-off runs
+  report only their tightest paths of each group; flat timing's port slack
+  counts from another mean clock arrival and does not stand in
+  (`doc/integration.rst`, Timing at the ports).
 
 The kit's extra DRC rules: the tops' sign-off runs include them, since the
 tops' own cells are under 10,000 with the lanes as black boxes (862 rules in
