@@ -174,6 +174,16 @@ module tap_bist_tb;
     repeat (2) step(1'b0);
   endtask
 
+  // TRST released 10 ns after a falling TCK edge, then to Run-Test/Idle
+  task automatic release_tap();
+    #10;
+    trst_n = 1'b1;
+    @(negedge tck);
+    #1;
+    step(1'b1);
+    step(1'b0);
+  endtask
+
   function automatic logic [31:0] run_status(input logic [15:0] flags);
     return {14'd0, 1'b1, flags == 16'h0000, flags};
   endfunction
@@ -195,12 +205,7 @@ module tap_bist_tb;
     trst_n = 1'b0;
     @(negedge tck);
     rst_n = 1'b1;
-    #10;
-    trst_n = 1'b1;
-    @(negedge tck);
-    #1;
-    step(1'b1);
-    step(1'b0);
+    release_tap();
 
     // first run
     faulty = first_faulty;
@@ -241,12 +246,7 @@ module tap_bist_tb;
 
     // TAP reset released with TMS high, then a run on good memories
     @(negedge tck);
-    #10;
-    trst_n = 1'b1;
-    @(negedge tck);
-    #1;
-    step(1'b1);
-    step(1'b0);
+    release_tap();
     start_run();
     wait_done("first run", status);
     expect_value("first run", status, GOOD_RUN);
