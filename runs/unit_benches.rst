@@ -383,3 +383,12 @@ the core reset through its synchronizer. Their cases, the failures on the
 RTL before the mend and the one changed stimulus of ``tap_tb`` are in
 ``reset_crossings.rst``. ``make unit`` on commit 9cf2b61: 25 runs, all
 passed, in under 15 s of simulation.
+
+BIST status with TCK stopped
+----------------------------
+
+``tap_bist_tb`` also runs two BIST runs in a row with TCK stopped at 0 from
+the start of the second until after it ends, one failing after one passing
+and the reverse, and reads BIST_STATUS when TCK runs again. The cases and
+their failures on the RTL before the mend are in ``bist_status.rst``.
+``make unit`` on commit b96de03: 25 runs, all passed.
