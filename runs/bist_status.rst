@@ -33,7 +33,10 @@ Mend
 ----
 
 Commit 4f65510 adds ``rtl/top/sync_bit_clear.sv``, a two-flop synchronizer
-with a clear from the receiving domain, and uses it for the TAP's done. The
+with a clear from the receiving domain, and uses it for the TAP's done. It
+repeats the two stages of ``sync_bit`` rather than building on it, because
+``sync_bit`` serves the lanes too, whose signed-off layouts a change to it
+would reopen, and the clear has to reach both stages inside it. The
 start pulse ``start_q`` clears both stages at the first TCK edge that sees it
 high, so done is sampled again only from the second TCK edge after the
 pulse rose. The core clears done and the flags a few ``clk`` cycles after
